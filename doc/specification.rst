@@ -1,0 +1,938 @@
+==========================================
+Betanzos-DMC Memory Controller Specification
+==========================================
+
+.. sectnum::
+
+Overview
+========
+
+Betanzos-DMC is a two-channel LPDDR5X-6800 memory controller with fixed-latency
+inline SEC-DED ECC. It serves eight requestors of the SoC interconnect on one
+x32 LPDDR5X device that is run as two x16 channels. The device has no sideband
+ECC bits, so the check bytes of every 32-byte burst are stored in a reserved
+code-word region of the same device and are cached on chip in a metadata cache.
+
+Each channel runs a fixed time-division frame of eight 12-cycle bundles, one per
+requestor. A bundle opens the data row and a row of the code-word region in the
+partner bank, moves one 32-byte burst, and makes one column access for its code
+word. Every read returns a fixed number of cycles after its bundle starts, hit or
+miss, so the latency of every requestor can be bounded. The level is hardened
+flat in ASAP7 as ``betanzos_dmc`` with the core clock at 850 MHz (1.176 ns).
+
+The ports and registers, and the outcome wherever requests meet, are specified in
+the Betanzos-DMC Interface Specification. This document holds the architecture,
+the command schedule and its proof, the pipelines, the memories, clocks, resets,
+test, floorplan and budgets.
+
+Requirements
+------------
+
+The requirements are numbered as follows, and the rest of this document and the
+testbench refer to these identifiers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - ID
+     - Requirement
+   * - REQ-01
+     - Eight requestor ports, valid/ready, 128-bit data, on the core clock.
+   * - REQ-02
+     - Two x16 LPDDR5X-6800 channels, each with a DFI 5.1 port of 128 bits of
+       read and 128 bits of write data per cycle.
+   * - REQ-03
+     - Each channel runs a frame of eight 12-cycle bundles, one per requestor.
+   * - REQ-04
+     - A bundle opens the data row and a code-word row in the partner bank,
+       moves one 32-byte burst and makes one column access for its code word.
+   * - REQ-05
+     - A write bundle writes the burst's four check bytes by a masked write.
+   * - REQ-06
+     - A read bundle fetches the 32-byte code-word line only on a metadata cache miss.
+   * - REQ-07
+     - A read returns a fixed number of cycles after its bundle starts, hit or miss.
+   * - REQ-08
+     - Each channel completes one 32-byte access per bundle, so the block moves
+       64 bytes every 12 cycles (bench figure ``bytes_per_kcycle`` at least 5333).
+   * - REQ-09
+     - Corrected data reaches the port within 4 cycles of the last DFI read beat
+       (data or code word).
+   * - REQ-10
+     - (72,64) SEC-DED on every 64-bit word, two encoders and two decoders a channel.
+   * - REQ-11
+     - A two-way metadata cache a channel, updated by read-modify-write on every write.
+   * - REQ-12
+     - Slot table, DRAM timings, error counters and last error address behind a
+       request/acknowledge register port on its own clock.
+   * - REQ-13
+     - Twelve SRAMs, six a channel, in the sizes of section 9.
+   * - REQ-14
+     - Core clock 850 MHz from the PHY, register clock 100 MHz asynchronous to it,
+       scan shift 100 MHz.
+   * - REQ-15
+     - Uncertainty 35 ps setup and 10 ps hold; input and output delays of DFI
+       470 ps, requestor ports 645 ps, error lines 590 ps, register port 5 ns.
+   * - REQ-16
+     - At most 25% of the cells are SLVT.
+   * - REQ-17
+     - Outline 1.5 times as wide as tall at 50% utilization at RTL freeze; pins and
+       keep-out as section 10.
+   * - REQ-18
+     - Signals on M1 to M7; static IR drop within 3% per rail.
+   * - REQ-19
+     - A reset of either clock domain alone has the effect of section 7.3, and no port
+       accepts a transfer while the logic behind it is in reset.
+   * - REQ-20
+     - About 50,000 cells, set by ``QUEUE_DEPTH`` between 2 and 6.
+   * - REQ-21
+     - A narrowed revision at 55% utilization, with the netlist equivalent to the
+       frozen RTL and north and south pins at their coordinates.
+
+Architecture
+============
+
+Block diagram
+-------------
+
+The block contains two channels and shared logic. Each channel has five units,
+listed in the following table, which also gives the module that holds each unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Unit
+     - Module
+     - Contents
+   * - Requestor front end
+     - ``dmc_frontend``
+     - Read and write queues of ``QUEUE_DEPTH`` entries for each requestor,
+       the write-data buffer's write port, bundle selection
+   * - Bundle scheduler
+     - ``dmc_scheduler``
+     - Frame counter, frame type choice, command tables, bank and row fields,
+       DFI command encoding, refresh and PHY update, commit of new settings
+   * - Write path
+     - ``dmc_write_path``
+     - Write-data buffer (two ``fakeregfile_128x64``), two (72,64) encoders,
+       DFI write data and masks
+   * - Read path
+     - ``dmc_read_path``
+     - DFI read capture, check-byte queue, two decoders, correction, status
+   * - Metadata cache
+     - ``dmc_metadata_cache``
+     - Two way macros (``fakeram7_64x256``), two tag macros (``fakeram7_64x21``),
+       LRU and pending bits, fill buffer, tag sweep
+
+The shared logic is ``dmc_channel_select`` (port registers and channel select),
+``dmc_read_return`` (the response muxes and port output registers) and
+``dmc_csr`` (the register port crossing and register file). The top level
+``betanzos_dmc`` holds two ``dmc_channel`` instances and the shared logic.
+SRAMs, clock gates and synchronizers sit behind wrappers (section 9 and 8).
+
+Address map
+-----------
+
+A request carries a 24-bit burst address (``rqN_req_addr``), in units of 32 bytes,
+inside the requestor's own space. Requestor r owns banks r and r+8 of both
+channels. The fields are shown in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Use
+   * - [0]
+     - channel
+     - 0 selects channel 0, 1 channel 1, so consecutive bursts alternate channels
+   * - [6:1]
+     - column
+     - burst column C, 0 to 63, in a 2 KB row
+   * - [7]
+     - half
+     - data bank r (0) or r+8 (1)
+   * - [23:8]
+     - row
+     - data row R, 0 to 57343; rows 57344 and up are the code-word region
+
+An address whose row is 57344 or above is an address error (section 4.5).
+
+The check bytes of the burst at data bank b, row R and column C are bytes
+4k to 4k+3 of the code-word line at bank b XOR 8, row 57344 + R/8 (integer
+division) and column 8·(R mod 8) + C/8, where k = C mod 8. The code-word region
+takes the top eighth of each bank, 8,192 rows, of which 7,168 are used.
+
+Command schedule
+================
+
+Device timing
+-------------
+
+The schedule is built for the device timing in the following table, in cycles
+of the 1.176 ns core clock, rounded up. The values are typed in from JESD209-5C,
+Low Power Double Data Rate 5 (LPDDR5/5X), section 7 (AC timing), for 16 Gb per
+channel at 6400 to 6800 MT/s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Parameter
+     - Value
+     - Cycles
+     - Note
+   * - tRCD
+     - 18 ns
+     - 16
+     - ACT-2 to column command
+   * - tRPpb
+     - 18 ns
+     - 16
+     - precharge to ACT
+   * - tRAS
+     - 42 ns
+     - 36
+     - ACT to precharge
+   * - tRRD
+     - 5 ns
+     - 5
+     - ACT to ACT, other bank
+   * - tFAW
+     - 20 ns
+     - 18
+     - four activations
+   * - tWR
+     - 34 ns
+     - 29
+     - end of write data to precharge
+   * - tRTP
+     - 7.5 ns
+     - 7
+     - read to precharge
+   * - tWTR
+     - 6.25 ns
+     - 6
+     - end of write data to read
+   * - tRFCab
+     - 280 ns
+     - 239
+     - all-bank refresh
+   * - tREFI
+     - 3.906 us
+     - 3321
+     - average refresh interval
+   * - tAAD
+     - 8 nCK
+     - 8
+     - ACT-1 to ACT-2, at most
+   * - RL, WL
+     - 20, 9 nCK
+     - 20, 9
+     - read and write latency
+   * - BL/n
+     - BL16
+     - 2
+     - one burst is two DFI cycles
+
+Every column command carries auto-precharge. A read's precharge starts at
+max(column + BL/n + tRTP, ACT + tRAS), a write's at
+max(column + WL + BL/n + tWR, ACT + tRAS), and the bank may be activated tRPpb
+later. A write follows a read column by at least RL + BL/n − WL + 3 = 16 cycles,
+and a read follows a write column by at least WL + BL/n + tWTR = 17 cycles.
+The table uses the device's single-group rules (one tCCD and one tWTR for all
+banks). Bank-group rules are not applied, and this is listed as an open item
+in the design review record.
+
+Frames and frame types
+----------------------
+
+Each channel runs frames of 96 cycles. Bundle s (slot s, 0 to 7) of a frame
+starts at frame cycle 12s and serves the requestor that the slot table gives
+for slot s. Channel 1 runs 6 cycles behind channel 0.
+
+Every frame has one type, which all its bundles share:
+
+* a read frame, in which each bundle reads one burst or is idle,
+* a write frame, in which each bundle writes one burst or is idle,
+* an idle frame, with no bundle, or
+* a maintenance frame (section 3.6).
+
+One command table for all read and write mixes in a frame cannot be built for
+this device: the activations of eight write bundles would have to fit between
+the write recovery of the previous frame and a 30-cycle write column window,
+which tFAW does not allow (design review record, DR-14). Frames of one
+direction remove the turnaround from inside the frame, and a frame type is
+chosen for each frame by the rule of section 3.5.
+
+Command tables
+--------------
+
+The commands of slot s in a read frame are given in the following table, in
+frame cycles. Activation a(j) for j = 0 to 15 is 0, 5, 10, 15, 20, 25, 30, 35,
+40, 45, 50, 55, 60, 65, 71 and 77.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Command
+     - Cycle
+     - Bank
+   * - ACT-1, ACT-2
+     - a(2s) − 1, a(2s); ACT-1 of slot 6 at 63
+     - code-word bank
+   * - ACT-1, ACT-2
+     - a(2s+1) − 1, a(2s+1); ACT-1 of slot 7 at 69 and 75
+     - data bank
+   * - RD (code word)
+     - 64 + 4s, only on a cache miss
+     - code-word bank
+   * - RD (data)
+     - 66 + 4s
+     - data bank
+
+The ACT-1 commands of a(13), a(14) and a(15) move to 63, 69 and 75 because read
+commands take 64, 70 and 76. The code word is read before the data, so the data
+beat is always the last DFI read beat of a bundle (DR-03).
+
+The commands of slot s in a write frame are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Command
+     - Cycle
+     - Bank
+   * - ACT-1, ACT-2
+     - 12s − 1, 12s
+     - data bank
+   * - ACT-1, ACT-2
+     - 12s + 5, 12s + 6
+     - code-word bank
+   * - WR
+     - 12s + 19
+     - data bank
+   * - MWR
+     - 12s + 25
+     - code-word bank
+
+An idle bundle issues none of its commands. A bundle with an address error
+(section 4.5) is idle on the DFI but still responds.
+
+Proof of the tables
+-------------------
+
+The tables hold every rule of section 3.1 for each of the four pairs of
+consecutive frame types (read then read, read then write, write then read,
+write then write), because a bundle's commands end before the second frame
+after its own. ``scripts/schedule_check.py`` checks the rules for all four pairs:
+one command per cycle, tAAD, tRCD, tRRD and tFAW over both frames, column
+spacing with both turnarounds, and, for each slot, that both banks are ready
+before the slot's next activation and that tRC holds. The run recorded in
+runs/schedule_check.txt prints ``SCHEDULE PASS``. The following table gives the
+tightest margins that it reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Rule
+     - Worst case
+     - Margin (cycles)
+   * - Write recovery before a read (tWR + tRPpb)
+     - slot 7, write then read
+     - 2
+   * - Read to write turnaround
+     - read frame then write frame
+     - 5
+   * - Write to read turnaround
+     - write frame then read frame
+     - 34
+   * - tRRD
+     - read frame, a(14) to a(15)
+     - 1
+   * - tFAW
+     - read frame, a(0) to a(4)
+     - 2
+   * - tRCD
+     - read frame slot 7, data
+     - 1
+
+Every bank pair is used by at most one bundle a frame, and a bundle's banks are
+ready at most 69 cycles into the next frame (write frame, slot 7), so every bank
+is free within one frame of its bundle.
+
+Frame type choice
+-----------------
+
+The type of frame f is chosen in frame cycle −4 (the fourth cycle before the
+frame starts), from the state of the channel's queues in that cycle, in this
+order:
+
+#. a commit is pending (section 3.8) and the previous frame was not idle: idle;
+#. the refresh count has reached the interval (section 3.6): maintenance;
+#. a read and a write are waiting in any queues of the channel: the opposite of
+   the type of the last read or write frame;
+#. only reads are waiting: read; only writes are waiting: write;
+#. nothing is waiting: idle.
+
+A request is waiting when it is at the head of its queue. A read frame takes, for
+each slot, the head of the read queue of the slot's requestor, and a write frame
+the head of its write queue. The request is taken in cycle a(2s) − 4 of a read
+frame or 12s − 4 of a write frame; a bundle whose queue is empty then is idle.
+With reads and writes waiting, each requestor therefore gets a read and a write
+bundle every two frames on each channel, and a head waits at most one frame for
+a frame of its type, plus maintenance and commit frames.
+
+Refresh and PHY update
+----------------------
+
+After every ``REFRESH.interval`` frames that are not maintenance frames (30 by
+default), the channel runs a maintenance period of four frames (384 cycles).
+In its cycle 72, when the last bank of the previous frame is ready, the
+scheduler issues an all-bank refresh (REF). The next activation is at cycle
+383 at the earliest (ACT-1 of the next frame), after tRFCab. The refresh interval
+is 34 frames, 3,264 cycles or 3.84 us, below tREFI. Refresh takes 4 of every 34
+frames (11.8%) of each channel.
+
+PHY update requests are served in maintenance periods. The DFI is idle from
+cycle 73 to cycle 380 of the period. When ``dfiN_phyupd_req`` is high in that
+window, ``dfiN_phyupd_ack`` is asserted in the next cycle and stays high until
+the request falls. If a request of either channel is still high in channel 0's
+maintenance cycle 374 (channel 1's cycle 368), both channels hold their frame
+counters until the cycle after both requests are low, and the channel whose
+request was late sets its sticky status bit ``phyupd_late``. Holding both keeps
+channel 1 exactly 6 cycles behind channel 0. A PHY used with this block must give
+tphyupd_resp of at least 36 frames (3,456 cycles) and end each update within
+300 cycles.
+
+DFI read and write timing
+-------------------------
+
+Write data for a WR or MWR at cycle t is driven with ``dfiN_wrdata_en`` in cycles
+t + WRLAT and t + WRLAT + 1, where WRLAT is ``TIMING.wrlat`` (tphy_wrlat, default
+9). Read data for an RD at cycle t is expected with ``dfiN_rddata_valid`` in
+cycles t + RDLAT and t + RDLAT + 1, where RDLAT is ``TIMING.rdlat`` (default 24,
+the device's RL of 20 and a PHY delay of 4). ``dfiN_rddata_en`` is asserted in
+cycles t + RDLAT − 4 and t + RDLAT − 3 (trddata_en = RDLAT − 4, tphy_rdlat = 4).
+Read data is sampled in the expected cycles. A beat whose ``dfiN_rddata_valid``
+is low gives the bundle an uncorrectable status.
+
+Commit of new settings
+----------------------
+
+A write to ``SLOT_TABLE`` or ``TIMING`` is held as pending. Each channel then
+runs idle frames until one whole idle frame has passed, and takes the new value
+at the start of the next frame. A read's data has returned and a write's data
+has left the DFI before that frame starts (the longest bundle ends at frame
+cycle 139 with RDLAT at its maximum of 40), so no bundle straddles two settings
+(DR-05, DR-06). Maintenance frames count as idle frames. A second write before the
+commit replaces the pending value.
+
+Datapaths
+=========
+
+SEC-DED code
+------------
+
+Each 64-bit word d[63:0] has one check byte c[7:0] of an extended Hamming code.
+Data bit i goes to code position p(i), the i-th position from 3 upward that is
+not a power of two (3, 5, 6, 7, 9, ..., 71). Check bit c[k], k = 0 to 6, is the
+XOR of the data bits whose position has bit k set. Check bit c[7] is the XOR of
+all 64 data bits and c[6:0].
+
+On a read the syndrome s[6:0] is the XOR of the received c[6:0] with c[6:0]
+computed from the received data, and q is the XOR of all 72 received bits. The
+outcome is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - q
+     - s
+     - Outcome
+   * - 0
+     - 0
+     - no error
+   * - 1
+     - any
+     - single error, corrected: the bit at position s (none when s is 0 or a
+       power of two, which are check bits); status corrected
+   * - 0
+     - not 0
+     - double error, data passed on uncorrected; status uncorrectable
+
+A burst's four check bytes are those of words 0 to 3, where word w is bits
+64w+63 to 64w of the 256-bit burst and beat 0 carries words 0 and 1.
+
+Write path
+----------
+
+A write bundle of slot s reads its burst from the write-data buffer in frame
+cycles 12s + 8 and 12s + 9, encodes both beats with the two encoders and holds
+the four check bytes. The metadata cache writes them into the hit line in cycle
+12s + 14. The data beats are read again from the buffer for the WR, and the MWR
+drives the 32-byte code-word line with the four bytes at offset 4k and all other
+bytes masked (``dfiN_wrdata_mask`` bit i high masks byte i of the beat). Check
+bytes are written to DRAM on every write, hit or miss, so the cache is write-through
+and an eviction needs no write-back.
+
+Read path
+---------
+
+The read path has the four stages of the following table. D is the cycle of the
+first data beat on the DFI, 66 + 4s + RDLAT in frame cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 22 50
+
+   * - Stage
+     - Cycle (beat 0)
+     - Place
+     - Work
+   * - R1
+     - D
+     - south edge
+     - DFI read data captured (470 ps input delay)
+   * - R2
+     - D + 1
+     - channel column
+     - check bytes selected from the check-byte queue, syndromes of both words
+   * - R3
+     - D + 2
+     - channel column
+     - correction, status, error event
+   * - R4
+     - D + 3
+     - north band
+     - response mux, port output register (645 ps output delay)
+
+Beat 1 follows one cycle behind, and the first response beat is at the port in
+cycle D + 4. The last DFI read beat of the bundle (data beat 1, cycle D + 1) is
+therefore 4 cycles before the last response beat (REQ-09).
+
+Each channel has a check-byte queue of eight entries, one per slot, because up
+to eight read bundles are in flight between their lookups and R2 (DR-02 and the
+second review's case 1). Entry s is written with the four bytes of the hit way in
+cycle 63 + 4s (hit) or from the code-word beat in cycle 65 + 4s + RDLAT (miss),
+and read in R2. The next write of entry s is at least 96 cycles later.
+
+Read latency
+------------
+
+The first response beat of slot s is at frame cycle 70 + 4s + RDLAT, which is
+70 + RDLAT − 8s cycles after the bundle starts (94 − 8s at the default RDLAT).
+A write bundle responds at the same frame cycle with one beat. The register
+``READ_LATENCY`` reports 70 + RDLAT for slot 0.
+
+Response status
+---------------
+
+The response status is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - ok
+     - no error
+   * - 1
+     - corrected
+     - a single error was corrected in at least one word, none uncorrectable
+   * - 2
+     - uncorrectable
+     - a double error in any word, or a missing DFI read beat
+   * - 3
+     - address error
+     - row 57344 or above; nothing was read or written
+
+Metadata cache
+==============
+
+Organization
+------------
+
+Each channel's cache has two ways of 64 lines. A line is one 32-byte code-word
+line. The set index is the code-word column (6 bits) XOR (requestor · 8), so the
+requestors of one channel spread over the sets. The tag is the requestor (3 bits),
+the code-word bank's half bit and data row bits [15:3], 17 bits. Each way's tag
+macro word holds the tag in [16:0], the valid bit in [17] and even parity over
+[17:0] in [18]; bits [20:19] are written 0 and not read. LRU and pending bits of
+each set are flip-flops.
+
+Port schedule
+-------------
+
+The way and tag macros are single-port, so each cycle has one fixed use, by its
+number modulo 4 in frame cycles of the channel:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle mod 4
+     - Use
+   * - 1
+     - lookup: both tags and both ways read at the set (cycle 61 + 4s in a read
+       frame, 12s + 1 in a write frame)
+   * - 2
+     - write update of the hit way (cycle 12s + 14 in a write frame)
+   * - 3
+     - fill of the victim way and its tag, from the fill buffer
+   * - 0
+     - tag sweep after reset, and invalidation of a tag with bad parity
+
+The tag read, the two-way compare and the hit decision take the cycle after the
+macro read, so the hit is known in cycle 63 + 4s, in time to issue or drop the
+code-word RD at 64 + 4s.
+
+Protocol
+--------
+
+The states of a line are invalid, valid and pending, and a set also holds an LRU
+bit. Each channel has eight fill trackers, one per slot, each holding the set,
+way and tag of the line that the slot's read miss allocated. A line is pending
+while a tracker holds it, and a pending way is never hit. The rules are:
+
+* A read lookup that hits a valid line uses its bytes. LRU points away from it.
+* A read lookup that misses allocates the LRU way if it is not pending, else the
+  other way if that is not pending, marks it pending with the new tag, and issues
+  the code-word RD. If both ways are pending it allocates nothing, and its own
+  code-word read still serves its decode.
+* A read lookup whose tag matches a pending line treats it as a miss without
+  allocation and fetches its own code word.
+* A fill writes the line and tag (valid) into its way and clears pending, unless
+  the fill has been cancelled.
+* A write lookup that hits a valid line writes the four new check bytes into it
+  (read-modify-write of the whole line) and makes it most recent. A write that
+  misses changes nothing in the cache.
+* A write lookup whose tag matches a pending line invalidates the line and cancels
+  its fill, since the fill would bring check bytes older than the write's.
+* A tag with bad parity at lookup is a miss for that way, the line is invalidated
+  in the next cycle whose number is 0 modulo 4, ``err_parity`` pulses and the
+  parity count increments.
+* After reset the sweep invalidates all 64 sets of both ways (cycles mod 4 = 0
+  and the other free slots), and the requestor ports stay not ready until it ends.
+
+A code-word line belongs to exactly one requestor, whose bundles on a channel are
+at least 36 cycles apart (a read frame followed by a write frame, slot 0). A fill
+is written by cycle 69 + 4s + RDLAT of its frame, before the next read lookup of
+the same slot (cycle 157 + 4s), for every RDLAT up to 40. Before a write lookup
+of the same slot in the next frame (cycle 97 + 12s) it is in time only for RDLAT
+up to 27 + 8s, and the pending rules above cover the rest. The Murphi models of section 5.4 check these rules.
+
+Model checking
+--------------
+
+Two Murphi models are kept in ``murphi/`` and run by ``make model``. The first
+models the messages (lookup, allocation, pending, fill, write update, eviction,
+parity error) on one set with two ways, three lines and two slots. The second
+models the bundle pipeline cycle by cycle with the check-byte queue, the fill
+buffer and the port schedule. Both check that cached check bytes equal the DRAM's,
+that no decode uses foreign check bytes, that no fill overwrites a newer write,
+and that no state deadlocks. Their results and what they leave out are in
+``murphi/README.rst``.
+
+Front end and return
+====================
+
+Port registers and channel select
+---------------------------------
+
+Each requestor port has one register stage for requests and one for responses.
+A read is one transfer; a write is two, the first carrying address, tag, write
+flag and bytes 0 to 15, the second bytes 16 to 31. ``rqN_req_ready`` is high only
+while the request register is empty, so a port takes at most one transfer every
+second cycle. Address bit 0 chooses the channel.
+
+Queues and order
+----------------
+
+Each requestor has a read queue and a write queue of ``QUEUE_DEPTH`` entries in
+each channel. A write's data goes to the write-data buffer, where requestor r owns
+bursts 8r to 8r + 7 of each channel, so ``QUEUE_DEPTH`` is at most 6 and the
+buffer needs no allocator. The buffer's write port takes one beat per cycle, with
+round-robin arbitration over the requestors. A request leaves its port register
+only when its queue has room and no entry of the other kind in the same channel's
+queues of that requestor has the same address. Reads may therefore pass writes
+and writes pass reads only at other addresses.
+
+Responses
+---------
+
+``dmc_read_return`` drives each requestor's response port from the two channels.
+A requestor has the same slot in both channels and channel 1 runs 6 cycles behind,
+so its two responses of one frame are 6 cycles apart and never overlap.
+
+Register port, resets and errors
+================================
+
+Register port crossing
+----------------------
+
+The register port is a four-phase request and acknowledge handshake on
+``reg_clk``. The register file is in the core domain. The crossing carries a
+request level from the ``reg_clk`` side and an acknowledge level back, each
+through a two-stage synchronizer, with address, write data and read data held
+stable while the level is high (qualified data). After either reset each side of
+the crossing starts disarmed, and arms itself only after it has seen the other
+side's level low.
+
+Error events
+------------
+
+``err_corrected[c]`` and ``err_uncorrectable[c]`` pulse for one cycle with the
+first response beat of a read on channel c whose status is corrected or
+uncorrectable. ``err_parity[c]`` pulses in the cycle after a lookup that found a
+tag with bad parity. The counts and the last error address are kept in the
+register file.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through a
+reset synchronizer in their own domain. All other flip-flops take the synchronized
+reset synchronously. Each port's ready and ``csr_ack`` are gated by the
+synchronizer output, which falls with the pin, so no transfer is accepted at the
+first edge of a reset (DR-08).
+
+The crossing is reset as one unit. Each domain has a crossing reset that is
+asserted asynchronously when either pin falls and released two edges of its own
+clock after both pins are high, so both sides are cleared by an edge of their own
+clock while the other is held. The effect of a reset of one domain alone is
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Reset
+     - Core domain
+     - Register domain
+   * - ``rst_n`` alone
+     - Queues, bundles, cache state and registers return to their reset values.
+       Requests and responses in flight are dropped. DFI init and the tag sweep
+       run again, and the ports are not ready until the sweep ends.
+     - The crossing is cleared. An access in progress is lost and never
+       acknowledged, and a new access starts only after ``csr_req`` has been low.
+   * - ``reg_rst_n`` alone
+     - Traffic continues and register values are kept. An access whose write
+       had not been performed is not performed.
+     - The crossing is cleared; ``csr_ack`` stays low until the first access after
+       the reset.
+
+Clocks and test
+===============
+
+Clocks and modes
+----------------
+
+``clk`` clocks all logic except the ``reg_clk`` side of the register port
+crossing. The modes are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Mode
+     - ``clk``
+     - ``reg_clk``
+     - Case analysis
+   * - func
+     - 1.176 ns
+     - 10 ns
+     - ``scan_en`` 0, ``test_mode`` 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` 1, ``test_mode`` 1
+   * - capture
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` 0, ``test_mode`` 1
+
+Clock gates
+-----------
+
+Integrated clock gates with a test enable (``dmc_clock_gate``) are placed on the
+queue entries, the write and read datapath registers and the fill buffer. In
+``shift`` and ``capture`` ``test_mode`` forces them on and takes the reset
+synchronizers out of the reset path (``dmc_reset_sync``).
+
+Scan
+----
+
+The RTL carries ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and
+``scan_out[15:0]``, with ``scan_out`` driven low. Sixteen chains, each within one
+clock domain, are stitched after placement, and no chain ends on a synchronizer's
+first stage.
+
+Memories
+========
+
+The twelve SRAMs are listed in the following table. Each sits behind a wrapper
+(``dmc_sram_*``) and has its own behavioural model in ``rtl/models/``, because the
+kit ships none that fits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 10 16 28
+
+   * - Use
+     - Kit cell
+     - Per channel
+     - Size (um)
+     - Organization
+   * - Write-data buffer
+     - ``fakeregfile_128x64`` (1R1W)
+     - 2
+     - 8.36 x 33.60
+     - 64 bursts, beat b of burst n at address 2n + b, one macro a 64-bit half
+   * - Cache way
+     - ``fakeram7_64x256`` (1RW)
+     - 2
+     - 33.25 x 46.80
+     - 64 code-word lines
+   * - Cache tag
+     - ``fakeram7_64x21`` (1RW)
+     - 2
+     - 5.51 x 11.20
+     - tag, valid and parity of 64 lines
+
+Macro area is 7,595 um². The kit gives only a typical view with a 218 ps clock
+to output, so timing adds a 10% derate on these cells, and every figure that rests
+on these views is an estimate.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.5 times as wide as tall. A trial outline of 228 um
+x 152 um is used until RTL freeze, when it is set so that utilization is 50%.
+Utilization is the area of standard cells (without fill and decap) and macros
+over the core area less the keep-out. The keep-out covers the south-west corner,
+a fifth of the width by a quarter of the height (45.6 um x 38 um in the trial
+outline), with no cells, wires or grid.
+
+Channel 0 takes the west half and channel 1 the east half, each stacked from the
+requestor ports in the north to the DFI in the south. The regions are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Region
+     - Place
+     - Contents
+   * - North band
+     - full width, top 17%
+     - port registers under their pin groups, channel select, response muxes
+   * - Cache spine
+     - centre, 0.17H to 0.80H
+     - four way macros, two stacked a channel; channel 0 R0 with pins west,
+       channel 1 MY with pins east
+   * - Channel columns
+     - either side of the spine
+     - queues (north), write and read paths (middle), scheduler, tag macros and
+       DFI registers (south)
+   * - Write-data buffers
+     - outer edge of each column, mid-height
+     - channel 0 on the west edge above the keep-out (MY, pins east), channel 1
+       on the east edge (R0, pins west)
+   * - Register block
+     - east, mid-height
+     - register port crossing, register file, error logic
+
+Pins are placed by side, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Interface
+     - Side
+     - Place
+   * - ``rqN_`` requestor ports
+     - north
+     - in eight groups, requestor 0 at the west, all west of 0.82 W
+   * - ``dfiN_`` DFI
+     - south
+     - between the keep-out and 0.82 W, channel 0 west of channel 1
+   * - ``clk``, ``rst_n``
+     - south
+     - next to the keep-out
+   * - ``csr_``, ``reg_clk``, ``reg_rst_n``, ``err_``
+     - east
+     - mid-height, toward the safety island
+   * - ``scan_``, ``test_mode``
+     - west
+     - above the keep-out
+
+North and south pins stay west of 0.82 W of the base outline, so that they are
+clear of the east tenth of both outlines, because their coordinates are kept in
+the narrowed one (DR-10). The north edge carries about 2,360 pins on 187 um,
+which needs pins on M5 and M7 at an average pitch of 79 nm.
+
+The power grid uses M1 and M2 rails, M5 and M6 straps, and M7 and M8 straps over
+the core, whose M8 straps are the block's supply pins. Macro grids connect the M4
+supply pins of each macro. The clock enters at ``clk`` next to the keep-out, and
+the tree is balanced over the whole die, because port registers on three edges
+must stay within the port skew limit. The macros' clock pins are sinks of the
+register tree from the start.
+
+Budgets
+=======
+
+Cell budget
+-----------
+
+The flip-flop budget at ``QUEUE_DEPTH`` 4 is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Group
+     - Flip-flops
+     - Note
+   * - Port registers (request and response)
+     - 2,400
+     - 8 x about 300
+   * - Queues (read and write, 27 bits an entry)
+     - 3,460
+     - 2 x 8 x 2 x 4 x 27
+   * - Check-byte queues, bundle descriptors
+     - 1,000
+     - both channels
+   * - Write and read datapath registers
+     - 3,000
+     - both channels
+   * - Scheduler, cache state, registers
+     - 1,200
+     - both channels
+
+Each step of ``QUEUE_DEPTH`` changes about 860 flip-flops. The cell count of each
+synthesis is reported in runs/, and ``QUEUE_DEPTH`` is set to come nearest
+50,000 cells.
+
+Cycle budget
+------------
+
+Each cycle at SS leaves about 1,050 ps for logic and wire after 35 ps of
+uncertainty, setup and skew. A macro read costs about 240 ps of that before its
+first gate. The stages that carry the most logic are the tag compare and hit
+decision (one cycle after the macro), the decoder syndrome (R2, a 37-input XOR
+tree after the capture register) and the correction (R3). The ports have
+645 ps or 470 ps of their cycle outside, so every port is registered directly
+behind its pin.
