@@ -615,10 +615,13 @@ while a tracker holds it, and a pending way is never hit. The rules are:
 * A fill writes the line and tag (valid) into its way and clears pending, unless
   the fill has been cancelled.
 * A write lookup that hits a valid line writes the four new check bytes into it
-  (read-modify-write of the whole line) and makes it most recent. A write that
-  misses changes nothing in the cache.
-* A write lookup whose tag matches a pending line invalidates the line and cancels
-  its fill, since the fill would bring check bytes older than the write's.
+  (read-modify-write of the whole line) and makes it most recent. The update in
+  cycle 12s + 14 writes the hit way without a new compare. A write that misses
+  changes nothing in the cache.
+* A write lookup whose tag matches a pending line cancels its fill, since the fill
+  would bring check bytes older than the write's. The line stays pending until its
+  code word arrives, and in that fill's cycle (3 modulo 4) the tag word of its way
+  is written invalid, because it still holds the evicted line.
 * A tag with bad parity at lookup is a miss for that way, the line is invalidated
   in the next cycle whose number is 0 modulo 4, ``err_parity`` pulses and the
   parity count increments.
@@ -630,7 +633,7 @@ at least 36 cycles apart (a read frame followed by a write frame, slot 0). A fil
 is written by cycle 69 + 4s + RDLAT of its frame, before the next read lookup of
 the same slot (cycle 157 + 4s), for every RDLAT up to 40. Before a write lookup
 of the same slot in the next frame (cycle 97 + 12s) it is in time only for RDLAT
-up to 27 + 8s, and the pending rules above cover the rest. The Murphi models of section 5.4 check these rules.
+up to 29 + 8s, and the pending rules above cover the rest. The Murphi models of section 5.4 check these rules.
 
 Model checking
 --------------
@@ -641,8 +644,16 @@ parity error) on one set with two ways, three lines and two slots. The second
 models the bundle pipeline cycle by cycle with the check-byte queue, the fill
 buffer and the port schedule. Both check that cached check bytes equal the DRAM's,
 that no decode uses foreign check bytes, that no fill overwrites a newer write,
-and that no state deadlocks. Their results and what they leave out are in
-``murphi/README.rst``.
+and that no state deadlocks. The runs of ``make model`` recorded in
+``murphi/README.rst`` explored 1,952,414 states (messages, two slots),
+426,500 (messages, three slots) and 19,153,962 (pipeline, slots 0 and 1 at their
+real frame cycles, RDLAT 12 to 40), with no error. The message model found two
+faults in the first rules, which the rules above now cover: a write update that
+met a way invalidated by a parity error in between (hence no second compare), and
+a cancelled fill that left the evicted line valid with stale bytes (hence the
+invalid tag word in the fill cycle). The README lists what the models leave out,
+among them slots 2 to 7 in the pipeline model, maintenance and commit frames, and
+the second channel.
 
 Front end and return
 ====================
@@ -709,8 +720,13 @@ first edge of a reset (DR-08).
 
 The crossing is reset as one unit. Each domain has a crossing reset that is
 asserted asynchronously when either pin falls and released two edges of its own
-clock after both pins are high, so both sides are cleared by an edge of their own
-clock while the other is held. The effect of a reset of one domain alone is
+clock after both pins are high. A short ``rst_n`` pulse can release the core side
+before the ``reg_clk`` side has seen an edge, so each side also starts disarmed:
+the core side arms once it has seen the request level low, and the ``reg_clk``
+side once ``csr_req`` has been low at an edge since the reset began and the
+acknowledge level is low. The level synchronizers are not reset, so that after a
+reset they carry real samples of the other side. Both clocks must run when the
+resets are released. The effect of a reset of one domain alone is
 given in the following table.
 
 .. list-table::

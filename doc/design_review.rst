@@ -1,0 +1,169 @@
+===================================
+Betanzos-DMC Design Review Record
+===================================
+
+.. sectnum::
+
+Findings
+========
+
+The architecture was reviewed against the requirements before design work, by
+working concrete cases through it, and again when the command schedule was
+built. The following table lists every fault that was shown with a failing case,
+its severity, the fix or the reason for none, and the test or run that covers it.
+Bench runs are named by their plusargs (``test=...``), as in the bench's
+verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Slots 1 to 3 read, write, read: one column offset per bundle cannot meet
+       read-to-write and write-to-read spacing at once, so the fixed latency fails
+       as soon as requestors mix.
+     - serious
+     - Frames of one direction, each with its own command table (specification,
+       sections 3.2 to 3.4), proven for all four pairs of frame types. DR-14 shows
+       why one table for all mixes cannot exist.
+     - ``scripts/schedule_check.py``; the device model's timing checks in every
+       bench run, on alternating frames in ``test=workload``
+   * - DR-02
+     - Bundle i parks its hit check bytes in one register, and bundles i+1 and
+       i+2 reload it before i reaches R2, so i decodes with foreign bytes.
+     - serious
+     - Check-byte queue of eight entries, one per slot (section 4.3).
+     - ``test=cache``: hits in adjacent slots with different check bytes and
+       single-bit errors
+   * - DR-03
+     - Code word after data: a miss reaches the port 6 cycles after its last data
+       beat, so a hit must wait as long and the 4-cycle return fails.
+     - serious
+     - The code-word RD comes before the data RD in every read bundle.
+     - goal ``bench_max_read_return_cycles`` (at most 4); the bench's assertion
+       that hit and miss latency per slot are equal
+   * - DR-04
+     - A goal on the workload's read return misses a 5-cycle corrected read in
+       another run.
+     - serious
+     - The goal is on the worst read of every run.
+     - the locked goal itself
+   * - DR-05
+     - Slots tied to banks: swapping slots 2 and 3 makes requestor 2 read
+       requestor 3's data without error; a mid-frame write gives one requestor two
+       bundles 12 cycles apart, under tRC.
+     - serious
+     - Requestor r owns banks r and r+8; only permutations are accepted; a new
+       table commits at a frame start after one idle frame in each channel.
+     - ``test=reconfig``
+   * - DR-06
+     - A timing write in traffic makes one requestor's two channels return in the
+       same cycles.
+     - serious
+     - ``TIMING`` is held pending and committed after one idle frame; the command
+       table is fixed in logic, so only the PHY latencies are registers, and
+       ``READ_LATENCY`` reports the committed latency.
+     - ``test=reconfig``
+   * - DR-07
+     - After an odd number of accesses, ``reg_rst_n`` alone clears one side's
+       toggle, and the other side replays a phantom access.
+     - serious
+     - Level handshake instead of toggles; the crossing is reset as one unit and
+       each side arms itself only after seeing the other's level low.
+     - ``test=reset_reg``, ``test=reset_core``
+   * - DR-08
+     - ``rst_n`` falls between edges while ``rq5_req_valid`` is high, the ready
+       flop resets only at the next edge, and the transfer is taken and lost.
+     - serious
+     - Each ready and ``csr_ack`` is gated by the reset synchronizer output,
+       which falls with the pin.
+     - ``test=reset_core``
+   * - DR-09
+     - The spine band of 91.2 um is shorter than two stacked ways and two tags
+       (104.8 um).
+     - serious
+     - Tags move to the south of each channel column; the spine is sized from the
+       way stack and its halo.
+     - floorplan check in CI; placement picture in runs/
+   * - DR-10
+     - North and south pins up to 205 um fall in the narrowed outline's east
+       tenth.
+     - serious
+     - North and south pins stay west of 0.82 W of the base outline.
+     - floorplan check (pin sides); the kept-pin comparison of the narrowed
+       revision, not built yet
+   * - DR-11
+     - The locked ceiling of 100,000 cells lets 150,000 synthesized cells pass.
+     - minor
+     - No change: the value is a ceiling against a runaway synthesis. The cell
+       count of each synthesis is reported against 50,000.
+     - cell count in runs/ and the README target table
+   * - DR-12
+     - A macro clock pin added to a leaf after the tree raises its slew to about
+       100 ps, above the kit's 60 ps.
+     - minor
+     - Macro clock pins are sinks of the register tree from the start.
+     - sign-off ``clocks`` check, not run yet (no clock tree so far)
+   * - DR-13
+     - Sign-off adds the stated macro power to the kit's own, about 66 mW against
+       28 mW.
+     - minor
+     - The stated figures stay; run-time macro views without power may be used if
+       the drop misses only through this.
+     - sign-off ``ir`` check, not run yet
+   * - DR-14
+     - Eight write bundles in one frame of a table that serves every mix: their
+       write columns share one window of at least 30 cycles, and each activation
+       must lie within 40 cycles before its column so that tWR and tRPpb end
+       before the slot's next activation. Sixteen activations then need 69 cycles
+       (tFAW, tRRD) but have 56. Choosing read or write per bundle instead needs
+       32 activation times at least 5 cycles apart in 96.
+     - serious
+     - Frames of one direction with the frame type rule of section 3.5. With reads
+       and writes waiting, each requestor gets a read and a write bundle every two
+       frames; with one kind waiting, every bundle.
+     - ``scripts/schedule_check.py``; ``test=workload`` (every bundle busy)
+   * - DR-15
+     - A fill of slot 7's code word lands after the same requestor's next lookup,
+       and a write in between is overwritten by the older fill; eight read lookups
+       precede slot 0's data, so four check-byte entries overflow.
+     - serious
+     - Eight check-byte entries by slot; a read of a pending line fetches its own
+       code word; a write to a pending line invalidates it and cancels the fill.
+     - ``test=cache`` (large ``TIMING.rdlat``); both Murphi models (``make model``)
+   * - DR-16
+     - After an odd number of accesses, a four-cycle ``rst_n`` pulse just after a
+       ``reg_clk`` edge lets the core side see the reg side's stale level and
+       replay the last write, and a second time when it clears.
+     - serious
+     - Crossing reset as one unit in both domains, asynchronous assertion held two
+       edges of each clock; each side disarmed until it sees the other's level
+       low.
+     - ``test=reset_reg``
+   * - DR-17
+     - With all queues full the PHY's update request is never acknowledged, since
+       the data bus is busy in every frame.
+     - serious
+     - Maintenance periods of four frames every 34 acknowledge updates in a
+       300-cycle idle window; an overrun holds both channels; the latency bound
+       includes maintenance.
+     - ``test=maintenance``
+   * - DR-18
+     - Above 3,200 MT/s the device runs bank-group timing (tCCD_L, tWTR_L); the
+       tables use one tCCD and one tWTR for all banks.
+     - serious
+     - Open. With bank-group spacing the read window of 30 cycles grows, and the
+       schedule must be rebuilt on the device's full rule set.
+     - not covered; listed as open in the README
+   * - DR-19
+     - ``dfiN_address`` carries the controller's command word, not the LPDDR5X CA
+       pin values that DFI 5.1 defines.
+     - minor
+     - Open as an integration item: the PHY wrapper translates a fixed table
+       (Interface Specification, section 2.4).
+     - not covered
