@@ -235,8 +235,11 @@ fixed translation. Every column command carries auto-precharge.
    * - REF
      - 5
      - all-bank refresh; other bits 0
+   * - PRE
+     - 6
+     - [10:7] bank, precharge of one bank
 
-Unused bits are 0. Codes 6 and 7 are not used.
+Unused bits are 0. Code 7 is not used.
 
 Register port
 -------------
@@ -307,8 +310,8 @@ cycle of ``clk`` per event.
    * - ``err_parity``
      - out
      - 2
-     - bit k: a lookup on channel k found a tag with bad parity, in the cycle
-       after the lookup's compare
+     - bit k: a lookup on channel k found a tag with bad parity, in frame cycle
+       L + 3, where L is the lookup cycle (61 + 4s or 12s + 1)
 
 Operation
 =========
@@ -358,7 +361,7 @@ maintenance frames follow.
 A bundle's DFI commands are those of the command tables of the specification
 (section 3.3), with bank r or r+8 (r the requestor), row and column from the
 address map. A read bundle issues its code-word RD only when the metadata cache
-misses. The DFI write data, masks and read data timing are those of the
+misses, and a PRE of the code-word bank in cycle P(s) when it hits. The DFI write data, masks and read data timing are those of the
 specification (section 3.7).
 
 Responses

@@ -283,21 +283,29 @@ frame cycles. Activation a(j) for j = 0 to 15 is 0, 5, 10, 15, 20, 25, 30, 35,
      - Cycle
      - Bank
    * - ACT-1, ACT-2
-     - a(2s) − 1, a(2s); ACT-1 of slot 6 at 63
+     - a(2s) − 1, a(2s)
      - code-word bank
    * - ACT-1, ACT-2
-     - a(2s+1) − 1, a(2s+1); ACT-1 of slot 7 at 69 and 75
+     - a(2s+1) − 1, a(2s+1)
      - data bank
    * - RD (code word)
-     - 64 + 4s, only on a cache miss
+     - 64 + 4s, on a cache miss
+     - code-word bank
+   * - PRE
+     - P(s), on a cache hit
      - code-word bank
    * - RD (data)
      - 66 + 4s
      - data bank
 
-The ACT-1 commands of a(13), a(14) and a(15) move to 63, 69 and 75 because read
-commands take 64, 70 and 76. The code word is read before the data, so the data
-beat is always the last DFI read beat of a bundle (DR-03).
+The ACT-1 commands of a(13) (slot 6, data), a(14) (slot 7, code word) and a(15)
+(slot 7, data) move to 63, 69 and 75, because read commands take 64, 70 and 76.
+The code word is read before the data, so the data beat is always the last DFI
+read beat of a bundle (DR-03). On a hit the code-word bank has been opened long
+before the hit is known (cycle 63 + 4s), and it is closed by a precharge instead
+of the code-word RD. P(s) for slots 0 to 7 is 67, 73, 79, 81, 83, 87, 97 and 109,
+the first free command cycles after the hit that also meet tRAS; those of slots 6
+and 7 fall into the next frame.
 
 The commands of slot s in a write frame are given in the following table.
 
@@ -354,13 +362,16 @@ tightest margins that it reports.
      - write frame then read frame
      - 34
    * - tRRD
-     - read frame, a(14) to a(15)
-     - 1
+     - read frame, every activation 5 cycles after the last
+     - 0
    * - tFAW
      - read frame, a(0) to a(4)
      - 2
    * - tRCD
      - read frame slot 7, data
+     - 1
+   * - tRAS before the PRE of a hit
+     - read frame slot 5
      - 1
 
 Every bank pair is used by at most one bundle a frame, and a bundle's banks are
@@ -374,10 +385,10 @@ The type of frame f is chosen in frame cycle −4 (the fourth cycle before the
 frame starts), from the state of the channel's queues in that cycle, in this
 order:
 
-#. a commit is pending (section 3.8) and the previous frame was not idle: idle;
 #. the refresh count has reached the interval (section 3.6): maintenance;
+#. a commit is pending (section 3.8): idle;
 #. a read and a write are waiting in any queues of the channel: the opposite of
-   the type of the last read or write frame;
+   the type of the last read or write frame (read, if there was none);
 #. only reads are waiting: read; only writes are waiting: write;
 #. nothing is waiting: idle.
 
@@ -401,9 +412,11 @@ is 34 frames, 3,264 cycles or 3.84 us, below tREFI. Refresh takes 4 of every 34
 frames (11.8%) of each channel.
 
 PHY update requests are served in maintenance periods. The DFI is idle from
-cycle 73 to cycle 380 of the period. When ``dfiN_phyupd_req`` is high in that
-window, ``dfiN_phyupd_ack`` is asserted in the next cycle and stays high until
-the request falls. If a request of either channel is still high in channel 0's
+cycle 73 to cycle 380 of the period. When ``dfiN_phyupd_req`` is high between
+cycle 73 and the hold check (cycle 374 of channel 0, 368 of channel 1),
+``dfiN_phyupd_ack`` is asserted in the next cycle and stays high until the
+request falls. A request that rises after the hold check waits for the next
+maintenance period, because nothing would hold the frames for it. If a request of either channel is still high in channel 0's
 maintenance cycle 374 (channel 1's cycle 368), both channels hold their frame
 counters until the cycle after both requests are low, and the channel whose
 request was late sets its sticky status bit ``phyupd_late``. Holding both keeps
@@ -427,8 +440,9 @@ Commit of new settings
 ----------------------
 
 A write to ``SLOT_TABLE`` or ``TIMING`` is held as pending. Each channel then
-runs idle frames until one whole idle frame has passed, and takes the new value
-at the start of the next frame. A read's data has returned and a write's data
+runs idle frames, and takes the pending value in frame cycle 90 of an idle or
+maintenance frame, for use from the next frame. No bundle runs in that frame,
+and every bundle of the frames before has ended by its cycle 90. A read's data has returned and a write's data
 has left the DFI before that frame starts (the longest bundle ends at frame
 cycle 139 with RDLAT at its maximum of 40), so no bundle straddles two settings
 (DR-05, DR-06). Maintenance frames count as idle frames. A second write before the
@@ -475,7 +489,9 @@ Write path
 ----------
 
 A write bundle of slot s reads its burst from the write-data buffer in frame
-cycles 12s + 8 and 12s + 9, encodes both beats with the two encoders and holds
+cycles 12s + 8 and 12s + 9 (12s + 11 and 12s + 12 when WRLAT is 2 to 4 or 14 to
+16, where the reads for the DFI take the buffer's read port in those cycles),
+encodes both beats with the two encoders and holds
 the four check bytes. The metadata cache writes them into the hit line in cycle
 12s + 14. The data beats are read again from the buffer for the WR, and the MWR
 drives the 32-byte code-word line with the four bytes at offset 4k and all other

@@ -4,6 +4,8 @@
 # =============================================================================
 """Checks the read-frame and write-frame command tables of the specification
 against the device timing rules, for every pair of consecutive frame types.
+A read bundle's code-word bank closes either by its RD (miss) or by its PRE
+(hit), so both are placed and both are checked.
 
 Usage: schedule_check.py [TABLE.json]
 
@@ -30,6 +32,7 @@ WR_TO_RD = T["WL"] + T["BL"] + T["tWTR"]
 def spec_tables():
     read_act = [0, 5, 10, 15, 20, 25, 30, 35, 40, 45, 50, 55, 60, 65, 71, 77]
     read_act1 = {13: 63, 14: 69, 15: 75}
+    read_pre = [67, 73, 79, 81, 83, 87, 97, 109]
     read = {}
     write = {}
     for slot in range(8):
@@ -40,6 +43,7 @@ def spec_tables():
                      read_act1.get(second, read_act[second] - 1)],
             "act2": [read_act[first], read_act[second]],
             "col": [64 + 4 * slot, 66 + 4 * slot],
+            "pre": read_pre[slot],
         }
         write[slot] = {
             "act1": [12 * slot - 1, 12 * slot + 5],
@@ -58,6 +62,8 @@ def bank_ready(kind, bundle):
         else:
             precharge = max(col + T["BL"] + T["tRTP"], act + T["tRAS"])
         ready = max(ready, precharge + T["tRP"])
+    if "pre" in bundle:
+        ready = max(ready, bundle["pre"] + T["tRP"])
     return ready
 
 
@@ -74,6 +80,11 @@ def check(tables):
             for act2, col in zip(bundle["act2"], bundle["col"]):
                 if col - act2 < T["tRCD"]:
                     errors.append(f"{kind} slot {slot}: column at {col} is under tRCD after ACT-2 at {act2}")
+            if "pre" in bundle:
+                if bundle["pre"] - bundle["act2"][0] < T["tRAS"]:
+                    errors.append(f"{kind} slot {slot}: PRE at {bundle['pre']} is under tRAS after ACT-2 at {bundle['act2'][0]}")
+                if bundle["pre"] <= bundle["col"][0]:
+                    errors.append(f"{kind} slot {slot}: PRE at {bundle['pre']} before the hit is known")
 
     # Rules between consecutive frames of each pair of types
     for first, second in itertools.product("RW", repeat=2):
@@ -87,6 +98,8 @@ def check(tables):
                     commands.append((cycle + base, "ACT-2"))
                 for cycle in bundle["col"]:
                     commands.append((cycle + base, "RD" if kind == "R" else "WR"))
+                if "pre" in bundle:
+                    commands.append((bundle["pre"] + base, "PRE"))
         name = f"{first}->{second}"
 
         # command bus

@@ -1,0 +1,27 @@
+// =============================================================================
+// fakeram7_64x21.v : behavioural model of the 64x21 1RW macro
+// =============================================================================
+
+module fakeram7_64x21 (
+  output reg  [20:0]  rd_out,
+  input  wire [5:0]   addr_in,
+  input  wire         we_in,
+  input  wire [20:0]  wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [20:0] memory [0:63];
+
+  // A write replaces the word. rd_out keeps its previous value on a write
+  // cycle and while ce_in is low.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      else
+        rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
