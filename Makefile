@@ -6,7 +6,7 @@ SHELL  := /bin/bash
 CONFIG := signoff/betanzos_dmc.toml
 JOBS   ?= 8
 
-.PHONY: ci bench mutants schedule floorplan-check-selftest model synth floorplan place ci-place signoff clean
+.PHONY: ci bench mutants schedule floorplan-check-selftest scan-check fourstate-check own-checks model synth floorplan place ci-place signoff clean
 
 # CI: specification checks, bench and mutants, flow through global placement
 ci: schedule floorplan-check-selftest
@@ -28,6 +28,18 @@ schedule:
 floorplan-check-selftest:
 	$(MAKE) -f flow/flow.mk floorplan-check-selftest
 
+# Scan shift through every chain of the placed netlist; the broken chain must fail
+scan-check:
+	python3 scripts/scan_shift_sim.py
+	python3 scripts/scan_shift_sim.py --netlist tests/cases/scan_bad_netlist.v --chains tests/cases/scan_bad_chains.txt --expect-chains 2 | grep -q "^ERROR chain 1 breaks after"
+
+# No control output unknown after reset (Icarus); the bad synchronizer must fail
+fourstate-check:
+	scripts/fourstate_sim.sh
+	scripts/fourstate_sim.sh tests/cases/fourstate_bad_reset_sync.sv | grep -q "^UNKNOWN dfi0_reset_n"
+
+own-checks: schedule floorplan-check-selftest fourstate-check scan-check
+
 # Murphi models of the metadata cache (outside CI)
 model:
 	$(MAKE) -C murphi model
@@ -39,6 +51,7 @@ synth floorplan place ci-place:
 # Full sign-off run of every check
 signoff:
 	$(MAKE) -f flow/flow.mk place
+	$(MAKE) own-checks
 	signoff run $(CONFIG) -j $(JOBS)
 
 clean:

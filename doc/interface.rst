@@ -336,7 +336,8 @@ two cycles. Once ``rqN_req_valid`` is high it must stay high, with the transfer
 unchanged, until it is taken.
 
 Address bit 0 selects the channel. Each requestor has a read queue and a write
-queue of ``QUEUE_DEPTH`` entries in each channel. A request leaves the port
+queue of ``QUEUE_DEPTH`` entries in each channel; ``QUEUE_DEPTH`` is 2 in this
+revision. A request leaves the port
 register for its queue once the queue has room and no request of the other kind
 of the same requestor in the same channel's queues has the same address. While
 a request waits in the register, ``rqN_req_ready`` stays low.

@@ -954,9 +954,11 @@ The flip-flop budget at ``QUEUE_DEPTH`` 4 is given in the following table.
      - 1,200
      - both channels
 
-Each step of ``QUEUE_DEPTH`` changes about 860 flip-flops. The cell count of each
-synthesis is reported in runs/, and ``QUEUE_DEPTH`` is set to come nearest
-50,000 cells.
+Each step of ``QUEUE_DEPTH`` changes about 860 flip-flops. The first synthesis
+(runs/synth_queue_depth.rst) gave 67,228 cells at ``QUEUE_DEPTH`` 4, 61,671 at 3
+and 56,710 at 2, about 5,000 cells a step. ``QUEUE_DEPTH`` is therefore 2, the
+legal value nearest the estimate of 50,000, and the design is 13% above it. The
+flip-flop budget above was made for 4 entries.
 
 Cycle budget
 ------------

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module betanzos_dmc #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 2
 ) (
   // Clocks, resets and test
   input  logic         clk,

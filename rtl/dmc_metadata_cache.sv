@@ -255,8 +255,10 @@ module dmc_metadata_cache (
   logic [1:0] update_entry;
   logic       update_now;
 
-  assign update_now = update_valid && tick && frame_cycle inside {7'd2,  7'd14, 7'd26, 7'd38,
-                                                                  7'd50, 7'd62, 7'd74, 7'd86};
+  assign update_now = update_valid && tick && (frame_cycle == 7'd2  || frame_cycle == 7'd14 ||
+                                               frame_cycle == 7'd26 || frame_cycle == 7'd38 ||
+                                               frame_cycle == 7'd50 || frame_cycle == 7'd62 ||
+                                               frame_cycle == 7'd74 || frame_cycle == 7'd86);
 
   always_ff @(posedge clk) begin
     if (rst)

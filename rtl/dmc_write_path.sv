@@ -51,7 +51,8 @@ module dmc_write_path (
   logic       late_encode;
   logic [6:0] write_cycle;
 
-  assign late_encode = active_wrlat inside {6'd2, 6'd3, 6'd4, 6'd14, 6'd15, 6'd16};
+  assign late_encode = active_wrlat == 6'd2  || active_wrlat == 6'd3  || active_wrlat == 6'd4 ||
+                       active_wrlat == 6'd14 || active_wrlat == 6'd15 || active_wrlat == 6'd16;
   assign write_cycle = (frame_cycle >= 7'(active_wrlat)) ? frame_cycle - 7'(active_wrlat)
                                                          : frame_cycle + 7'd96 - 7'(active_wrlat);
 

@@ -127,14 +127,20 @@ def trace_chains(block):
         return False
 
     def through_buffers(net):
-        # Nets behind port buffers
+        # The net and every net behind buffers on it, as repair and port
+        # buffering leave them
         nets = [net]
-        for iterm in net.getITerms():
-            inst = iterm.getInst()
-            if iterm.isInputSignal() and inst.getMaster().getName().startswith("BUF"):
-                output = inst.findITerm("Y").getNet()
-                if output is not None:
-                    nets.append(output)
+        names = {net.getName()}
+        for current in nets:
+            if len(nets) > 64:
+                break
+            for iterm in current.getITerms():
+                inst = iterm.getInst()
+                if iterm.isInputSignal() and re.match(r"^(BUF|HB)", inst.getMaster().getName()):
+                    output = inst.findITerm("Y").getNet()
+                    if output is not None and output.getName() not in names:
+                        names.add(output.getName())
+                        nets.append(output)
         return nets
 
     scan_flops = [inst for inst in block.getInsts() if re.match(r"^SDF[HL]x", inst.getMaster().getName())]

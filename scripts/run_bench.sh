@@ -32,7 +32,8 @@ while IFS= read -r line; do
   timeout 120 "$build/obj/betanzos_dmc_tb" $line +period_ns=1.176 > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  last=$(tail -n 1 "$log")
+  # Verilator prints its own summary after $finish
+  last=$(sed -n '/^- .*Verilog \$finish/q;/^- S i m u l a t i o n/q;p' "$log" | tail -n 1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" "$log"; then
     verdict=PASS
   else
