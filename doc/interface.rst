@@ -322,7 +322,7 @@ Start-up
 After the core reset is released, ``dfiN_reset_n`` is high and ``dfiN_init_start``
 is high until the PHY raises ``dfiN_init_complete``. The tag sweep takes 64
 cycles. The requestor ports are not ready before the sweep has ended. Channel 0's
-first frame starts 8 cycles after the first cycle in which the sweep has ended
+first frame starts 11 cycles after the first cycle in which the sweep has ended
 and both ``dfiN_init_complete`` are high, and channel 1's 6 cycles after that.
 
 Requests

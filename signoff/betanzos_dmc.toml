@@ -41,3 +41,22 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# Ports that the specification's budgets leave open
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# Drive and load of every port
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4

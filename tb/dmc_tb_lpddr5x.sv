@@ -1,0 +1,898 @@
+// =============================================================================
+// dmc_tb_lpddr5x.sv : LPDDR5X channel model and command table checks
+// =============================================================================
+
+module dmc_tb_lpddr5x #(
+  parameter int CHANNEL = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         dfi_cs,
+  input  logic [13:0]  dfi_address,
+  input  logic         dfi_wrdata_en,
+  input  logic [127:0] dfi_wrdata,
+  input  logic [15:0]  dfi_wrdata_mask,
+  input  logic         dfi_reset_n
+);
+
+  import dmc_reference_model::*;
+  import dmc_tb_pkg::*;
+
+  // ===========================================================================
+  // Bank state
+  // ===========================================================================
+
+  bit     bank_open [16];
+  int     bank_row [16];
+  longint bank_activated [16];
+  longint bank_ready [16];
+  longint last_act2;
+  longint act2_history [$];
+  longint last_read_column;
+  longint last_write_column;
+  longint last_refresh;
+  int     refreshes;
+  longint device_start;
+
+  bit     act1_waiting;
+  int     act1_bank;
+  int     act1_row_high;
+  longint act1_cycle;
+  longint act1_bundle;
+  bit     act1_code_word;
+
+  // ===========================================================================
+  // Bundles
+  // ===========================================================================
+
+  typedef struct {
+    longint       frame;
+    int           slot;
+    int           requestor;
+    bit           write;
+    bit [5:0]     seen;
+    int           cw_bank;
+    int           cw_row;
+    int           cw_column;
+    int           data_bank;
+    int           data_row;
+    int           data_column;
+    logic [255:0] cw_line;
+    int           request_id;
+    bit           checked;
+  } bundle_t;
+
+  bundle_t bundles [longint];
+
+  typedef struct {
+    longint command_cycle;
+    longint frame;
+    int     beat;
+    longint bundle;
+    bit     code_word;
+  } capture_t;
+
+  capture_t captures [$];
+
+  // ===========================================================================
+  // Frame tracking
+  // ===========================================================================
+
+  longint      next_frame = 0;
+  longint      frames_to_check [$];
+  bit          was_reset = 1'b1;
+  longint      lock_frame = 0;
+  bit          grid_tentative;
+  longint      maintenance_end;
+  bit          maintenance_frame [longint];
+  frame_kind_t last_kind;
+  bit          overdue_reported;
+  bit          precharge_reported;
+
+  function automatic longint bundle_key(longint frame, int slot);
+    return frame * 8 + slot;
+  endfunction
+
+  function automatic string position_name(position_t position);
+    case (position)
+      POS_CW_ACT1:     return "code-word ACT-1";
+      POS_CW_ACT2:     return "code-word ACT-2";
+      POS_DATA_ACT1:   return "data ACT-1";
+      POS_DATA_ACT2:   return "data ACT-2";
+      POS_CW_COLUMN:   return "code-word column";
+      default:         return "data column";
+    endcase
+  endfunction
+
+  // ===========================================================================
+  // Reset of the device and of the bench view
+  // ===========================================================================
+
+  task automatic clear_device();
+    for (int bank = 0; bank < 16; bank++) begin
+      bank_open[bank] = 1'b0;
+      bank_activated[bank] = -1000;
+      bank_ready[bank] = 0;
+    end
+    last_act2 = -1000;
+    act2_history.delete();
+    last_read_column = -1000;
+    last_write_column = -1000;
+    last_refresh = -1000;
+    act1_waiting = 1'b0;
+    captures.delete();
+    bundles.delete();
+    maintenance_frame.delete();
+    maintenance_end = -1;
+    refresh_frames[CHANNEL] = 0;
+    last_kind = FRAME_NONE;
+    grid_tentative = 1'b0;
+    overdue_reported = 1'b0;
+    precharge_reported = 1'b0;
+    refreshes = 0;
+    device_start = -1;
+  endtask
+
+  initial clear_device();
+
+  // ===========================================================================
+  // Timing rules
+  // ===========================================================================
+
+  // Device timing violations stop the run at once
+  task automatic violation(string what);
+    $error("BENCH FAIL cycle %0d channel %0d: %s", cycle, CHANNEL, what);
+  endtask
+
+  task automatic check_any_command(string name);
+    if (cycle < last_refresh + T_RFCAB)
+      violation($sformatf("%s %0d cycles after REF, inside tRFCab", name, cycle - last_refresh));
+    if (act1_waiting && cycle - act1_cycle > T_AAD)
+      violation($sformatf("ACT-1 of bank %0d at %0d has no ACT-2 within tAAD", act1_bank, act1_cycle));
+  endtask
+
+  task automatic check_activation(int bank);
+    if (bank_open[bank])
+      violation($sformatf("ACT-2 to bank %0d, which is open", bank));
+    if (cycle < bank_ready[bank])
+      violation($sformatf("ACT-2 to bank %0d at %0d, before precharge and tRPpb end at %0d",
+                                  bank, cycle, bank_ready[bank]));
+    if (cycle - bank_activated[bank] < T_RC)
+      violation($sformatf("ACT-2 to bank %0d only %0d cycles after its last, under tRC",
+                                  bank, cycle - bank_activated[bank]));
+    if (cycle - last_act2 < T_RRD)
+      violation($sformatf("ACT-2 to bank %0d only %0d cycles after the last ACT-2, under tRRD",
+                                  bank, cycle - last_act2));
+    if (act2_history.size() >= 4 && cycle - act2_history[act2_history.size() - 4] < T_FAW)
+      violation($sformatf("fifth ACT-2 within tFAW, first at %0d",
+                                  act2_history[act2_history.size() - 4]));
+    act2_history.push_back(cycle);
+    if (act2_history.size() > 4) void'(act2_history.pop_front());
+    last_act2 = cycle;
+    bank_open[bank] = 1'b1;
+    bank_activated[bank] = cycle;
+  endtask
+
+  task automatic check_column(int bank, bit write);
+    longint precharge;
+    if (!bank_open[bank]) begin
+      violation($sformatf("column command to bank %0d, which is not open", bank));
+      return;
+    end
+    if (cycle - bank_activated[bank] < T_RCD)
+      violation($sformatf("column to bank %0d %0d cycles after ACT-2, under tRCD",
+                                  bank, cycle - bank_activated[bank]));
+    if (write) begin
+      if (cycle - last_write_column < BURST_CYCLES)
+        violation("write columns closer than BL/n");
+      if (cycle - last_read_column < READ_TO_WRITE)
+        violation($sformatf("write %0d cycles after a read column, need %0d",
+                                    cycle - last_read_column, READ_TO_WRITE));
+      last_write_column = cycle;
+      precharge = cycle + DEVICE_WL + BURST_CYCLES + T_WR;
+    end else begin
+      if (cycle - last_read_column < BURST_CYCLES)
+        violation("read columns closer than BL/n");
+      if (cycle - last_write_column < WRITE_TO_READ)
+        violation($sformatf("read %0d cycles after a write column, need %0d",
+                                    cycle - last_write_column, WRITE_TO_READ));
+      last_read_column = cycle;
+      precharge = cycle + BURST_CYCLES + T_RTP;
+    end
+    if (precharge < bank_activated[bank] + T_RAS) precharge = bank_activated[bank] + T_RAS;
+    bank_ready[bank] = precharge + T_RPPB;
+    bank_open[bank] = 1'b0;
+  endtask
+
+  task automatic check_refresh();
+    for (int bank = 0; bank < 16; bank++)
+      if (bank_open[bank] || cycle < bank_ready[bank])
+        violation($sformatf("REF while bank %0d is not ready (ready at %0d)", bank, bank_ready[bank]));
+    refreshes++;
+    if (device_start >= 0 && (cycle - device_start) / T_REFI > refreshes + 8)
+      violation($sformatf("%0d REF in %0d cycles, more than 8 behind tREFI", refreshes, cycle - device_start));
+    last_refresh = cycle;
+  endtask
+
+  // ===========================================================================
+  // Phase lock and table position of a command
+  // ===========================================================================
+
+  function automatic longint expected_first_frame(output longint low, output longint high);
+    longint ready = init_complete_cycle[0] > init_complete_cycle[1] ? init_complete_cycle[0] : init_complete_cycle[1];
+    longint sweep_low = reset_release_cycle + SWEEP_CYCLES;
+    longint sweep_high = reset_release_cycle + SWEEP_CYCLES + 6;
+    low  = (sweep_low > ready ? sweep_low : ready) + FIRST_FRAME_DELAY - 1 + CHANNEL * CHANNEL_OFFSET;
+    high = (sweep_high > ready ? sweep_high : ready) + FIRST_FRAME_DELAY + 2 + CHANNEL * CHANNEL_OFFSET;
+    return low;
+  endfunction
+
+  task automatic lock_phase(longint frame);
+    longint low;
+    longint high;
+    longint first;
+    grid[CHANNEL] = frame;
+    phase_locked[CHANNEL] = 1'b1;
+    void'(expected_first_frame(low, high));
+    first = frame;
+    while (first - FRAME_CYCLES >= low) first -= FRAME_CYCLES;
+    if (first < low || first > high)
+      fail(CHANNEL, -1, $sformatf("first frame starts at %0d, the start-up rule gives %0d to %0d", first, low, high));
+    first_frame[CHANNEL] = first;
+    next_frame = first;
+    frames_to_check.delete();
+    lock_frame = frame;
+    device_start = first;
+    note($sformatf("channel %0d frames start at %0d (locked on the frame at %0d)", CHANNEL, first, frame));
+  endtask
+
+  // Finds the bundle of a command; returns 0 when no table position fits
+  function automatic bit place_command(position_t position, int requestor, bit allow_read, bit allow_write,
+                                       output longint frame, output int slot, output bit write);
+    logic [31:0] tables [3];
+    int          table_count = 0;
+    tables[table_count++] = committed[CHANNEL].slot_table;
+    if (previous[CHANNEL].slot_table != committed[CHANNEL].slot_table)
+      tables[table_count++] = previous[CHANNEL].slot_table;
+    if (pending_valid[CHANNEL]) tables[table_count++] = pending_setting[CHANNEL].slot_table;
+    for (int pass = 0; pass < 2; pass++)
+      for (int index = 0; index < table_count; index++)
+        for (int kind = 0; kind < 2; kind++) begin
+          bit          is_write = kind == 1;
+          int          candidate_slot = requestor_slot(tables[index], requestor);
+          longint      start;
+          longint      key;
+          logic [31:0] frame_table;
+          bit          uses_pending;
+          if ((is_write && !allow_write) || (!is_write && !allow_read)) continue;
+          start = cycle - table_position(is_write, candidate_slot, position);
+          if (!on_grid(CHANNEL, start)) continue;
+          frame_table = setting_of(CHANNEL, start).slot_table;
+          uses_pending = pending_valid[CHANNEL] && tables[index] == pending_setting[CHANNEL].slot_table &&
+                         tables[index] != frame_table;
+          if (tables[index] != frame_table && !(uses_pending && may_commit(CHANNEL, start))) continue;
+          key = bundle_key(start, candidate_slot);
+          if (bundles.exists(key)) begin
+            if (bundles[key].write != is_write || bundles[key].seen[position]) continue;
+          end else begin
+            if (pass == 0) continue;
+            if (position != (is_write ? POS_DATA_ACT1 : POS_CW_ACT1)) continue;
+          end
+          if (uses_pending) commit_at(CHANNEL, start);
+          frame = start;
+          slot = candidate_slot;
+          write = is_write;
+          return 1'b1;
+        end
+    return 1'b0;
+  endfunction
+
+  // Grid after a PHY update hold is an estimate until the next command
+  function automatic bit place_tentative(position_t position, int requestor, bit allow_read, bit allow_write,
+                                         output longint frame, output int slot, output bit write);
+    longint base = grid[CHANNEL];
+    for (int delta = -3; delta <= 3; delta++) begin
+      grid[CHANNEL] = base + delta;
+      if (place_command(position, requestor, allow_read, allow_write, frame, slot, write)) begin
+        next_frame += delta;
+        maintenance_end += delta;
+        grid_tentative = 1'b0;
+        note($sformatf("channel %0d frame grid after the update hold moved by %0d", CHANNEL, delta));
+        return 1'b1;
+      end
+    end
+    grid[CHANNEL] = base;
+    return 1'b0;
+  endfunction
+
+  task automatic attach(position_t position, int bank, string name, bit allow_read, bit allow_write,
+                        output longint key);
+    int     requestor = bank % 8;
+    longint frame;
+    int     slot;
+    bit     write;
+    bit     placed;
+    key = -1;
+    if (!phase_locked[CHANNEL]) begin
+      // The first command after start-up opens a bundle: code-word ACT-1 of a read or data ACT-1 of a write
+      if (position == POS_CW_ACT1) begin
+        slot = requestor_slot(committed[CHANNEL].slot_table, requestor);
+        lock_phase(cycle - read_position(slot, POS_CW_ACT1));
+      end else if (position == POS_DATA_ACT1) begin
+        slot = requestor_slot(committed[CHANNEL].slot_table, requestor);
+        lock_phase(cycle - write_position(slot, POS_DATA_ACT1));
+      end else begin
+        fail(CHANNEL, -1, $sformatf("first command after start-up is a %s", name));
+        return;
+      end
+    end
+    placed = place_command(position, requestor, allow_read, allow_write, frame, slot, write);
+    if (!placed && grid_tentative) placed = place_tentative(position, requestor, allow_read, allow_write, frame, slot, write);
+    if (!placed) begin
+      fail(CHANNEL, requestor_slot(committed[CHANNEL].slot_table, requestor),
+           $sformatf("%s to bank %0d (requestor %0d) is not at a table cycle of any bundle", name, bank, requestor));
+      return;
+    end
+    key = bundle_key(frame, slot);
+    if (!bundles.exists(key)) begin
+      bundle_t fresh;
+      longint  fkey = frame_key(CHANNEL, frame);
+      fresh = '{default: '0};
+      fresh.frame = frame;
+      fresh.slot = slot;
+      fresh.requestor = slot_requestor(setting_of(CHANNEL, frame).slot_table, slot);
+      fresh.write = write;
+      fresh.request_id = -1;
+      fresh.cw_column = -1;
+      bundles[key] = fresh;
+      frame_busy[fkey] = (frame_busy.exists(fkey) ? frame_busy[fkey] : 8'h00) | 8'(1 << slot);
+      if (frame_kind.exists(fkey) && frame_kind[fkey] != (write ? FRAME_WRITE : FRAME_READ))
+        fail(CHANNEL, slot, $sformatf("frame at %0d mixes read and write bundles", frame));
+      frame_kind[fkey] = write ? FRAME_WRITE : FRAME_READ;
+      if (fresh.requestor != requestor)
+        fail(CHANNEL, slot, $sformatf("bank %0d in the slot of requestor %0d", bank, fresh.requestor));
+    end
+    begin
+      bundle_t updated = bundles[key];
+      updated.seen[position] = 1'b1;
+      bundles[key] = updated;
+    end
+  endtask
+
+  // ===========================================================================
+  // Requests served by bundles
+  // ===========================================================================
+
+  function automatic int match_request(int requestor, bit write, logic [23:0] address, int slot, longint take);
+    foreach (pending_ids[requestor][CHANNEL][write][i]) begin
+      int id = pending_ids[requestor][CHANNEL][write][i];
+      if (requests[id].served || requests[id].address_error) continue;
+      if (requests[id].address != address) begin
+        fail(CHANNEL, slot, $sformatf("%s bundle of requestor %0d serves address %06h, the head of its queue is %06h",
+                                      write ? "write" : "read", requestor, address, requests[id].address));
+        return -1;
+      end
+      foreach (pending_ids[requestor][CHANNEL][!write][j]) begin
+        int other = pending_ids[requestor][CHANNEL][!write][j];
+        if (!requests[other].served && requests[other].address == address &&
+            requests[other].port_cycle < requests[id].port_cycle)
+          fail(CHANNEL, slot, $sformatf("%s of %06h passes an older %s of the same address",
+                                        write ? "write" : "read", address, write ? "read" : "write"));
+      end
+      if (requests[id].port_cycle + 2 > take)
+        fail(CHANNEL, slot, $sformatf("request taken by the port at %0d is served by a bundle that takes at %0d",
+                                      requests[id].port_cycle, take));
+      requests[id].served = 1'b1;
+      requests[id].served_cycle = take;
+      requests[id].slot = slot;
+      return id;
+    end
+    fail(CHANNEL, slot, $sformatf("%s bundle of requestor %0d at %06h without a request in its queue",
+                                  write ? "write" : "read", requestor, address));
+    return -1;
+  endfunction
+
+  task automatic check_parity(longint lookup, int parity);
+    bit found = 1'b0;
+    if (parity == 0) return;
+    foreach (parity_pulses[CHANNEL][i])
+      if (parity_pulses[CHANNEL][i] >= lookup + 1 && parity_pulses[CHANNEL][i] <= lookup + 3) begin
+        parity_pulses[CHANNEL].delete(i);
+        found = 1'b1;
+        break;
+      end
+    if (parity == 1 && !found)
+      fail(CHANNEL, -1, $sformatf("no err_parity pulse after the lookup at %0d of a tag with bad parity", lookup));
+  endtask
+
+  task automatic serve_read(longint key);
+    bundle_t      bundle = bundles[key];
+    logic [23:0]  address = make_address(CHANNEL, bundle.data_bank, bundle.data_row, bundle.data_column);
+    longint       take = bundle.frame + take_cycle(1'b0, bundle.slot);
+    int           rdlat = setting_of(CHANNEL, bundle.frame).rdlat;
+    int           id = match_request(bundle.requestor, 1'b0, address, bundle.slot, take);
+    bit           hit = !bundle.seen[POS_CW_COLUMN];
+    longint       line = line_key(CHANNEL, bundle.cw_bank, bundle.cw_row, code_word_column(bundle.data_row, bundle.data_column));
+    longint       lookup = bundle.frame + lookup_cycle(1'b0, bundle.slot);
+    int           set_index = CHANNEL * 64 + cache_set(bundle.requestor, code_word_column(bundle.data_row, bundle.data_column));
+    int           expected;
+    int           parity;
+    logic [31:0]  check;
+    logic [255:0] corrected;
+    logic [1:0]   status;
+    response_t    response;
+
+    cache_lookup(CHANNEL, set_index, line, 1'b0, lookup, hit,
+                 bundle.frame + 66 + 4 * bundle.slot + rdlat, bundle.frame + 69 + 4 * bundle.slot + rdlat,
+                 expected, parity);
+    check_parity(lookup, parity);
+    if (trace) $display("BENCH TRACE cycle %0d: channel %0d read of %06h set %0d line %0h %s, model %0d",
+                        cycle, CHANNEL, address, set_index, line, hit ? "hit" : "miss", expected);
+    if (hit) cache_hits[CHANNEL]++;
+    else cache_misses[CHANNEL]++;
+    if (expected == 0 && hit)
+      fail(CHANNEL, bundle.slot, $sformatf("read of %06h hits a code-word line that the cache cannot hold valid", address));
+    if (expected == 1 && !hit)
+      fail(CHANNEL, bundle.slot, $sformatf("read of %06h fetches a code-word line that is valid in the cache", address));
+
+    if (hit) begin
+      if (!shadow.exists(line)) begin
+        fail(CHANNEL, bundle.slot, $sformatf("read of %06h hits a line not read since reset", address));
+        check = '0;
+      end else begin
+        check = shadow[line][32 * check_offset(bundle.data_column) +: 32];
+      end
+    end else begin
+      check = bundle.cw_line[32 * check_offset(bundle.data_column) +: 32];
+    end
+    if (id < 0) return;
+    bundles[key].request_id = id;
+    requests[id].frame = bundle.frame;
+
+    burst_decode(memory_read(CHANNEL, bundle.data_bank, bundle.data_row, bundle.data_column), check, corrected, status);
+    if (requests[id].image_known && status != STATUS_UNCORRECTABLE && corrected != requests[id].image)
+      fail(CHANNEL, bundle.slot, $sformatf("device burst at %06h is not the last data written by port %0d",
+                                           address, bundle.requestor));
+    response = '{default: '0};
+    response.request_id = id;
+    response.channel = CHANNEL;
+    response.frame = bundle.frame;
+    response.slot = bundle.slot;
+    response.write = 1'b0;
+    response.ready = 1'b1;
+    response.data = status == STATUS_UNCORRECTABLE ?
+                    memory_read(CHANNEL, bundle.data_bank, bundle.data_row, bundle.data_column) : corrected;
+    response.status = status;
+    response.check_data = 1'b1;
+    response.hit = hit;
+    scheduled[bundle.requestor].push_back(response);
+  endtask
+
+  task automatic serve_write(longint key);
+    bundle_t     bundle = bundles[key];
+    logic [23:0] address = make_address(CHANNEL, bundle.data_bank, bundle.data_row, bundle.data_column);
+    longint      take = bundle.frame + take_cycle(1'b1, bundle.slot);
+    int          id = match_request(bundle.requestor, 1'b1, address, bundle.slot, take);
+    longint      line = line_key(CHANNEL, code_word_bank(bundle.data_bank), code_word_row(bundle.data_row),
+                                 code_word_column(bundle.data_row, bundle.data_column));
+    longint      lookup = bundle.frame + lookup_cycle(1'b1, bundle.slot);
+    int          set_index = CHANNEL * 64 + cache_set(bundle.requestor, code_word_column(bundle.data_row, bundle.data_column));
+    int          expected;
+    int          parity;
+    response_t   response;
+
+    cache_lookup(CHANNEL, set_index, line, 1'b1, lookup, 1'b0, 0, 0, expected, parity);
+    check_parity(lookup, parity);
+    if (id < 0) return;
+    bundles[key].request_id = id;
+    requests[id].frame = bundle.frame;
+    response = '{default: '0};
+    response.request_id = id;
+    response.channel = CHANNEL;
+    response.frame = bundle.frame;
+    response.slot = bundle.slot;
+    response.write = 1'b1;
+    response.ready = 1'b1;
+    response.status = STATUS_OK;
+    response.check_data = 1'b1;
+    scheduled[bundle.requestor].push_back(response);
+  endtask
+
+  // ===========================================================================
+  // Write data capture
+  // ===========================================================================
+
+  task automatic capture_beat();
+    capture_t     entry;
+    bundle_t      bundle;
+    int           wrlat;
+    logic [255:0] expected_data;
+    logic [31:0]  check_bytes;
+    int           offset;
+    if (captures.size() == 0) begin
+      fail(CHANNEL, -1, "dfi_wrdata_en without a write command");
+      return;
+    end
+    entry = captures.pop_front();
+    wrlat = int'(cycle - entry.command_cycle) - entry.beat;
+    if (!settle_wrlat(CHANNEL, entry.frame, wrlat))
+      fail(CHANNEL, -1, $sformatf("write data beat %0d %0d cycles after its command, WRLAT is %0d",
+                                  entry.beat, wrlat + entry.beat, setting_of(CHANNEL, entry.frame).wrlat));
+    if (!bundles.exists(entry.bundle)) return;
+    bundle = bundles[entry.bundle];
+    if (bundle.request_id < 0) return;
+    expected_data = requests[bundle.request_id].data;
+    if (!entry.code_word) begin
+      if (dfi_wrdata !== expected_data[128*entry.beat +: 128])
+        fail(CHANNEL, bundle.slot, $sformatf("write data beat %0d of %06h is %032h, expected %032h", entry.beat,
+                                             requests[bundle.request_id].address, dfi_wrdata,
+                                             expected_data[128*entry.beat +: 128]));
+      memory_write_beat(CHANNEL, bundle.data_bank, bundle.data_row, bundle.data_column, entry.beat, dfi_wrdata, '0);
+      return;
+    end
+    offset = 4 * check_offset(bundle.data_column);
+    check_bytes = burst_check_bytes(expected_data);
+    for (int i = 0; i < 16; i++) begin
+      int  line_byte = 16 * entry.beat + i;
+      bit  open = line_byte >= offset && line_byte < offset + 4;
+      if (dfi_wrdata_mask[i] !== !open)
+        fail(CHANNEL, bundle.slot, $sformatf("MWR mask of line byte %0d is %b", line_byte, dfi_wrdata_mask[i]));
+      else if (open && dfi_wrdata[8*i +: 8] !== check_bytes[8*(line_byte - offset) +: 8])
+        fail(CHANNEL, bundle.slot, $sformatf("MWR check byte %0d of %06h is %02h, the code gives %02h",
+                                             line_byte - offset, requests[bundle.request_id].address,
+                                             dfi_wrdata[8*i +: 8], check_bytes[8*(line_byte - offset) +: 8]));
+    end
+    memory_write_beat(CHANNEL, bundle.cw_bank, bundle.cw_row, bundle.cw_column, entry.beat, dfi_wrdata, dfi_wrdata_mask);
+    begin
+      longint line = line_key(CHANNEL, bundle.cw_bank, bundle.cw_row, bundle.cw_column);
+      if (shadow.exists(line)) begin
+        logic [255:0] cached = shadow[line];
+        for (int i = 0; i < 16; i++)
+          if (!dfi_wrdata_mask[i]) cached[128*entry.beat + 8*i +: 8] = dfi_wrdata[8*i +: 8];
+        shadow[line] = cached;
+      end
+    end
+  endtask
+
+  // ===========================================================================
+  // Commands
+  // ===========================================================================
+
+  task automatic push_read_beats(longint key, bit code_word, int bank, int row, int column);
+    logic [255:0] burst = memory_read(CHANNEL, bank, row, column);
+    read_beat_t   beat;
+    if (code_word) begin
+      longint line = line_key(CHANNEL, bank, row, column);
+      bundles[key].cw_line = burst;
+      shadow[line] = burst;
+    end
+    for (int index = 0; index < 2; index++) begin
+      beat.command_cycle = cycle;
+      beat.frame = bundles[key].frame;
+      beat.beat = index;
+      beat.request_id = -1;
+      beat.code_word = code_word;
+      beat.data = burst[128*index +: 128];
+      read_beats[CHANNEL].push_back(beat);
+    end
+  endtask
+
+  task automatic command();
+    logic [2:0] code = dfi_address[13:11];
+    int         bank = int'(dfi_address[10:7]);
+    longint     key;
+    if (trace) $display("BENCH TRACE cycle %0d: channel %0d command %0d bank %0d address %04h",
+                        cycle, CHANNEL, code, bank, dfi_address);
+    case (code)
+      CMD_ACT1: begin
+        bit code_word_row_flag = dfi_address[6:0] >= 7'(CODE_WORD_ROW >> 9);
+        check_any_command("ACT-1");
+        if (act1_waiting)
+          violation($sformatf("ACT-1 to bank %0d while ACT-1 to bank %0d waits for its ACT-2", bank, act1_bank));
+        attach(code_word_row_flag ? POS_CW_ACT1 : POS_DATA_ACT1, bank, "ACT-1", 1'b1, 1'b1, key);
+        act1_waiting = 1'b1;
+        act1_bank = bank;
+        act1_row_high = int'(dfi_address[6:0]);
+        act1_cycle = cycle;
+        act1_bundle = key;
+        act1_code_word = code_word_row_flag;
+      end
+      CMD_ACT2: begin
+        int row;
+        check_any_command("ACT-2");
+        if (dfi_address[10:9] != 0) fail(CHANNEL, -1, "ACT-2 with unused bits set");
+        if (!act1_waiting) begin
+          violation("ACT-2 without ACT-1");
+          return;
+        end
+        act1_waiting = 1'b0;
+        row = (act1_row_high << 9) | int'(dfi_address[8:0]);
+        check_activation(act1_bank);
+        bank_row[act1_bank] = row;
+        attach(act1_code_word ? POS_CW_ACT2 : POS_DATA_ACT2, act1_bank, "ACT-2", 1'b1, 1'b1, key);
+        if (key != act1_bundle && key >= 0 && act1_bundle >= 0)
+          fail(CHANNEL, -1, "ACT-2 and its ACT-1 belong to different bundles");
+        if (key < 0) return;
+        if (act1_code_word) begin
+          bundles[key].cw_bank = act1_bank;
+          bundles[key].cw_row = row;
+        end else begin
+          bundles[key].data_bank = act1_bank;
+          bundles[key].data_row = row;
+        end
+      end
+      CMD_RD, CMD_WR, CMD_MWR: begin
+        bit code_word = bank_row[bank] >= CODE_WORD_ROW;
+        bit write = code != CMD_RD;
+        int column = int'(dfi_address[5:0]);
+        string name = code == CMD_RD ? "RD" : code == CMD_WR ? "WR" : "MWR";
+        check_any_command(name);
+        if (dfi_address[6] != 0) fail(CHANNEL, -1, $sformatf("%s with unused bit 6 set", name));
+        if (code == CMD_WR && code_word) fail(CHANNEL, -1, "WR to a code-word row");
+        if (code == CMD_MWR && !code_word) fail(CHANNEL, -1, "MWR to a data row");
+        check_column(bank, write);
+        attach(code_word ? POS_CW_COLUMN : POS_DATA_COLUMN, bank, name, !write, write, key);
+        if (key < 0) return;
+        if (code_word) begin
+          bundles[key].cw_column = column;
+          if (bank != bundles[key].cw_bank) fail(CHANNEL, bundles[key].slot, "code-word column to another bank than its ACT");
+        end else begin
+          bundles[key].data_column = column;
+          if (bank != bundles[key].data_bank) fail(CHANNEL, bundles[key].slot, "data column to another bank than its ACT");
+        end
+        if (code == CMD_RD) begin
+          push_read_beats(key, code_word, bank, bank_row[bank], column);
+          if (!code_word) begin
+            serve_read(key);
+            foreach (read_beats[CHANNEL][i])
+              if (read_beats[CHANNEL][i].command_cycle == cycle) read_beats[CHANNEL][i].request_id = bundles[key].request_id;
+          end
+        end else begin
+          if (code == CMD_WR) serve_write(key);
+          for (int beat = 0; beat < 2; beat++)
+            captures.push_back('{command_cycle: cycle, frame: bundles[key].frame, beat: beat,
+                                 bundle: key, code_word: code_word});
+        end
+      end
+      CMD_REF: begin
+        check_any_command("REF");
+        if (dfi_address[10:0] != 0) fail(CHANNEL, -1, "REF with other bits set");
+        if (!phase_locked[CHANNEL]) lock_phase(cycle - REFRESH_CYCLE);
+        else if (grid_tentative && !on_grid(CHANNEL, cycle - REFRESH_CYCLE)) begin
+          for (int delta = -3; delta <= 3; delta++)
+            if (on_grid(CHANNEL, cycle - REFRESH_CYCLE - delta)) begin
+              grid[CHANNEL] += delta;
+              next_frame += delta;
+              maintenance_end += delta;
+            end
+          grid_tentative = 1'b0;
+        end
+        if (!on_grid(CHANNEL, cycle - REFRESH_CYCLE))
+          fail(CHANNEL, -1, "REF is not at cycle 72 of a frame");
+        check_refresh();
+      end
+      // Code 6 is not a command of the interface. It is failed once and then
+      // applied as a per-bank precharge so that later checks still see true bank state.
+      3'd6: begin
+        check_any_command("code 6");
+        if (!precharge_reported)
+          fail(CHANNEL, -1, $sformatf("command code 6 to bank %0d, which the command word does not define", bank));
+        precharge_reported = 1'b1;
+        if (!bank_open[bank]) fail(CHANNEL, -1, $sformatf("code 6 to bank %0d, which is not open", bank));
+        else if (cycle < bank_activated[bank] + T_RAS)
+          violation($sformatf("code 6 to bank %0d %0d cycles after ACT-2, under tRAS", bank, cycle - bank_activated[bank]));
+        bank_open[bank] = 1'b0;
+        bank_ready[bank] = cycle + T_RPPB;
+      end
+      default: fail(CHANNEL, -1, $sformatf("unused command code %0d", code));
+    endcase
+  endtask
+
+  // ===========================================================================
+  // Bundle completion
+  // ===========================================================================
+
+  task automatic finish_bundles();
+    foreach (bundles[key]) begin
+      bundle_t bundle = bundles[key];
+      if (bundle.checked) begin
+        if (cycle > bundle.frame + 260) bundles.delete(key);
+        continue;
+      end
+      if (cycle <= bundle.frame + bundle_end(bundle.write, bundle.slot)) continue;
+      bundles[key].checked = 1'b1;
+      bundles_checked++;
+      for (int position = 0; position < 6; position++) begin
+        if (!bundle.write && position == POS_CW_COLUMN) continue;
+        if (!bundle.seen[position])
+          fail(CHANNEL, bundle.slot, $sformatf("%s bundle of frame %0d has no %s",
+                                               bundle.write ? "write" : "read", bundle.frame,
+                                               position_name(position_t'(position))));
+      end
+      if (bundle.cw_bank != code_word_bank(bundle.data_bank))
+        fail(CHANNEL, bundle.slot, $sformatf("code-word bank %0d for data bank %0d", bundle.cw_bank, bundle.data_bank));
+      if (bundle.cw_row != code_word_row(bundle.data_row))
+        fail(CHANNEL, bundle.slot, $sformatf("code-word row %0d for data row %0d", bundle.cw_row, bundle.data_row));
+      if (bundle.cw_column >= 0 && bundle.cw_column != code_word_column(bundle.data_row, bundle.data_column))
+        fail(CHANNEL, bundle.slot, $sformatf("code-word column %0d for data row %0d column %0d",
+                                             bundle.cw_column, bundle.data_row, bundle.data_column));
+    end
+  endtask
+
+  // ===========================================================================
+  // Frame rules
+  // ===========================================================================
+
+  // Head of a queue that is certainly waiting at cycle when
+  function automatic bit head_waiting(int requestor, bit write, longint when);
+    foreach (history_ids[requestor][CHANNEL][write][i]) begin
+      int id = history_ids[requestor][CHANNEL][write][i];
+      if (requests[id].served && requests[id].served_cycle < when) continue;
+      if (requests[id].responded && !requests[id].served) continue;
+      return requests[id].port_cycle <= when - 10 && requests[id].older_unserved < 2 &&
+             !requests[id].conflict;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit nothing_queued(bit write, longint when);
+    for (int requestor = 0; requestor < 8; requestor++)
+      foreach (history_ids[requestor][CHANNEL][write][i]) begin
+        int id = history_ids[requestor][CHANNEL][write][i];
+        if (requests[id].port_cycle > when - 2) continue;
+        if (requests[id].served && requests[id].served_cycle < when) continue;
+        return 1'b0;
+      end
+    return 1'b1;
+  endfunction
+
+  function automatic string kind_name(frame_kind_t kind);
+    case (kind)
+      FRAME_READ:  return "read";
+      FRAME_WRITE: return "write";
+      default:     return "idle";
+    endcase
+  endfunction
+
+  task automatic check_frame(longint frame);
+    longint      key = frame_key(CHANNEL, frame);
+    bit [7:0]    busy = frame_busy.exists(key) ? frame_busy[key] : 8'h00;
+    frame_kind_t observed = frame_kind.exists(key) ? frame_kind[key] : FRAME_NONE;
+    longint      decision = frame - 4;
+    bit          reads_waiting = 1'b0;
+    bit          writes_waiting = 1'b0;
+    bit          reads_none;
+    bit          writes_none;
+    frame_kind_t expected;
+    logic [31:0] slot_table = setting_of(CHANNEL, frame).slot_table;
+
+    if (maintenance_frame.exists(key)) begin
+      if (busy != 0) fail(CHANNEL, -1, $sformatf("bundles in the maintenance frame at %0d", frame));
+      return;
+    end
+
+    if (figure_from >= 0 && frame >= figure_from && frame + FRAME_CYCLES <= figure_to) begin
+      figure_frames[CHANNEL]++;
+      figure_bytes[CHANNEL] += 32 * $countones(busy);
+    end
+
+    if (frame <= lock_frame || decision < rules_quiet_until[CHANNEL] || frame < reset_release_cycle + 200) begin
+      if (observed != FRAME_NONE) last_kind = observed;
+      return;
+    end
+    frames_checked++;
+
+    for (int requestor = 0; requestor < 8; requestor++) begin
+      reads_waiting |= head_waiting(requestor, 1'b0, decision);
+      writes_waiting |= head_waiting(requestor, 1'b1, decision);
+    end
+    reads_none = nothing_queued(1'b0, decision);
+    writes_none = nothing_queued(1'b1, decision);
+
+    if (observed == FRAME_READ && reads_none)
+      fail(CHANNEL, -1, $sformatf("read frame at %0d while no read can be waiting at its decision", frame));
+    if (observed == FRAME_WRITE && writes_none)
+      fail(CHANNEL, -1, $sformatf("write frame at %0d while no write can be waiting at its decision", frame));
+    if ((reads_waiting && writes_waiting && last_kind != FRAME_NONE) || (reads_waiting && writes_none) ||
+        (writes_waiting && reads_none) || (reads_none && writes_none))
+      type_decisions++;
+    if (reads_waiting && writes_waiting && last_kind != FRAME_NONE) begin
+      expected = last_kind == FRAME_READ ? FRAME_WRITE : FRAME_READ;
+      if (observed != expected)
+        fail(CHANNEL, -1, $sformatf("frame at %0d is %s with reads and writes waiting after a %s frame",
+                                    frame, kind_name(observed), kind_name(last_kind)));
+    end else if (reads_waiting && writes_none && observed != FRAME_READ)
+      fail(CHANNEL, -1, $sformatf("frame at %0d is %s with only reads waiting", frame, kind_name(observed)));
+    else if (writes_waiting && reads_none && observed != FRAME_WRITE)
+      fail(CHANNEL, -1, $sformatf("frame at %0d is %s with only writes waiting", frame, kind_name(observed)));
+
+    if (observed != FRAME_NONE) begin
+      bit write = observed == FRAME_WRITE;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        int requestor = slot_requestor(slot_table, slot);
+        longint take = frame + take_cycle(write, slot);
+        take_checks++;
+        if (head_waiting(requestor, write, take)) certain_heads++;
+        if (!busy[slot] && head_waiting(requestor, write, take))
+          fail(CHANNEL, slot, $sformatf("%s bundle of requestor %0d idle while its queue head waits since %0d",
+                                        kind_name(observed), requestor, take));
+      end
+      last_kind = observed;
+    end
+  endtask
+
+  // Refresh schedule, seen at cycle 73 of each frame
+  task automatic frame_started(longint frame);
+    longint key = frame_key(CHANNEL, frame);
+    if (frame < maintenance_end) return;
+    if (last_refresh == frame + REFRESH_CYCLE) begin
+      // An idle frame for a commit comes before maintenance, which then starts a frame later
+      bit commit_near = frame - FRAME_CYCLES < rules_quiet_until[CHANNEL];
+      if (!refresh_allowed(CHANNEL, refresh_frames[CHANNEL]) &&
+          !(commit_near && refresh_allowed(CHANNEL, refresh_frames[CHANNEL] - 1)))
+        fail(CHANNEL, -1, $sformatf("maintenance after %0d frames, REFRESH.interval is %0d",
+                                    refresh_frames[CHANNEL], refresh_interval[CHANNEL]));
+      if (commit_certain(CHANNEL, frame - 4) && !frame_idle(CHANNEL, frame - FRAME_CYCLES))
+        fail(CHANNEL, -1, $sformatf("maintenance starts at %0d after a busy frame while a commit is pending, %s",
+                                    frame, "where the idle frame for the commit comes first"));
+      refresh_taken(CHANNEL);
+      maintenance_start[CHANNEL] = frame;
+      maintenance_end = frame + MAINTENANCE_CYCLES;
+      for (int index = 0; index < 4; index++)
+        maintenance_frame[frame_key(CHANNEL, frame + FRAME_CYCLES * index)] = 1'b1;
+      refresh_frames[CHANNEL] = 0;
+      overdue_reported = 1'b0;
+      return;
+    end
+    refresh_frames[CHANNEL]++;
+    if (refresh_frames[CHANNEL] > refresh_limit(CHANNEL) + (frame - FRAME_CYCLES < rules_quiet_until[CHANNEL] ? 1 : 0) &&
+        !overdue_reported) begin
+      fail(CHANNEL, -1, $sformatf("no maintenance after %0d frames, REFRESH.interval is %0d",
+                                  refresh_frames[CHANNEL] - 1, refresh_interval[CHANNEL]));
+      overdue_reported = 1'b1;
+    end
+  endtask
+
+  // ===========================================================================
+  // Cycle
+  // ===========================================================================
+
+  always @(posedge clk) begin
+    if (!dfi_reset_n) begin
+      if (!was_reset) clear_device();
+      was_reset = 1'b1;
+      if (dfi_cs) fail(CHANNEL, -1, "command while dfi_reset_n is low");
+    end else if (!reset_settling()) begin
+      was_reset = 1'b0;
+      if (dfi_cs) command();
+      else if (act1_waiting && cycle - act1_cycle > T_AAD) begin
+        violation($sformatf("ACT-1 of bank %0d at %0d has no ACT-2 within tAAD", act1_bank, act1_cycle));
+        act1_waiting = 1'b0;
+      end
+      if (dfi_wrdata_en) capture_beat();
+      if (captures.size() > 0 && cycle > captures[0].command_cycle + 26 + captures[0].beat) begin
+        fail(CHANNEL, -1, $sformatf("no write data for the command at %0d", captures[0].command_cycle));
+        void'(captures.pop_front());
+      end
+      finish_bundles();
+
+      if (phase_locked[CHANNEL]) begin
+        if (hold_shift[CHANNEL] != 0) begin
+          grid[CHANNEL] += hold_shift[CHANNEL];
+          next_frame += hold_shift[CHANNEL];
+          maintenance_end += hold_shift[CHANNEL];
+          hold_shift[CHANNEL] = 0;
+          grid_tentative = 1'b1;
+        end
+        while (next_frame + REFRESH_CYCLE + 1 <= cycle) begin
+          frame_started(next_frame);
+          frames_to_check.push_back(next_frame);
+          next_frame += FRAME_CYCLES;
+        end
+        while (frames_to_check.size() > 0 && frames_to_check[0] + 170 <= cycle)
+          check_frame(frames_to_check.pop_front());
+      end
+    end
+  end
+
+endmodule
