@@ -1,0 +1,114 @@
+# =============================================================================
+# config.mk : ORFS settings of betanzos_dmc by stage
+# =============================================================================
+
+PROJECT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+HOOKS        := $(PROJECT_HOME)/flow/hooks
+
+export DESIGN_NAME     = betanzos_dmc
+export DESIGN_NICKNAME = betanzos_dmc
+export PLATFORM        = asap7
+export NUM_CORES      ?= 8
+
+# =============================================================================
+# Design and constraints
+# =============================================================================
+
+# QUEUE_DEPTH must equal the default in rtl/betanzos_dmc.sv, because sign-off
+# elaborates the RTL without parameters and compares it with the netlist.
+export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_HOME)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND  = slang
+export VERILOG_TOP_PARAMS  = QUEUE_DEPTH 2
+
+# The flow times the functional mode with scan_en and test_mode free, so
+# that shift paths get hold repair. DMC_SDC_FILE stays set after the flow
+# drops SDC_FILE, for the reread after clock tree synthesis.
+export SDC_FILE            = $(PROJECT_HOME)/constraints/func.sdc
+export DMC_SDC_FILE        = $(SDC_FILE)
+export DMC_TEST_PORTS_FREE = 1
+
+# =============================================================================
+# Libraries
+# =============================================================================
+
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+SRAM_CELLS = fakeram7_64x256 fakeram7_64x21 fakeregfile_128x64
+SRAM_LEFS  = $(foreach cell,$(SRAM_CELLS),$(FLOW_HOME)/platforms/asap7/lef/$(cell).lef)
+SRAM_LIBS  = $(foreach cell,$(SRAM_CELLS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(cell).lib)
+
+# The RTL instantiates ICGx1_ASAP7_75t_R, so the RVT sequential views are
+# read as well. Every other RVT cell is kept out by DONT_USE_CELLS.
+RVT_SEQ_SLOW = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+RVT_SEQ_FAST = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
+
+export ADDITIONAL_LEFS  = $(SRAM_LEFS) $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export ADDITIONAL_LIBS  = $(SRAM_LIBS) $(RVT_SEQ_SLOW)
+export ADDITIONAL_GDS   = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(RVT_SEQ_SLOW)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(RVT_SEQ_FAST)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS      = -noabc
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# Trial outline until RTL freeze. The core is inset by 2.16 um, a whole
+# number of sites, rows and M4/M5 tracks, and is trimmed to whole rows.
+DIE_WIDTH   = 228
+DIE_HEIGHT  = 152
+CORE_INSET  = 2.16
+export DMC_TRIAL_OUTLINE      = 1
+export DMC_UTILIZATION_TARGET = 50
+export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(shell awk -v w=$(DIE_WIDTH) -v h=$(DIE_HEIGHT) -v m=$(CORE_INSET) 'BEGIN { \
+    printf "%.3f %.3f %.3f %.3f", m, m, m + int((w - 2 * m) / 0.054) * 0.054, m + int((h - 2 * m) / 0.27) * 0.27 }')
+
+# Keep-out for the PHY PLL, a fifth of the width by a quarter of the height
+export DMC_KEEPOUT = 0 0 $(shell awk -v w=$(DIE_WIDTH) -v h=$(DIE_HEIGHT) 'BEGIN { printf "%.3f %.3f", w / 5, h / 4 }')
+
+# North and south pins stay west of 0.82 W of the base outline
+export DMC_PIN_EAST_LIMIT = $(shell awk -v w=$(DIE_WIDTH) 'BEGIN { printf "%.3f", 0.82 * w }')
+
+export POST_FLOORPLAN_TCL  = $(HOOKS)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
+export PDN_TCL             = $(HOOKS)/pdn.tcl
+export POST_PDN_TCL        = $(HOOKS)/grid_check.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export PRE_IO_PLACEMENT_TCL  = $(HOOKS)/pin_constraints.tcl
+export IO_PLACER_H           = M4 M6
+export IO_PLACER_V           = M5 M7
+export PLACE_PINS_ARGS       = -min_distance 2 -min_distance_in_tracks -corner_avoidance 2
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
+export PLACE_DENSITY         = 0.62
+
+# =============================================================================
+# Repair and legalization
+# =============================================================================
+
+export POST_DETAIL_PLACE_TCL = $(HOOKS)/detail_place.tcl
+
+# =============================================================================
+# Later stages
+# =============================================================================
+
+export HOLD_SLACK_MARGIN    = 15
+export PRE_FINAL_REPORT_TCL = $(HOOKS)/layer_rc.tcl
+export SKIP_REPORT_METRICS  = 1

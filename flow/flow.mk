@@ -1,0 +1,117 @@
+# =============================================================================
+# flow.mk : synthesis to placement and the placement checks
+# =============================================================================
+
+PROJECT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SHELL        := /bin/bash
+FLOW_HOME    ?= /opt/orfs/flow
+BUILD        := $(PROJECT_HOME)/build/flow
+STAMPS       := $(BUILD)/stamps
+RESULTS      := $(BUILD)/results/asap7/betanzos_dmc/base
+LOGS         := $(BUILD)/logs/asap7/betanzos_dmc/base
+REPORTS      := $(BUILD)/reports/asap7/betanzos_dmc/base
+CONFIG       := $(PROJECT_HOME)/flow/config.mk
+NUM_CORES    ?= 8
+
+# The platform sets DONT_USE_CELLS itself, so the list is given here.
+# DFFHQx4 has no scan twin, and the RVT views are read only for the clock gate.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) \
+       WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+       $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)')
+
+RTL_FILES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard $(PROJECT_HOME)/rtl/*.sv)))
+SDC_FILES = $(wildcard $(PROJECT_HOME)/constraints/*.sdc $(PROJECT_HOME)/constraints/*.tcl)
+SIGNOFF_CONFIG ?= $(firstword $(wildcard $(PROJECT_HOME)/signoff/betanzos_dmc.toml) $(BUILD)/signoff/betanzos_dmc.toml)
+
+SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FILES)
+FLOORPLAN_INPUTS = $(addprefix $(PROJECT_HOME)/flow/hooks/,floorplan.tcl scan_swap.tcl macros.tcl pdn.tcl grid_check.tcl)
+GPLACE_INPUTS    = $(addprefix $(PROJECT_HOME)/flow/hooks/,pin_constraints.tcl scan_stitch.tcl)
+PLACE_INPUTS     = $(PROJECT_HOME)/flow/hooks/detail_place.tcl
+
+# Sections of config.mk that each stage reads, by their ruled titles
+SYNTH_SETTINGS     = Design and constraints|Libraries|Synthesis
+FLOORPLAN_SETTINGS = Floorplan
+GPLACE_SETTINGS    = Placement
+PLACE_SETTINGS     = Repair and legalization
+
+.PHONY: synth floorplan gplace place ci-place check-constraints check-floorplan early timing \
+        congestion floorplan-check-selftest clean-flow
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+# Each stage reruns only when the hash of its inputs and its sections of
+# config.mk, chained to the hash of the stage before it, differs from the
+# hash of its last finished run. File dates are not used because a fresh
+# checkout resets them.
+define stage
+$(STAMPS)/$(1).want: $(if $(3),$(STAMPS)/$(3).want) FORCE
+	@mkdir -p $(STAMPS)
+	@{ $(if $(3),cat $(STAMPS)/$(3).want;) \
+	   $(if $(strip $(2)),sha256sum $(2);) \
+	   awk 'ruled && /^# / { keep = ($$$$0 ~ /^# ($(5))$$$$/) } { ruled = /^# =+$$$$/ } keep' $(CONFIG); \
+	   echo '$(VERILOG_FILES) $(DONT_USE_CELLS)'; } | sha256sum > $$@.new
+	@mv $$@.new $$@
+
+$(1): $(if $(3),$(3)) $(STAMPS)/$(1).want
+	@if cmp -s $(STAMPS)/$(1).want $(STAMPS)/$(1).done; then \
+	  echo "$(1): inputs unchanged, kept"; \
+	else \
+	  rm -f $(STAMPS)/$(1).done; \
+	  start=$$$$(date +%s); \
+	  $(ORFS) $(4) || exit 1; \
+	  echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(STAMPS)/times.txt; \
+	  cp $(STAMPS)/$(1).want $(STAMPS)/$(1).done; \
+	fi
+endef
+
+$(eval $(call stage,synth,$(SYNTH_INPUTS),,do-yosys-canonicalize do-yosys do-1_synth,$(SYNTH_SETTINGS)))
+$(eval $(call stage,floorplan,$(FLOORPLAN_INPUTS),synth,do-floorplan,$(FLOORPLAN_SETTINGS)))
+$(eval $(call stage,gplace,$(GPLACE_INPUTS),floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(GPLACE_SETTINGS)))
+$(eval $(call stage,place,$(PLACE_INPUTS),gplace,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(PLACE_SETTINGS)))
+
+FORCE:
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+# Placed timing at SS (setup) and FF (hold), with the worst paths
+timing: place
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/hooks/timing_report.tcl RUN_LOG_NAME_STEM=dmc_timing \
+	  DMC_CHECK_ODB=$(RESULTS)/3_place.odb
+
+# Global route of the placement, for its overflow before the clock tree
+congestion: place
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/hooks/congestion.tcl RUN_LOG_NAME_STEM=dmc_congestion
+
+# The checks read the legalized placement, because cells of the global
+# placement may still overlap the keep-out edge and the tap rule counts
+# cells on rows. They do not rebuild it, and a missing database fails them.
+ci-place: place
+	$(MAKE) -f $(PROJECT_HOME)/flow/flow.mk check-constraints check-floorplan early
+
+check-constraints:
+	for mode in func shift capture; do \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/hooks/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$mode \
+	    DMC_CHECK_ODB=$(RESULTS)/3_place.odb DMC_CHECK_MODE=$$mode || exit 1; \
+	done
+
+check-floorplan:
+	python3 $(PROJECT_HOME)/scripts/floorplan_check.py \
+	  --odb $(RESULTS)/3_place.odb --config $(CONFIG) --build $(BUILD)/check
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
+
+# The floorplan check must fail on its bad inputs
+floorplan-check-selftest:
+	! python3 $(PROJECT_HOME)/scripts/floorplan_check.py \
+	  --dump $(PROJECT_HOME)/tests/cases/floorplan_bad_dump.json \
+	  --config $(PROJECT_HOME)/tests/cases/floorplan_m8.mk
+
+clean-flow:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

@@ -1,0 +1,136 @@
+==========================================
+Betanzos-DMC Implementation Runs
+==========================================
+
+.. sectnum::
+
+Runs
+====
+
+The implementation runs up to placement are listed in the following table.
+Timing is placed timing in the functional mode with ideal clocks, setup at SS and
+hold at FF, and rests on the typical-only SRAM views, so every slack is an
+estimate. Overflow is that of a global route of the placement where one was run.
+No run has reached detailed routing or DRC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 17 12 9 14 8 9 7 13
+
+   * - Run
+     - Design
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - stub-fp
+     - stand-in, 18k cells
+     - floorplan
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 12 macros
+   * - stub-gp
+     - stand-in, 18k cells
+     - global place
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 35.3%
+   * - synth-qd
+     - RTL 787e119, depth 2 to 4
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 56,710 cells at depth 2
+   * - rtl-p1
+     - RTL 23:49, depth 4
+     - placed
+     - -44.1
+     - -2,345
+     - -11.8
+     - not read
+     - not run
+     - 55.3% at GP
+   * - rtl-e1
+     - RTL 00:46, depth 2
+     - placed
+     - +62.2
+     - 0
+     - -15.8
+     - not read
+     - not run
+     - 50.6%
+   * - rtl-am
+     - as rtl-e1, stock adder map
+     - placed
+     - -74.5
+     - -7,821
+     - -15.5
+     - not read
+     - not run
+     - not read
+   * - rtl-ci5
+     - RTL 00:46, depth 2
+     - placed
+     - +45.4
+     - 0
+     - -15.2
+     - 0
+     - not run
+     - 50.5%
+
+Area is the utilization of the core less the keep-out by
+``scripts/floorplan_check.py``, which is reported and not judged in the trial
+outline. Hold is before the clock tree and hold repair.
+
+Records
+=======
+
+Each run that decided something has a record of its own, listed by title in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Run
+     - Record title
+     - Decision
+   * - stub-fp
+     - Run stub-fp: floorplan on the stand-in top
+     - fixed macros without odb halos, grid checked with ``-floorplanning``
+   * - stub-gp
+     - Run stub-gp: pins and scan on the stand-in
+     - no ``-random_seed`` for pin placement
+   * - synth-qd
+     - Run synth-qd: cell count by queue depth
+     - ``QUEUE_DEPTH`` 2, nearest 50,000 cells
+   * - rtl-p1
+     - Run rtl-p1: first placement of the RTL
+     - checks on the legalized placement, global connections after it
+   * - rtl-e1
+     - Run rtl-e1: early sign-off of the placed block
+     - three port entries for the sign-off configuration
+   * - rtl-am
+     - Run rtl-am: stock adder map against an empty one
+     - empty adder map and ``-noabc`` kept
+   * - rtl-ci5
+     - Run rtl-ci5: clean ci-place of the RTL
+     - no input delay on the static test ports; stage times
+   * - fc-bad
+     - Run fc-bad: floorplan check on a bad input
+     - the floorplan check fails on its bad inputs
+
+The picture ``betanzos_dmc_placed.png`` shows the placement of run rtl-ci5: cells in blue,
+macros in red, the keep-out hatched and signal pins in green.
