@@ -6,12 +6,17 @@ SHELL  := /bin/bash
 CONFIG := signoff/betanzos_dmc.toml
 JOBS   ?= 8
 
-.PHONY: ci bench mutants schedule floorplan-check-selftest scan-check fourstate-check own-checks model synth floorplan place ci-place signoff clean
+.PHONY: ci ci-function ci-flow bench mutants schedule floorplan-check-selftest scan-check fourstate-check own-checks model synth floorplan place ci-place signoff clean
 
-# CI: specification checks, bench and mutants, flow through global placement
-ci: schedule floorplan-check-selftest
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci-function
-	$(MAKE) -f flow/flow.mk ci-place
+# CI: own checks, then the bench and mutants beside the flow through placement
+ci: schedule floorplan-check-selftest fourstate-check
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	signoff run $(CONFIG) -j 6 --only lock,design,bench,mutants --out build/signoff/ci-function
+
+ci-flow:
+	$(MAKE) -f flow/flow.mk ci-place NUM_CORES=8
 
 # Bench on the RTL, as sign-off runs it
 bench:

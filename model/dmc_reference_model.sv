@@ -40,7 +40,7 @@ package dmc_reference_model;
   localparam int UPDATE_HOLD_CYCLE  = 374;
   localparam int CODE_WORD_ROW      = 57344;
   localparam int SWEEP_CYCLES       = 64;
-  localparam int FIRST_FRAME_DELAY  = 8;
+  localparam int FIRST_FRAME_DELAY  = 11;
 
   typedef enum int {FRAME_NONE = 0, FRAME_READ = 1, FRAME_WRITE = 2} frame_kind_t;
 
@@ -51,11 +51,14 @@ package dmc_reference_model;
   localparam logic [2:0] CMD_WR   = 3'd3;
   localparam logic [2:0] CMD_MWR  = 3'd4;
   localparam logic [2:0] CMD_REF  = 3'd5;
+  localparam logic [2:0] CMD_PRE  = 3'd6;
 
   // Bundle command positions
   typedef enum int {
-    POS_CW_ACT1, POS_CW_ACT2, POS_DATA_ACT1, POS_DATA_ACT2, POS_CW_COLUMN, POS_DATA_COLUMN
+    POS_CW_ACT1, POS_CW_ACT2, POS_DATA_ACT1, POS_DATA_ACT2, POS_CW_COLUMN, POS_DATA_COLUMN, POS_CW_PRE
   } position_t;
+
+  localparam int POSITIONS = 7;
 
   // ===========================================================================
   // Registers
@@ -107,6 +110,12 @@ package dmc_reference_model;
     endcase
   endfunction
 
+  // Code-word PRE of a read hit; slots 6 and 7 fall into the next frame
+  function automatic int precharge_cycle(int slot);
+    int table_cycles [8] = '{67, 73, 79, 81, 83, 87, 97, 109};
+    return table_cycles[slot];
+  endfunction
+
   function automatic int read_position(int slot, position_t position);
     case (position)
       POS_CW_ACT1:     return activation_first(2 * slot);
@@ -114,6 +123,7 @@ package dmc_reference_model;
       POS_DATA_ACT1:   return activation_first(2 * slot + 1);
       POS_DATA_ACT2:   return activation(2 * slot + 1);
       POS_CW_COLUMN:   return 64 + 4 * slot;
+      POS_CW_PRE:      return precharge_cycle(slot);
       default:         return 66 + 4 * slot;
     endcase
   endfunction
@@ -147,7 +157,7 @@ package dmc_reference_model;
 
   // Last table cycle of a bundle, after which it must be complete
   function automatic int bundle_end(bit write, int slot);
-    return write ? 12 * slot + 25 : 66 + 4 * slot;
+    return write ? 12 * slot + 25 : precharge_cycle(slot);
   endfunction
 
   // ===========================================================================

@@ -5,7 +5,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${1:-build/tb}
 mkdir -p "$build/logs"
 
 # Sources

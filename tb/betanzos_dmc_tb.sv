@@ -308,6 +308,7 @@ module betanzos_dmc_tb;
     longint      start;
     longint      finish;
     bit          accepted = 1'b0;
+    bit          opens [2] = '{0, 0};
     case (address)
       REG_SLOT_TABLE: begin
         if (slot_table_valid(data)) begin
@@ -326,23 +327,27 @@ module betanzos_dmc_tb;
       end
       default: ;
     endcase
+    // A write while a value is pending replaces it and keeps the commit window
     if (accepted)
       for (int channel = 0; channel < 2; channel++) begin
         pending_setting[channel].slot_table = model_slot_table;
         pending_setting[channel].rdlat = timing_rdlat(model_timing);
         pending_setting[channel].wrlat = timing_wrlat(model_timing);
-        if (!pending_valid[channel]) pending_cycle[channel] = cycle;
+        if (!pending_valid[channel]) begin
+          opens[channel] = 1'b1;
+          pending_cycle[channel] = cycle;
+          pending_sure[channel] = NEVER;
+          commit_maybe[channel] = 1'b0;
+        end
         pending_valid[channel] = 1'b1;
-        rules_quiet_until[channel] = cycle + 12 * FRAME_CYCLES;
       end
     if (address == REG_REFRESH) begin
       model_refresh = {27'd0, data[4:0]};
       refresh_write(int'(data[4:0]));
     end
     csr_access(1'b1, address, data, value, start, finish);
-    if (accepted)
-      for (int channel = 0; channel < 2; channel++)
-        if (pending_sure[channel] < 0 || !pending_valid[channel]) pending_sure[channel] = finish;
+    for (int channel = 0; channel < 2; channel++)
+      if (opens[channel]) pending_sure[channel] = finish + 4;
     case (address)
       REG_INJECT:
         for (int channel = 0; channel < 2; channel++)
@@ -1006,14 +1011,14 @@ module betanzos_dmc_tb;
     wait_cycles(200);
     csr_check(REG_STATUS, 32'h7F);
 
-    // A commit pending when maintenance is due: the idle frame for the commit comes first
+    // A commit pending when maintenance is due: maintenance comes first and takes the value
     begin
       longint start = maintenance_start[0];
       while (maintenance_start[0] == start) @(posedge clk);
       start = maintenance_start[0];
       while (cycle < start + MAINTENANCE_CYCLES + 5 * FRAME_CYCLES - 4 - 90) @(posedge clk);
       csr_write_register(REG_TIMING, timing_value(24, 10));
-      note($sformatf("TIMING written by %0d, maintenance decision at %0d", pending_sure[0],
+      note($sformatf("TIMING acknowledged by %0d, maintenance decision at %0d", pending_sure[0] - 4,
                      start + MAINTENANCE_CYCLES + 5 * FRAME_CYCLES - 4));
       wait_commit();
     end
@@ -1083,8 +1088,8 @@ module betanzos_dmc_tb;
                      figure_bytes[0], figure_bytes[1]));
     end
     if (read_return_worst >= 0) $display("FIGURE read_return_cycles %0d", read_return_worst);
-    note($sformatf("%0d requests, %0d bundles, %0d frames (%0d with a certain type), %0d takes (%0d with a certain head); cache %0d/%0d hits, %0d/%0d misses",
-                   next_request, bundles_checked, frames_checked, type_decisions, take_checks, certain_heads,
+    note($sformatf("%0d requests, %0d bundles, %0d frames (%0d with a certain type, %0d with a commit pending), %0d takes (%0d with a certain head); cache %0d/%0d hits, %0d/%0d misses",
+                   next_request, bundles_checked, frames_checked, type_decisions, commit_frames, take_checks, certain_heads,
                    cache_hits[0], cache_hits[1], cache_misses[0], cache_misses[1]));
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d failures", failures);

@@ -50,7 +50,7 @@ module dmc_tb_lpddr5x #(
     int           slot;
     int           requestor;
     bit           write;
-    bit [5:0]     seen;
+    bit [POSITIONS-1:0] seen;
     int           cw_bank;
     int           cw_row;
     int           cw_column;
@@ -87,7 +87,6 @@ module dmc_tb_lpddr5x #(
   bit          maintenance_frame [longint];
   frame_kind_t last_kind;
   bit          overdue_reported;
-  bit          precharge_reported;
 
   function automatic longint bundle_key(longint frame, int slot);
     return frame * 8 + slot;
@@ -100,6 +99,7 @@ module dmc_tb_lpddr5x #(
       POS_DATA_ACT1:   return "data ACT-1";
       POS_DATA_ACT2:   return "data ACT-2";
       POS_CW_COLUMN:   return "code-word column";
+      POS_CW_PRE:      return "code-word PRE";
       default:         return "data column";
     endcase
   endfunction
@@ -128,7 +128,6 @@ module dmc_tb_lpddr5x #(
     last_kind = FRAME_NONE;
     grid_tentative = 1'b0;
     overdue_reported = 1'b0;
-    precharge_reported = 1'b0;
     refreshes = 0;
     device_start = -1;
   endtask
@@ -218,12 +217,19 @@ module dmc_tb_lpddr5x #(
   // Phase lock and table position of a command
   // ===========================================================================
 
+  // The sweep end is not seen at the ports, so only a start that it may set has a tolerance
   function automatic longint expected_first_frame(output longint low, output longint high);
     longint ready = init_complete_cycle[0] > init_complete_cycle[1] ? init_complete_cycle[0] : init_complete_cycle[1];
     longint sweep_low = reset_release_cycle + SWEEP_CYCLES;
     longint sweep_high = reset_release_cycle + SWEEP_CYCLES + 6;
-    low  = (sweep_low > ready ? sweep_low : ready) + FIRST_FRAME_DELAY - 1 + CHANNEL * CHANNEL_OFFSET;
-    high = (sweep_high > ready ? sweep_high : ready) + FIRST_FRAME_DELAY + 2 + CHANNEL * CHANNEL_OFFSET;
+    longint offset = FIRST_FRAME_DELAY + CHANNEL * CHANNEL_OFFSET;
+    if (ready > sweep_high) begin
+      low  = ready + offset;
+      high = low;
+    end else begin
+      low  = (sweep_low > ready ? sweep_low : ready) + offset - 1;
+      high = sweep_high + offset + 2;
+    end
     return low;
   endfunction
 
@@ -671,18 +677,22 @@ module dmc_tb_lpddr5x #(
           fail(CHANNEL, -1, "REF is not at cycle 72 of a frame");
         check_refresh();
       end
-      // Code 6 is not a command of the interface. It is failed once and then
-      // applied as a per-bank precharge so that later checks still see true bank state.
-      3'd6: begin
-        check_any_command("code 6");
-        if (!precharge_reported)
-          fail(CHANNEL, -1, $sformatf("command code 6 to bank %0d, which the command word does not define", bank));
-        precharge_reported = 1'b1;
-        if (!bank_open[bank]) fail(CHANNEL, -1, $sformatf("code 6 to bank %0d, which is not open", bank));
-        else if (cycle < bank_activated[bank] + T_RAS)
-          violation($sformatf("code 6 to bank %0d %0d cycles after ACT-2, under tRAS", bank, cycle - bank_activated[bank]));
-        bank_open[bank] = 1'b0;
-        bank_ready[bank] = cycle + T_RPPB;
+      CMD_PRE: begin
+        check_any_command("PRE");
+        if (dfi_address[6:0] != 0) fail(CHANNEL, -1, "PRE with unused bits set");
+        if (!bank_open[bank]) begin
+          fail(CHANNEL, -1, $sformatf("PRE to bank %0d, which is not open", bank));
+        end else begin
+          if (cycle < bank_activated[bank] + T_RAS)
+            violation($sformatf("PRE to bank %0d %0d cycles after ACT-2, under tRAS", bank, cycle - bank_activated[bank]));
+          if (bank_row[bank] < CODE_WORD_ROW) fail(CHANNEL, -1, $sformatf("PRE to bank %0d, open on a data row", bank));
+          bank_open[bank] = 1'b0;
+          bank_ready[bank] = cycle + T_RPPB;
+        end
+        attach(POS_CW_PRE, bank, "PRE", 1'b1, 1'b0, key);
+        if (key >= 0 && bank != bundles[key].cw_bank)
+          fail(CHANNEL, bundles[key].slot, $sformatf("PRE to bank %0d, the bundle's code-word bank is %0d",
+                                                     bank, bundles[key].cw_bank));
       end
       default: fail(CHANNEL, -1, $sformatf("unused command code %0d", code));
     endcase
@@ -702,13 +712,19 @@ module dmc_tb_lpddr5x #(
       if (cycle <= bundle.frame + bundle_end(bundle.write, bundle.slot)) continue;
       bundles[key].checked = 1'b1;
       bundles_checked++;
-      for (int position = 0; position < 6; position++) begin
-        if (!bundle.write && position == POS_CW_COLUMN) continue;
+      for (int position = 0; position < POSITIONS; position++) begin
+        if (position == POS_CW_PRE || (!bundle.write && position == POS_CW_COLUMN)) continue;
         if (!bundle.seen[position])
           fail(CHANNEL, bundle.slot, $sformatf("%s bundle of frame %0d has no %s",
                                                bundle.write ? "write" : "read", bundle.frame,
                                                position_name(position_t'(position))));
       end
+
+      // A read hit closes its code-word bank by PRE, a miss by the code-word RD
+      if (!bundle.write && bundle.seen[POS_CW_COLUMN] == bundle.seen[POS_CW_PRE])
+        fail(CHANNEL, bundle.slot, $sformatf("read bundle of frame %0d has %s", bundle.frame,
+                                             bundle.seen[POS_CW_PRE] ? "both a code-word RD and a PRE"
+                                                                     : "neither a code-word RD nor a PRE"));
       if (bundle.cw_bank != code_word_bank(bundle.data_bank))
         fail(CHANNEL, bundle.slot, $sformatf("code-word bank %0d for data bank %0d", bundle.cw_bank, bundle.data_bank));
       if (bundle.cw_row != code_word_row(bundle.data_row))
@@ -754,6 +770,27 @@ module dmc_tb_lpddr5x #(
     endcase
   endfunction
 
+  // A pending value is taken in cycle 90 of the first idle or maintenance frame
+  task automatic check_commit(longint frame);
+    longint taken = frame + COMMIT_CYCLE;
+    longint next = frame + FRAME_CYCLES;
+    if (pending_sure[CHANNEL] < 0 || taken <= pending_cycle[CHANNEL] || !frame_idle(CHANNEL, frame)) return;
+    if (!pending_valid[CHANNEL]) begin
+      if (commit_frame[CHANNEL] > next && taken >= pending_sure[CHANNEL])
+        fail(CHANNEL, -1, $sformatf("new setting first used in the frame at %0d, not after the idle frame at %0d",
+                                    commit_frame[CHANNEL], frame));
+      return;
+    end
+    if (taken < pending_sure[CHANNEL]) begin
+      commit_maybe[CHANNEL] = 1'b1;
+      return;
+    end
+    if (frame_fixed_old.exists(frame_key(CHANNEL, next)))
+      fail(CHANNEL, -1, $sformatf("frame at %0d keeps the old setting after the idle frame at %0d with a commit pending",
+                                  next, frame));
+    commit_at(CHANNEL, next);
+  endtask
+
   task automatic check_frame(longint frame);
     longint      key = frame_key(CHANNEL, frame);
     bit [7:0]    busy = frame_busy.exists(key) ? frame_busy[key] : 8'h00;
@@ -765,7 +802,9 @@ module dmc_tb_lpddr5x #(
     bit          writes_none;
     frame_kind_t expected;
     logic [31:0] slot_table = setting_of(CHANNEL, frame).slot_table;
+    commit_state_t commit;
 
+    check_commit(frame);
     if (maintenance_frame.exists(key)) begin
       if (busy != 0) fail(CHANNEL, -1, $sformatf("bundles in the maintenance frame at %0d", frame));
       return;
@@ -776,11 +815,23 @@ module dmc_tb_lpddr5x #(
       figure_bytes[CHANNEL] += 32 * $countones(busy);
     end
 
-    if (frame <= lock_frame || decision < rules_quiet_until[CHANNEL] || frame < reset_release_cycle + 200) begin
+    if (frame <= lock_frame || frame < reset_release_cycle + 200) begin
       if (observed != FRAME_NONE) last_kind = observed;
       return;
     end
     frames_checked++;
+
+    // A pending commit makes the frame idle; while unsure, idle is accepted too
+    commit = commit_state(CHANNEL, decision);
+    if (commit == COMMIT_PENDING) begin
+      commit_frames++;
+      if (busy != 0) begin
+        fail(CHANNEL, -1, $sformatf("%s frame at %0d while a commit is pending at its decision", kind_name(observed), frame));
+        last_kind = observed;
+      end
+      return;
+    end
+    if (commit == COMMIT_UNSURE && busy == 0) return;
 
     for (int requestor = 0; requestor < 8; requestor++) begin
       reads_waiting |= head_waiting(requestor, 1'b0, decision);
@@ -793,14 +844,16 @@ module dmc_tb_lpddr5x #(
       fail(CHANNEL, -1, $sformatf("read frame at %0d while no read can be waiting at its decision", frame));
     if (observed == FRAME_WRITE && writes_none)
       fail(CHANNEL, -1, $sformatf("write frame at %0d while no write can be waiting at its decision", frame));
-    if ((reads_waiting && writes_waiting && last_kind != FRAME_NONE) || (reads_waiting && writes_none) ||
+    if ((reads_waiting && writes_waiting) || (reads_waiting && writes_none) ||
         (writes_waiting && reads_none) || (reads_none && writes_none))
       type_decisions++;
-    if (reads_waiting && writes_waiting && last_kind != FRAME_NONE) begin
+    if (reads_waiting && writes_waiting) begin
       expected = last_kind == FRAME_READ ? FRAME_WRITE : FRAME_READ;
       if (observed != expected)
-        fail(CHANNEL, -1, $sformatf("frame at %0d is %s with reads and writes waiting after a %s frame",
-                                    frame, kind_name(observed), kind_name(last_kind)));
+        fail(CHANNEL, -1, $sformatf("frame at %0d is %s with reads and writes waiting after %s",
+                                    frame, kind_name(observed),
+                                    last_kind == FRAME_NONE ? "no read or write frame" :
+                                    last_kind == FRAME_READ ? "a read frame" : "a write frame"));
     end else if (reads_waiting && writes_none && observed != FRAME_READ)
       fail(CHANNEL, -1, $sformatf("frame at %0d is %s with only reads waiting", frame, kind_name(observed)));
     else if (writes_waiting && reads_none && observed != FRAME_WRITE)
@@ -826,15 +879,9 @@ module dmc_tb_lpddr5x #(
     longint key = frame_key(CHANNEL, frame);
     if (frame < maintenance_end) return;
     if (last_refresh == frame + REFRESH_CYCLE) begin
-      // An idle frame for a commit comes before maintenance, which then starts a frame later
-      bit commit_near = frame - FRAME_CYCLES < rules_quiet_until[CHANNEL];
-      if (!refresh_allowed(CHANNEL, refresh_frames[CHANNEL]) &&
-          !(commit_near && refresh_allowed(CHANNEL, refresh_frames[CHANNEL] - 1)))
+      if (!refresh_allowed(CHANNEL, refresh_frames[CHANNEL]))
         fail(CHANNEL, -1, $sformatf("maintenance after %0d frames, REFRESH.interval is %0d",
                                     refresh_frames[CHANNEL], refresh_interval[CHANNEL]));
-      if (commit_certain(CHANNEL, frame - 4) && !frame_idle(CHANNEL, frame - FRAME_CYCLES))
-        fail(CHANNEL, -1, $sformatf("maintenance starts at %0d after a busy frame while a commit is pending, %s",
-                                    frame, "where the idle frame for the commit comes first"));
       refresh_taken(CHANNEL);
       maintenance_start[CHANNEL] = frame;
       maintenance_end = frame + MAINTENANCE_CYCLES;
@@ -845,8 +892,7 @@ module dmc_tb_lpddr5x #(
       return;
     end
     refresh_frames[CHANNEL]++;
-    if (refresh_frames[CHANNEL] > refresh_limit(CHANNEL) + (frame - FRAME_CYCLES < rules_quiet_until[CHANNEL] ? 1 : 0) &&
-        !overdue_reported) begin
+    if (refresh_frames[CHANNEL] > refresh_limit(CHANNEL) && !overdue_reported) begin
       fail(CHANNEL, -1, $sformatf("no maintenance after %0d frames, REFRESH.interval is %0d",
                                   refresh_frames[CHANNEL] - 1, refresh_interval[CHANNEL]));
       overdue_reported = 1'b1;

@@ -195,9 +195,14 @@ package dmc_tb_pkg;
   setting_t pending_setting [2];
   bit       pending_valid [2] = '{0, 0};
   longint   pending_cycle [2] = '{0, 0};
-  longint   rules_quiet_until [2] = '{0, 0};
   longint   pending_sure [2] = '{-1, -1};
+  bit       commit_maybe [2] = '{0, 0};
   bit       frame_fixed_old [longint];
+
+  localparam int     COMMIT_CYCLE  = 90;
+  localparam longint NEVER         = 64'h7FFF_FFFF_FFFF;
+
+  typedef enum int {COMMIT_NONE, COMMIT_PENDING, COMMIT_UNSURE} commit_state_t;
 
   function automatic setting_t reset_setting();
     setting_t value;
@@ -224,16 +229,22 @@ package dmc_tb_pkg;
     return !frame_busy.exists(key) || frame_busy[key] == 0;
   endfunction
 
+  // The value is taken in cycle 90 of the frame before, which must have had no bundle
   function automatic bit may_commit(int channel, longint frame);
     return pending_valid[channel] && frame > commit_frame[channel] &&
-           frame >= pending_cycle[channel] + 90 && frame_idle(channel, frame - FRAME_CYCLES) &&
-           !frame_fixed_old.exists(frame_key(channel, frame));
+           frame - FRAME_CYCLES + COMMIT_CYCLE > pending_cycle[channel] &&
+           frame_idle(channel, frame - FRAME_CYCLES) && !frame_fixed_old.exists(frame_key(channel, frame));
   endfunction
 
-  // A commit is certainly pending at a decision once its write was acknowledged
-  function automatic bit commit_certain(int channel, longint decision);
-    return pending_sure[channel] >= 0 && pending_sure[channel] + 4 <= decision &&
-           (pending_valid[channel] || commit_frame[channel] > decision);
+  // The write may be pending from its start and certainly is from 4 cycles after its acknowledge
+  function automatic commit_state_t commit_state(int channel, longint decision);
+    if (pending_sure[channel] < 0 || decision <= pending_cycle[channel]) return COMMIT_NONE;
+    if (!pending_valid[channel]) begin
+      if (decision >= commit_frame[channel] - 4) return COMMIT_NONE;
+    end else if (commit_maybe[channel]) begin
+      return COMMIT_UNSURE;
+    end
+    return decision >= pending_sure[channel] ? COMMIT_PENDING : COMMIT_UNSURE;
   endfunction
 
   function automatic void commit_at(int channel, longint frame);
@@ -249,7 +260,7 @@ package dmc_tb_pkg;
   // The commit may have come in an earlier frame that showed neither setting
   function automatic longint earliest_commit(int channel, longint frame);
     longint found = -1;
-    for (longint start = frame; start >= pending_cycle[channel] + 90; start -= FRAME_CYCLES) begin
+    for (longint start = frame; start - FRAME_CYCLES + COMMIT_CYCLE > pending_cycle[channel]; start -= FRAME_CYCLES) begin
       if (frame_fixed_old.exists(frame_key(channel, start)) || start <= commit_frame[channel]) break;
       if (may_commit(channel, start)) found = start;
     end
@@ -581,6 +592,7 @@ package dmc_tb_pkg;
   int take_checks = 0;
   int certain_heads = 0;
   int type_decisions = 0;
+  int commit_frames = 0;
   int figure_bytes [2] = '{0, 0};
   int figure_frames [2] = '{0, 0};
   longint figure_from = -1;
@@ -611,6 +623,7 @@ package dmc_tb_pkg;
       commit_frame[channel] = 0;
       pending_valid[channel] = 1'b0;
       pending_sure[channel] = -1;
+      commit_maybe[channel] = 1'b0;
       phase_locked[channel] = 1'b0;
       maintenance_start[channel] = -1;
       read_beats[channel].delete();
@@ -619,7 +632,6 @@ package dmc_tb_pkg;
       parity_count[channel] = 0;
       last_error[channel] = '0;
       parity_pulses[channel].delete();
-      rules_quiet_until[channel] = 0;
     end
     frame_busy.delete();
     frame_kind.delete();
