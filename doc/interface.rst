@@ -527,6 +527,10 @@ resource, is given in the following table.
    * - ``reg_rst_n`` alone in traffic
      - Requestor traffic is undisturbed; an access on the register port is lost
        and a new one starts after ``csr_req`` has been low.
+   * - Register access raised during a reset
+     - An access whose ``csr_req`` is high at every ``reg_clk`` edge since the
+       reset began is lost. One whose ``csr_req`` was low at such an edge and
+       rose before the release is performed once after the release.
    * - Reset released, access in the first cycle
      - A requestor transfer is not taken before the sweep ends; a register access
        whose ``csr_req`` rises in the first ``reg_clk`` cycle after release is

@@ -282,7 +282,10 @@ module dmc_metadata_cache (
 
   always_comb begin
     update_line = line;
-    update_line[32 * update_k +: 32] = check_store[32 * update_entry +: 32];
+    for (int k = 0; k < 8; k++) begin
+      if (update_k == 3'(k))
+        update_line[32 * k +: 32] = check_store[32 * update_entry +: 32];
+    end
   end
 
   // ===========================================================================

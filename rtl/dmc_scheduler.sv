@@ -394,11 +394,15 @@ module dmc_scheduler #(
     end
   end
 
+  // Constant part-selects by slot, so that the netlist written from this
+  // holds no variable-offset part-select on the left-hand side.
   always_ff @(posedge clk) begin
-    if (pop_valid) begin
-      bundle_addr[23 * take_slot +: 23] <= take_head[26:4];
-      bundle_tag[4 * take_slot +: 4]    <= take_head[3:0];
-      bundle_burst[3 * take_slot +: 3]  <= write_head_burst[3 * take_requestor +: 3];
+    for (int s = 0; s < 8; s++) begin
+      if (pop_valid && take_slot == 3'(s)) begin
+        bundle_addr[23 * s +: 23] <= take_head[26:4];
+        bundle_tag[4 * s +: 4]    <= take_head[3:0];
+        bundle_burst[3 * s +: 3]  <= write_head_burst[3 * take_requestor +: 3];
+      end
     end
   end
 

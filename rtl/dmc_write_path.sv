@@ -211,9 +211,11 @@ module dmc_write_path (
     if (!(data_valid && !data_encode)) begin
       wrdata_next = '0;
       mask_next   = 16'hFFFF;
-      if (mwr_k[2] == mwr_next_beat) begin
-        wrdata_next[32 * mwr_k[1:0] +: 32] = mwr_bytes;
-        mask_next[4 * mwr_k[1:0] +: 4]     = 4'h0;
+      for (int word = 0; word < 4; word++) begin
+        if (mwr_k[2] == mwr_next_beat && mwr_k[1:0] == 2'(word)) begin
+          wrdata_next[32 * word +: 32] = mwr_bytes;
+          mask_next[4 * word +: 4]     = 4'h0;
+        end
       end
     end
   end

@@ -742,15 +742,16 @@ module betanzos_dmc_tb;
         end
     end
     if (!found) fail(-1, -1, "no cycle with a transfer offered to a ready port");
+
+    // A register access open when the core reset starts is never acknowledged.
+    // csr_req rises together with the reset and stays high, so it is never
+    // low at an edge after the reset began.
+    csr_write = 1'b0;
+    csr_addr = REG_ID;
+    csr_req = 1'b1;
     rst_n = 1'b0;
     init_delay = '{delay0, delay1};
     note($sformatf("rst_n falls between edges while rq%0d offers a transfer", port));
-
-    // A register access during the core reset is never acknowledged
-    @(posedge reg_clk);
-    csr_write <= 1'b0;
-    csr_addr <= REG_ID;
-    csr_req <= 1'b1;
     wait_cycles(low_cycles);
     #(period_ns * 0.6);
     rst_n = 1'b1;

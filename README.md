@@ -7,7 +7,7 @@ bundles, one per requestor, and every read returns a fixed number of cycles afte
 its bundle starts, hit or miss in the on-chip metadata cache that holds the check
 bytes. The block is hardened flat in ASAP7 at 850 MHz as `betanzos_dmc`.
 
-![Placed betanzos_dmc, trial outline](runs/placed.png)
+![Placed betanzos_dmc in the trial outline](runs/betanzos_dmc_placed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports,
 registers and ordering rules in [doc/interface.rst](doc/interface.rst), and the
@@ -15,25 +15,34 @@ review findings with the test of each in [doc/design_review.rst](doc/design_revi
 
 ## Status
 
-The design is not signed off. The RTL, the testbench and the flow through global
-placement exist for the trial outline; clock tree, routing, GDS and the full
-sign-off run have not been made. Open items stand in `signoff/pending`.
+The design is not signed off. The RTL, the testbench and the flow through
+placement exist for the trial outline of 228 um x 152 um. The clock tree, routing,
+GDS and the whole sign-off run are the next stage, and RTL freeze has not been
+declared. Open items stand in `signoff/pending`.
 
-The targets against the measured figures are given in the following table.
+The targets against the measured figures are given in the following table. Slack
+before the clock tree rests on ideal clocks, placement parasitics and the SRAMs'
+typical-only views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, OCV, 35 ps uncertainty | FILL | FILL |
-| Hold | met at FF | not judged before the clock tree | none |
-| Cells | about 50,000 | FILL | runs/synth_queue_depth.rst |
-| SLVT share | at most 25% | FILL | FILL |
-| Utilization | 50% at RTL freeze | FILL (trial outline) | FILL |
-| Throughput | 64 bytes every 12 cycles (at least 5333 bytes a kilocycle) | FILL | bench `test=workload` |
-| Read return | at most 4 cycles from the last DFI read beat | FILL | every bench run |
-| Port budgets | DFI 470 ps, requestor 645 ps, errors 590 ps, register 5 ns | in the SDC; judged by `signoff run --early` | FILL |
-| Pins and keep-out | north, south, east sides; west of 0.82 W; south-west keep-out | FILL | floorplan check |
-| Signal layers | M1 to M7 | MAX_ROUTING_LAYER M7 | floorplan check |
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | setup WNS +45.4 ps, TNS 0 after placement | runs/rtl_ci_5.rst |
+| Hold | met at SS and FF | -15.2 ps at FF before the clock tree and hold repair | runs/rtl_ci_5.rst |
+| Cells | about 50,000 | 56,963 synthesized at `QUEUE_DEPTH` 2, 13.9% above | runs/synth_queue_depth.rst, runs/rtl_ci_5.rst |
+| SLVT share | at most 25% of cells | 16.0% synthesized, 9.9% placed | runs/rtl_ci_5.rst |
+| Utilization | 50% at RTL freeze | 50.5% in the trial outline | runs/rtl_ci_5.rst |
+| Throughput | 64 bytes every 12 cycles (5333 bytes a kilocycle) | 5333, every bundle of 33 frames busy on each channel | bench `test=workload` (sign-off bench, build/signoff/fn3) |
+| Read return | at most 4 cycles from the last DFI read beat | 4 in every run | every bench run |
+| Port budgets, drivers, loads | DFI 470 ps, requestor 645 ps, errors 590 ps, register 5 ns | SDC checked by `signoff run --early`: PARTIAL, all checks passed | runs/rtl_early_1.rst |
+| Pins, keep-out, macros | sides, 0.82 W line, south-west keep-out empty | floorplan check passed (23 lines) | runs/rtl_ci_5.rst |
+| Signal layers | M1 to M7 | MAX_ROUTING_LAYER M7; no route yet | floorplan check |
+| Routability | no overflow | global route of the placement: 0 overflow, 30% usage | runs/rtl_ci_5.rst |
 | Static IR drop | within 3% per rail | not run | none |
+| Scan | 16 chains, one domain each | 16 chains of 9,941 flops shift correctly | `make scan-check` |
+
+Throughput holds whenever every requestor has a read and a write waiting, because
+frames carry one direction (design review DR-14); a requestor that only reads
+while others mix gets every second bundle.
 
 ## Tools
 
@@ -48,10 +57,11 @@ rumur for the Murphi models.
 make ci
 ```
 
-This runs the frame schedule check, the floorplan check's self-test, the
-testbench and mutants through `signoff run --only lock,design,bench,mutants`, and
-the flow through placement with the floorplan check and `signoff run --early`
-(`.ci/run` calls it on a clean checkout). `make model` runs the Murphi models, and
+This runs the frame schedule check, the floorplan check's self-test and the
+four-state simulation, then the testbench and mutants through
+`signoff run --only lock,design,bench,mutants` beside the flow through placement
+with the floorplan check and `signoff run --early`. `.ci/run` calls it on a clean
+checkout, and it takes about 20 minutes on 15 cores. `make model` runs the Murphi models, and
 `make signoff` the whole sign-off.
 
 ## Layout of the repository
