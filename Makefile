@@ -13,7 +13,7 @@ ci: schedule floorplan-check-selftest fourstate-check
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:
-	signoff run $(CONFIG) -j 6 --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run $(CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-flow:
 	$(MAKE) -f flow/flow.mk ci-place NUM_CORES=8

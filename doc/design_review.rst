@@ -68,7 +68,7 @@ verification plan.
      - ``TIMING`` is held pending and committed after one idle frame; the command
        table is fixed in logic, so only the PHY latencies are registers, and
        ``READ_LATENCY`` reports the committed latency.
-     - ``test=reconfig``
+     - ``test=reconfig``, ``test=maintenance``
    * - DR-07
      - After an odd number of accesses, ``reg_rst_n`` alone clears one side's
        toggle, and the other side replays a phantom access.

@@ -31,14 +31,15 @@ typical-only views, so it is an estimate.
 | Cells | about 50,000 | 56,963 synthesized at `QUEUE_DEPTH` 2, 13.9% above | runs/synth_queue_depth.rst, runs/rtl_ci_5.rst |
 | SLVT share | at most 25% of cells | 16.0% synthesized, 9.9% placed | runs/rtl_ci_5.rst |
 | Utilization | 50% at RTL freeze | 50.5% in the trial outline | runs/rtl_ci_5.rst |
-| Throughput | 64 bytes every 12 cycles (5333 bytes a kilocycle) | 5333, every bundle of 33 frames busy on each channel | bench `test=workload` (sign-off bench, build/signoff/fn3) |
-| Read return | at most 4 cycles from the last DFI read beat | 4 in every run | every bench run |
+| Throughput | 64 bytes every 12 cycles (5333 bytes a kilocycle) | 5333, every bundle of 33 frames busy on each channel | runs/function_fn4.rst, `test=workload` |
+| Read return | at most 4 cycles from the last DFI read beat | 4 in every run | runs/function_fn4.rst |
 | Port budgets, drivers, loads | DFI 470 ps, requestor 645 ps, errors 590 ps, register 5 ns | SDC checked by `signoff run --early`: PARTIAL, all checks passed | runs/rtl_early_1.rst |
 | Pins, keep-out, macros | sides, 0.82 W line, south-west keep-out empty | floorplan check passed (23 lines) | runs/rtl_ci_5.rst |
 | Signal layers | M1 to M7 | MAX_ROUTING_LAYER M7; no route yet | floorplan check |
 | Routability | no overflow | global route of the placement: 0 overflow, 30% usage | runs/rtl_ci_5.rst |
 | Static IR drop | within 3% per rail | not run | none |
-| Scan | 16 chains, one domain each | 16 chains of 9,941 flops shift correctly | `make scan-check` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | runs/function_fn4.rst (run cov1) |
+| Scan | 16 chains, one domain each | 16 chains of 9,941 flops shift correctly | runs/own_checks.rst |
 
 Throughput holds whenever every requestor has a read and a write waiting, because
 frames carry one direction (design review DR-14); a requestor that only reads
@@ -59,7 +60,7 @@ make ci
 
 This runs the frame schedule check, the floorplan check's self-test and the
 four-state simulation, then the testbench and mutants through
-`signoff run --only lock,design,bench,mutants` beside the flow through placement
+`signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement
 with the floorplan check and `signoff run --early`. `.ci/run` calls it on a clean
 checkout, and it takes about 20 minutes on 15 cores. `make model` runs the Murphi models, and
 `make signoff` the whole sign-off.
