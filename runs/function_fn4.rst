@@ -76,8 +76,13 @@ unused reads, word order or scan mode) and redrawn:
    survivor 108 (control): rtl/dmc_metadata_cache.sv:53: '!bundle_write[s]' stuck at 1, request_now
 
 Survivor 95 is the saturation of a 16-bit counter, which no run of under 40 s
-reaches. The others are answered by the tests recorded in the bench's
-verification plan.
+reaches (65,535 corrected reads need about 786,000 cycles). The other three got
+better tests: eight refused slot tables, each missing one requestor
+(``test=reconfig``), a hit beside a pending miss in one read frame for every slot
+pair (``test=cache``), and a write frame of slots 0 and 4 alone, which share a
+check-byte entry (``test=cache``). Run fn5 (same command, bench of those tests)
+then passed with 49 mutants caught, 4 proved equivalent, 1 set aside and only
+survivor 95 left.
 
 Coverage
 ========

@@ -649,6 +649,27 @@ module betanzos_dmc_tb;
     watchdog_cycles = 20000;
     start_up(10, 16);
 
+    // Miss in slot p beside a hit in slot p + 1, fresh sets of channel 0.
+    // The resident line is read twice first, so its hit points LRU at the
+    // other way and the miss must leave it valid.
+    for (int first = 0; first < 2; first++) begin
+      logic [23:0] resident [8];
+      logic [23:0] incoming [8];
+      for (int p = first; p < 7; p += 2) begin
+        resident[p] = address_of(p + 1, 0, 0, 24 + (5 ^ (p + 1)), 8 * p + 1);
+        incoming[p] = address_of(p, 0, 0, 32 + (5 ^ p), 8 * p + 1);
+      end
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int p = first; p < 7; p += 2) single(p + 1, 1'b0, resident[p]);
+        wait_drained();
+      end
+      for (int p = first; p < 7; p += 2) begin
+        single(p, 1'b0, incoming[p]);
+        single(p + 1, 1'b0, resident[p]);
+      end
+      wait_drained();
+    end
+
     // Lines with different check bytes in adjacent slots, each burst with one bad bit
     for (int channel = 0; channel < 2; channel++) begin
       for (int requestor = 0; requestor < 8; requestor++) begin
@@ -660,6 +681,21 @@ module betanzos_dmc_tb;
       wait_drained();
       for (int requestor = 0; requestor < 8; requestor++) inject_error(requestor, line[requestor], 1'b0, 29 * requestor + 11);
       for (int requestor = 0; requestor < 8; requestor++) single(requestor, 1'b0, line[requestor]);
+      wait_drained();
+
+      // Write hits in every slot of one frame, each updating its own line
+      for (int requestor = 0; requestor < 8; requestor++) single(requestor, 1'b1, line[requestor] + 24'h2, random_burst());
+      wait_drained();
+      for (int requestor = 0; requestor < 8; requestor++) begin
+        single(requestor, 1'b0, line[requestor] + 24'h2);
+        single(requestor, 1'b0, line[requestor]);
+      end
+      wait_drained();
+
+      // Slots 0 and 4 alone share check-byte entry 0 in a write frame
+      for (int requestor = 0; requestor < 8; requestor += 4) single(requestor, 1'b1, line[requestor] + 24'h4, random_burst());
+      wait_drained();
+      for (int requestor = 0; requestor < 8; requestor += 4) single(requestor, 1'b0, line[requestor] + 24'h4);
       wait_drained();
     end
 
@@ -865,6 +901,7 @@ module betanzos_dmc_tb;
   task automatic run_reconfig();
     int reverse [8] = '{7, 6, 5, 4, 3, 2, 1, 0};
     int rotate [8] = '{3, 4, 5, 6, 7, 0, 1, 2};
+    int swapped [8] = '{6, 7, 5, 4, 3, 2, 1, 0};
     watchdog_cycles = 12000;
     start_up(8, 8);
     set_traffic(TRAFFIC_WORKLOAD);
@@ -879,6 +916,20 @@ module betanzos_dmc_tb;
 
     // A table that is not a permutation is refused
     csr_write_register(REG_SLOT_TABLE, 32'h0000_0249);
+    csr_check(REG_SLOT_TABLE);
+    csr_check(REG_STATUS, 32'h4F);
+
+    // Each requestor value missing in turn, then a permutation again
+    for (int missing = 0; missing < 8; missing++) begin
+      int order [8] = '{7, 6, 5, 4, 3, 2, 1, 0};
+      order[7 - missing] = (missing + 1) % 8;
+      csr_write_register(REG_SLOT_TABLE, slot_table_of(order));
+      csr_check(REG_SLOT_TABLE);
+      csr_check(REG_STATUS, 32'h4F);
+    end
+    csr_write_register(REG_SLOT_TABLE, slot_table_of(swapped));
+    csr_check(REG_STATUS, 32'h40);
+    wait_commit();
     csr_check(REG_SLOT_TABLE);
     csr_check(REG_STATUS, 32'h4F);
 
