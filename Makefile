@@ -6,7 +6,7 @@ SHELL  := /bin/bash
 CONFIG := signoff/betanzos_dmc.toml
 JOBS   ?= 8
 
-.PHONY: ci ci-function ci-flow bench mutants schedule floorplan-check-selftest scan-check fourstate-check own-checks model synth floorplan place ci-place signoff clean
+.PHONY: ci ci-function ci-flow bench mutants schedule floorplan-check-selftest scan-check fourstate-check own-checks model synth floorplan place ci-place cts grt route final gds signoff clean
 
 # CI: own checks, then the bench and mutants beside the flow through placement
 ci: schedule floorplan-check-selftest fourstate-check
@@ -15,8 +15,10 @@ ci: schedule floorplan-check-selftest fourstate-check
 ci-function:
 	signoff run $(CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
+# The flow's stages run one after another: -j1 keeps the parallel CI make
+# from starting ORFS steps of one stage side by side.
 ci-flow:
-	$(MAKE) -f flow/flow.mk ci-place NUM_CORES=8
+	$(MAKE) -j1 -f flow/flow.mk ci-place NUM_CORES=8
 
 # Bench on the RTL, as sign-off runs it
 bench:
@@ -50,12 +52,12 @@ model:
 	$(MAKE) -C murphi model
 
 # Implementation stages
-synth floorplan place ci-place:
-	$(MAKE) -f flow/flow.mk $@
+synth floorplan place ci-place cts grt route final gds:
+	$(MAKE) -j1 -f flow/flow.mk $@
 
 # Full sign-off run of every check
 signoff:
-	$(MAKE) -f flow/flow.mk place
+	$(MAKE) -j1 -f flow/flow.mk gds
 	$(MAKE) own-checks
 	signoff run $(CONFIG) -j $(JOBS)
 
