@@ -106,9 +106,41 @@ export PLACE_DENSITY         = 0.62
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/detail_place.tcl
 
 # =============================================================================
-# Later stages
+# Clock tree
 # =============================================================================
 
-export HOLD_SLACK_MARGIN    = 15
+# One BUFx12 tree for each clock. The tree's own timing repair is skipped,
+# because the port delays move with the tree and the SDC is read again in
+# cts.tcl before repair. The root nets get no non-default rule, which
+# otherwise stops repair_timing after the tree with ODB-0445.
+export PRE_CTS_TCL            = $(HOOKS)/pre_cts.tcl
+export POST_CTS_TCL           = $(HOOKS)/cts.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 15
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# Signals stay on M2 to M7 and clocks on M4 to M7, as the floorplan set the
+# layers. ASAP7 has no antenna rules, so both antenna repairs are skipped.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Half of the wire lands on M2 and M3 (46 and 36 ohm/um) while M7 (13 ohm/um)
+# stays nearly empty. Long nets then miss setup by up to 300 ps against the
+# placement estimate, so the router assigns layers by resistance.
+export ENABLE_RESISTANCE_AWARE = 1
+
+# =============================================================================
+# Finishing
+# =============================================================================
+
 export PRE_FINAL_REPORT_TCL = $(HOOKS)/layer_rc.tcl
-export SKIP_REPORT_METRICS  = 1
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+export SKIP_REPORT_METRICS = 1

@@ -1,5 +1,5 @@
 # =============================================================================
-# flow.mk : synthesis to placement and the placement checks
+# flow.mk : synthesis to GDS and the placement checks
 # =============================================================================
 
 PROJECT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -29,15 +29,21 @@ SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FILES)
 FLOORPLAN_INPUTS = $(addprefix $(PROJECT_HOME)/flow/hooks/,floorplan.tcl scan_swap.tcl macros.tcl pdn.tcl grid_check.tcl)
 GPLACE_INPUTS    = $(addprefix $(PROJECT_HOME)/flow/hooks/,pin_constraints.tcl scan_stitch.tcl)
 PLACE_INPUTS     = $(PROJECT_HOME)/flow/hooks/detail_place.tcl
+CTS_INPUTS       = $(addprefix $(PROJECT_HOME)/flow/hooks/,pre_cts.tcl cts.tcl)
+FINAL_INPUTS     = $(PROJECT_HOME)/flow/hooks/layer_rc.tcl
 
 # Sections of config.mk that each stage reads, by their ruled titles
 SYNTH_SETTINGS     = Design and constraints|Libraries|Synthesis
 FLOORPLAN_SETTINGS = Floorplan
 GPLACE_SETTINGS    = Placement
 PLACE_SETTINGS     = Repair and legalization
+CTS_SETTINGS       = Clock tree|Reports
+GRT_SETTINGS       = Routing|Reports
+ROUTE_SETTINGS     = Routing|Reports
+FINAL_SETTINGS     = Finishing|Reports
 
-.PHONY: synth floorplan gplace place ci-place check-constraints check-floorplan early timing \
-        congestion floorplan-check-selftest clean-flow
+.PHONY: synth floorplan gplace place cts grt route final gds ci-place check-constraints \
+        check-floorplan early timing congestion stage-report floorplan-check-selftest clean-flow
 
 # =============================================================================
 # Stages
@@ -72,6 +78,11 @@ $(eval $(call stage,synth,$(SYNTH_INPUTS),,do-yosys-canonicalize do-yosys do-1_s
 $(eval $(call stage,floorplan,$(FLOORPLAN_INPUTS),synth,do-floorplan,$(FLOORPLAN_SETTINGS)))
 $(eval $(call stage,gplace,$(GPLACE_INPUTS),floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(GPLACE_SETTINGS)))
 $(eval $(call stage,place,$(PLACE_INPUTS),gplace,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(PLACE_SETTINGS)))
+$(eval $(call stage,cts,$(CTS_INPUTS),place,do-4_1_cts do-4_cts,$(CTS_SETTINGS)))
+$(eval $(call stage,grt,,cts,do-5_1_grt,$(GRT_SETTINGS)))
+$(eval $(call stage,route,,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_SETTINGS)))
+$(eval $(call stage,final,$(FINAL_INPUTS),route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$(FINAL_SETTINGS)))
+$(eval $(call stage,gds,,final,do-gds,$(FINAL_SETTINGS)))
 
 FORCE:
 
@@ -83,6 +94,16 @@ FORCE:
 timing: place
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/hooks/timing_report.tcl RUN_LOG_NAME_STEM=dmc_timing \
 	  DMC_CHECK_ODB=$(RESULTS)/3_place.odb
+
+# Timing, clock tree and area of a finished stage, without rebuilding it:
+# make -f flow/flow.mk stage-report STAGE=cts (or grt, route, final)
+STAGE ?= cts
+STAGE_ODB = $(RESULTS)/$(patsubst cts,4_cts,$(patsubst grt,5_1_grt,$(patsubst route,5_route,$(patsubst final,6_final,$(STAGE))))).odb
+
+stage-report:
+	test -f $(STAGE_ODB)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/hooks/stage_report.tcl RUN_LOG_NAME_STEM=dmc_stage_$(STAGE) \
+	  DMC_CHECK_ODB=$(STAGE_ODB) DMC_STAGE=$(STAGE)
 
 # Global route of the placement, for its overflow before the clock tree
 congestion: place

@@ -7,11 +7,12 @@ Betanzos-DMC Implementation Runs
 Runs
 ====
 
-The implementation runs up to placement are listed in the following table.
-Timing is placed timing in the functional mode with ideal clocks, setup at SS and
-hold at FF, and rests on the typical-only SRAM views, so every slack is an
-estimate. Overflow is that of a global route of the placement where one was run.
-No run has reached detailed routing or DRC.
+The implementation runs are listed in the following table. Timing is in the
+functional mode, setup at SS and hold at FF, and rests on the typical-only SRAM
+views, so every slack is an estimate. Up to placement the clocks are ideal.
+From the clock tree on, the figures come from ``stage-report`` or from the
+repair log of the stage, as each record says. Overflow is that of a global
+route where one was run.
 
 .. list-table::
    :header-rows: 1
@@ -89,10 +90,48 @@ No run has reached detailed routing or DRC.
      - 0
      - not run
      - 50.5%
+   * - cts-1
+     - rtl-ci5, BUFx2 hold
+     - tree, stopped
+     - +0.2
+     - 0
+     - -69.9
+     - not run
+     - not run
+     - not read
+   * - cts-2
+     - rtl-ci5, HB cells freed
+     - tree
+     - +0.4
+     - 0
+     - +9.1
+     - not run
+     - not run
+     - 52%
+   * - grt-1
+     - cts-2
+     - global route, stopped
+     - -304.4
+     - -167,450
+     - not read
+     - 0
+     - not run
+     - not read
+   * - grt-2
+     - cts-2, resistance-aware
+     - global route
+     - -5.1
+     - -5.1
+     - +13.9
+     - 0
+     - not run
+     - 53%
 
-Area is the utilization of the core less the keep-out by
+Up to placement, Area is the utilization of the core less the keep-out by
 ``scripts/floorplan_check.py``, which is reported and not judged in the trial
-outline. Hold is before the clock tree and hold repair.
+outline, and Hold is before the clock tree and hold repair. From the clock
+tree on, Area is the utilization by ``report_design_area``, and a stopped run
+gives the slack at which it was stopped.
 
 Records
 =======
@@ -131,6 +170,18 @@ following table.
    * - fc-bad
      - Run fc-bad: floorplan check on a bad input
      - the floorplan check fails on its bad inputs
+   * - cts-1
+     - Run cts-1: hold repair with BUFx2 only
+     - HB delay cells freed for hold repair after the tree
+   * - cts-2
+     - Run cts-2: clock trees and repair with HB cells
+     - SRAMs on copies of the nearest register leaf, tree kept
+   * - grt-1
+     - Run grt-1: global route of the tree database
+     - repair at global route stopped, layer assignment to be changed
+   * - grt-2
+     - Run grt-2: resistance-aware global route
+     - ``ENABLE_RESISTANCE_AWARE`` kept, detailed route started
 
 The picture ``betanzos_dmc_placed.png`` shows the placement of run rtl-ci5: cells in blue,
 macros in red, the keep-out hatched and signal pins in green.

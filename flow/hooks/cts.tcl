@@ -1,0 +1,158 @@
+# =============================================================================
+# cts.tcl : SRAM clock leaves, SDC reread and timing repair
+# =============================================================================
+
+set block [ord::get_db_block]
+
+# =============================================================================
+# Leaves of the register tree
+# =============================================================================
+
+proc is_clock_sink {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  return [expr {[$iterm isInputSignal] && [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] &&
+                [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+# Follows a net back through tree buffers to its port. A clock gate on the
+# way returns an empty name, because the builder balances gated branches
+# apart from the register tree.
+proc ungated_root {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$output getITerms] {
+    incr sinks [is_clock_sink $iterm]
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  set root [ungated_root [[$inst findITerm A] getNet]]
+  if {$root ne ""} {
+    lassign [$inst getLocation] x y
+    dict lappend leaves $root [list $inst $x $y]
+  }
+}
+
+# =============================================================================
+# SRAM clock pins
+# =============================================================================
+
+# Each SRAM gets a copy of the nearest ungated leaf buffer, fed from that
+# leaf's input net and placed beside the SRAM clock pins. It then arrives
+# with the flops, and its 25 fF pin loads stay off the leaves of the flops.
+set pins_by_macro {}
+foreach entry $::dmc_sram_clock_pins {
+  lassign $entry iterm net_name
+  dict lappend pins_by_macro [[$iterm getInst] getName] $entry
+}
+
+set count 0
+dict for {macro_name entries} $pins_by_macro {
+  set macro [$block findInst $macro_name]
+  set macro_box [$macro getBBox]
+  set pin_box [[lindex $entries 0 0] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {([$pin_box xMin] + [$pin_box xMax]) / 2 < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMin] - [ord::microns_to_dbu 1.5]}]
+  } else {
+    set x [expr {[$macro_box xMax] + [ord::microns_to_dbu 0.5]}]
+  }
+
+  set root [lindex $entries 0 1]
+  if {![dict exists $leaves $root]} {
+    utl::error FLW 951 "No ungated leaf buffer on clock $root for $macro_name."
+  }
+  set nearest ""
+  set best_distance 0
+  foreach leaf [dict get $leaves $root] {
+    lassign $leaf inst leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best_distance} {
+      set nearest $inst
+      set best_distance $distance
+    }
+  }
+
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "dmc_sram_clkbuf_$count"]
+  set net [odb::dbNet_create $block "dmc_sram_clknet_$count"]
+  $net setSigType CLOCK
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+  }
+  utl::info FLW 952 [format "%-52s on %s beside leaf %s, %.1f um away" $macro_name \
+    [$buffer getName] [$nearest getName] [ord::dbu_to_microns $best_distance]]
+  incr count
+}
+global_connect
+
+# =============================================================================
+# Constraints after the tree
+# =============================================================================
+
+# Port delays count from the mean clock arrival once the tree exists, so the
+# SDC is read again with the tree's parasitics in place.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(DMC_SDC_FILE)
+estimate_parasitics -placement
+
+# =============================================================================
+# Timing repair at both corners
+# =============================================================================
+
+# Hold misses at FF by endpoint pin
+set hold_misses {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_property $path endpoint]
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  set kind [expr {[string match fake* $cell] ? "SRAM" : [get_property $pin lib_pin_name]}]
+  dict incr hold_misses $kind
+}
+utl::info FLW 953 "Hold misses at FF before repair by endpoint pin: $hold_misses"
+report_checks -path_delay min -corner fast -format full_clock_expanded
+
+# The platform bars the HB delay cells with *xp*. They are freed for this
+# hold repair only, because with BUFx2 alone it passed 10,000 buffers
+# without converging.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+
+repair_timing_helper
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
