@@ -15,10 +15,10 @@ review findings with the test of each in [doc/design_review.rst](doc/design_revi
 
 ## Status
 
-The design is not signed off. The RTL, the testbench and the flow through
-placement exist for the trial outline of 228 um x 152 um. The clock tree, routing,
-GDS and the whole sign-off run are the next stage, and RTL freeze has not been
-declared. Open items stand in `signoff/pending`.
+The design is not signed off. The RTL, the testbench and the flow through the
+clock tree and global routing exist for the trial outline of 228 um x 152 um.
+Detailed routing, GDS and the whole sign-off run are the next stage, and RTL
+freeze has not been declared. Open items stand in `signoff/pending`.
 
 The targets against the measured figures are given in the following table. Slack
 before the clock tree rests on ideal clocks, placement parasitics and the SRAMs'
@@ -27,7 +27,9 @@ typical-only views, so it is an estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | setup WNS +45.4 ps, TNS 0 after placement | runs/rtl_ci_5.rst |
-| Hold | met at SS and FF | -15.2 ps at FF before the clock tree and hold repair | runs/rtl_ci_5.rst |
+| Hold | met at SS and FF | +13.9 ps at FF after the clock tree, hold repair and global route | runs/grt_2.rst |
+| Setup after global route | met at SS | -5.1 ps on one endpoint, with the clock tree | runs/grt_2.rst |
+| Port skew | port registers within 30 ps of the mean clock arrival | up to 43.5 ps (south), clk skew 107 ps after global route | runs/grt_2.rst |
 | Cells | about 50,000 | 56,963 synthesized at `QUEUE_DEPTH` 2, 13.9% above | runs/synth_queue_depth.rst, runs/rtl_ci_5.rst |
 | SLVT share | at most 25% of cells | 16.0% synthesized, 9.9% placed | runs/rtl_ci_5.rst |
 | Utilization | 50% at RTL freeze | 50.5% in the trial outline | runs/rtl_ci_5.rst |
@@ -36,7 +38,7 @@ typical-only views, so it is an estimate.
 | Port budgets, drivers, loads | DFI 470 ps, requestor 645 ps, errors 590 ps, register 5 ns | SDC checked by `signoff run --early`: PARTIAL, all checks passed | runs/rtl_early_1.rst |
 | Pins, keep-out, macros | sides, 0.82 W line, south-west keep-out empty | floorplan check passed (23 lines) | runs/rtl_ci_5.rst |
 | Signal layers | M1 to M7 | MAX_ROUTING_LAYER M7; no route yet | floorplan check |
-| Routability | no overflow | global route of the placement: 0 overflow, 30% usage | runs/rtl_ci_5.rst |
+| Routability | no overflow | global route after the clock tree: 0 overflow | runs/grt_2.rst |
 | Static IR drop | within 3% per rail | not run | none |
 | Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | runs/function_fn4.rst (run cov1) |
 | Scan | 16 chains, one domain each | 16 chains of 9,941 flops shift correctly | runs/own_checks.rst |
