@@ -140,7 +140,11 @@ on one thread:
    make -C $FLOW_HOME DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow NUM_CORES=7 \
      DONT_USE_CELLS='<list of flow/flow.mk>' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-Its result is not part of this record.
+It ended without a result: the log stops after pin access (``Complete 20000
+groups``), with no routed database, when the process was stopped with the work
+session. Detailed routing, filler, the final report and GDS are therefore still
+to be run, from a rebuilt database, since the RTL and the SDC have changed since
+run rtl-ci5.
 
 Not checked
 ===========
