@@ -64,7 +64,7 @@ This runs the frame schedule check, the floorplan check's self-test and the
 four-state simulation, then the testbench and mutants through
 `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement
 with the floorplan check and `signoff run --early`. `.ci/run` calls it on a clean
-checkout, and it takes about 20 minutes on 15 cores. `make model` runs the Murphi models, and
+checkout; on a clean clone it took 14 min 56 s on 15 cores. `make model` runs the Murphi models, and
 `make signoff` the whole sign-off.
 
 ## Layout of the repository
