@@ -6,7 +6,7 @@ SHELL  := /bin/bash
 CONFIG := signoff/betanzos_dmc.toml
 JOBS   ?= 8
 
-.PHONY: ci ci-function ci-flow bench mutants schedule floorplan-check-selftest scan-check fourstate-check own-checks model synth floorplan place ci-place cts grt route final gds signoff clean
+.PHONY: ci ci-function ci-flow bench mutants schedule floorplan-check-selftest scan-check fourstate-check own-checks model synth floorplan place ci-place cts grt route final gds views signoff clean
 
 # CI: own checks, then the bench and mutants beside the flow through placement
 ci: schedule floorplan-check-selftest fourstate-check
@@ -55,11 +55,16 @@ model:
 synth floorplan place ci-place cts grt route final gds:
 	$(MAKE) -j1 -f flow/flow.mk $@
 
-# Full sign-off run of every check
+# Hand-off views in build/views: GDS, LEF abstract, Liberty by corner,
+# netlist, SPEF and SDC
+views:
+	$(MAKE) -j1 -f flow/flow.mk views
+
+# Full sign-off run of every check, with its figures in runs/signoff.csv
 signoff:
 	$(MAKE) -j1 -f flow/flow.mk gds
 	$(MAKE) own-checks
-	signoff run $(CONFIG) -j $(JOBS)
+	signoff run $(CONFIG) -j $(JOBS) --record
 
 clean:
 	rm -rf build/signoff build/flow

@@ -62,12 +62,12 @@ export SYNTH_ARGS      = -noabc
 # Floorplan
 # =============================================================================
 
-# Trial outline until RTL freeze. The core is inset by 2.16 um, a whole
-# number of sites, rows and M4/M5 tracks, and is trimmed to whole rows.
+# Outline of RTL freeze, 1.5 times as wide as tall, for 50% utilization of
+# the core less the keep-out once placed. The core is inset by 2.16 um, a
+# whole number of sites, rows and M4/M5 tracks, and is trimmed to whole rows.
 DIE_WIDTH   = 228
 DIE_HEIGHT  = 152
 CORE_INSET  = 2.16
-export DMC_TRIAL_OUTLINE      = 1
 export DMC_UTILIZATION_TARGET = 50
 export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(shell awk -v w=$(DIE_WIDTH) -v h=$(DIE_HEIGHT) -v m=$(CORE_INSET) 'BEGIN { \

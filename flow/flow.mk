@@ -42,7 +42,7 @@ GRT_SETTINGS       = Routing|Reports
 ROUTE_SETTINGS     = Routing|Reports
 FINAL_SETTINGS     = Finishing|Reports
 
-.PHONY: synth floorplan gplace place cts grt route final gds ci-place check-constraints \
+.PHONY: synth floorplan gplace place cts grt route final gds views ci-place check-constraints \
         check-floorplan early timing congestion stage-report floorplan-check-selftest clean-flow
 
 # =============================================================================
@@ -85,6 +85,24 @@ $(eval $(call stage,final,$(FINAL_INPUTS),route,do-6_1_fill do-6_1_fill.sdc do-6
 $(eval $(call stage,gds,,final,do-gds,$(FINAL_SETTINGS)))
 
 FORCE:
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# Each corner's timing model is written in a session of its own.
+VIEWS := $(PROJECT_HOME)/build/views
+
+views: gds
+	rm -rf $(VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/hooks/views.tcl RUN_LOG_NAME_STEM=dmc_views_$$corner \
+	    CORNERS=$$corner DMC_VIEWS_DIR=$(VIEWS) || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/betanzos_dmc.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/betanzos_dmc.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/betanzos_dmc.spef
+	ls -l $(VIEWS)
 
 # =============================================================================
 # Checks

@@ -60,3 +60,33 @@ output_ns = [0.0, 0.47]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# Clock-domain crossings of the register port
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr.u_crossing.request_level", "u_csr.u_crossing.ack_level"]
+reason = "request and acknowledge levels of the register port handshake, two stages each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.u_crossing.access_write", "u_csr.u_crossing.access_index", "u_csr.u_crossing.access_wdata"]
+reason = "held in reg_clk while request_level is high; clk reads them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.u_crossing.read_hold"]
+to     = ["u_csr.u_crossing.csr_rdata"]
+reason = "held in clk while ack_level is high; reg_clk loads csr_rdata only once the synchronized acknowledge is seen"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["capture"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets high through capture"
