@@ -6,7 +6,7 @@ SHELL  := /bin/bash
 CONFIG := signoff/betanzos_dmc.toml
 JOBS   ?= 8
 
-.PHONY: ci ci-function ci-flow bench mutants schedule floorplan-check-selftest scan-check fourstate-check own-checks model synth floorplan place ci-place cts grt route final gds views signoff clean
+.PHONY: ci ci-function ci-flow bench mutants schedule floorplan-check-selftest scan-check fourstate-check own-checks final-checks model synth floorplan place ci-place cts grt route final gds views signoff clean
 
 # CI: own checks, then the bench and mutants beside the flow through placement
 ci: schedule floorplan-check-selftest fourstate-check
@@ -47,6 +47,16 @@ fourstate-check:
 
 own-checks: schedule floorplan-check-selftest fourstate-check scan-check
 
+# Own checks of the routed block: floorplan targets on the placed and the
+# routed database, and the scan shift through the routed netlist
+FINAL_ODB = build/flow/results/asap7/betanzos_dmc/base/6_final.odb
+PLACED_ODB = build/flow/results/asap7/betanzos_dmc/base/3_place.odb
+
+final-checks:
+	python3 scripts/floorplan_check.py --odb $(PLACED_ODB) --config flow/config.mk --build build/owncheck/floorplan_placed
+	python3 scripts/floorplan_check.py --odb $(FINAL_ODB) --config flow/config.mk --build build/owncheck/floorplan_routed --routed
+	python3 scripts/scan_shift_sim.py --odb $(FINAL_ODB) --build build/owncheck/scan_routed
+
 # Murphi models of the metadata cache (outside CI)
 model:
 	$(MAKE) -C murphi model
@@ -63,7 +73,7 @@ views:
 # Full sign-off run of every check, with its figures in runs/signoff.csv
 signoff:
 	$(MAKE) -j1 -f flow/flow.mk gds
-	$(MAKE) own-checks
+	$(MAKE) own-checks final-checks
 	signoff run $(CONFIG) -j $(JOBS) --record
 
 clean:

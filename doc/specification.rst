@@ -849,12 +849,12 @@ on these views is an estimate.
 Floorplan
 =========
 
-The outline is a rectangle 1.5 times as wide as tall. A trial outline of 228 um
-x 152 um is used until RTL freeze, when it is set so that utilization is 50%.
+The outline is a rectangle 1.5 times as wide as tall. It was frozen with the RTL
+at 228 um x 152 um, where the placed design has a utilization of 50.6%.
 Utilization is the area of standard cells (without fill and decap) and macros
 over the core area less the keep-out. The keep-out covers the south-west corner,
-a fifth of the width by a quarter of the height (45.6 um x 38 um in the trial
-outline), with no cells, wires or grid.
+a fifth of the width by a quarter of the height (45.6 um x 38 um), with no
+cells, wires or grid.
 
 Channel 0 takes the west half and channel 1 the east half, each stacked from the
 requestor ports in the north to the DFI in the south. The regions are listed in

@@ -132,12 +132,23 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # stays nearly empty. Long nets then miss setup by up to 300 ps against the
 # placement estimate, so the router assigns layers by resistance.
 export ENABLE_RESISTANCE_AWARE = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(HOOKS)/global_route.tcl
 
 # =============================================================================
 # Finishing
 # =============================================================================
 
 export PRE_FINAL_REPORT_TCL = $(HOOKS)/layer_rc.tcl
+
+# =============================================================================
+# ECO
+# =============================================================================
+
+# Timing repair on the routed block, against the extracted layout. The
+# margins are those of sign-off itself, so that the ECO adds no cells
+# where the layout already meets timing.
+export DMC_ECO_SETUP_MARGIN = 0
+export DMC_ECO_HOLD_MARGIN  = 2
 
 # =============================================================================
 # Reports

@@ -30,7 +30,9 @@ FLOORPLAN_INPUTS = $(addprefix $(PROJECT_HOME)/flow/hooks/,floorplan.tcl scan_sw
 GPLACE_INPUTS    = $(addprefix $(PROJECT_HOME)/flow/hooks/,pin_constraints.tcl scan_stitch.tcl)
 PLACE_INPUTS     = $(PROJECT_HOME)/flow/hooks/detail_place.tcl
 CTS_INPUTS       = $(addprefix $(PROJECT_HOME)/flow/hooks/,pre_cts.tcl cts.tcl)
+GRT_INPUTS       = $(PROJECT_HOME)/flow/hooks/global_route.tcl
 FINAL_INPUTS     = $(PROJECT_HOME)/flow/hooks/layer_rc.tcl
+ECO_INPUTS       = $(PROJECT_HOME)/flow/hooks/eco.tcl $(PROJECT_HOME)/flow/hooks/layer_rc.tcl
 
 # Sections of config.mk that each stage reads, by their ruled titles
 SYNTH_SETTINGS     = Design and constraints|Libraries|Synthesis
@@ -41,8 +43,9 @@ CTS_SETTINGS       = Clock tree|Reports
 GRT_SETTINGS       = Routing|Reports
 ROUTE_SETTINGS     = Routing|Reports
 FINAL_SETTINGS     = Finishing|Reports
+ECO_SETTINGS       = Finishing|ECO|Reports
 
-.PHONY: synth floorplan gplace place cts grt route final gds views ci-place check-constraints \
+.PHONY: synth floorplan gplace place cts grt route final gds eco views ci-place check-constraints \
         check-floorplan early timing congestion stage-report floorplan-check-selftest clean-flow
 
 # =============================================================================
@@ -79,10 +82,18 @@ $(eval $(call stage,floorplan,$(FLOORPLAN_INPUTS),synth,do-floorplan,$(FLOORPLAN
 $(eval $(call stage,gplace,$(GPLACE_INPUTS),floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(GPLACE_SETTINGS)))
 $(eval $(call stage,place,$(PLACE_INPUTS),gplace,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(PLACE_SETTINGS)))
 $(eval $(call stage,cts,$(CTS_INPUTS),place,do-4_1_cts do-4_cts,$(CTS_SETTINGS)))
-$(eval $(call stage,grt,,cts,do-5_1_grt,$(GRT_SETTINGS)))
+$(eval $(call stage,grt,$(GRT_INPUTS),cts,do-5_1_grt,$(GRT_SETTINGS)))
 $(eval $(call stage,route,,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_SETTINGS)))
 $(eval $(call stage,final,$(FINAL_INPUTS),route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$(FINAL_SETTINGS)))
 $(eval $(call stage,gds,,final,do-gds,$(FINAL_SETTINGS)))
+
+# The ECO repairs the routed block in the FLOW_VARIANT eco, whose final
+# report and GDS merge are ORFS's own.
+ECO_RESULTS := $(BUILD)/results/asap7/betanzos_dmc/eco
+ECO_STEPS = FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_HOME)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+            DMC_ECO_START=$(RESULTS)/6_final.odb && \
+            $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+$(eval $(call stage,eco,$(ECO_INPUTS),gds,$(ECO_STEPS),$(ECO_SETTINGS)))
 
 FORCE:
 

@@ -232,7 +232,7 @@ def intersection(a, b):
     return [max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3])]
 
 
-def check_utilization(report, data, settings, keepout):
+def check_utilization(report, data, settings, keepout, routed):
     cells = sum(area(i["box"]) for i in data["insts"] if not i["block"] and not NOT_COUNTED.match(i["master"]))
     macros = sum(area(i["box"]) for i in data["insts"] if i["block"])
     free = area(data["core"]) - area(intersection(data["core"], keepout))
@@ -240,6 +240,8 @@ def check_utilization(report, data, settings, keepout):
     text = "%.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" % (percent, cells, macros, free)
     if settings.get("DMC_TRIAL_OUTLINE", "0") == "1":
         report.line(True, "utilization", text + ", trial outline, not judged")
+    elif routed:
+        report.line(True, "utilization", text + ", routed layout, judged on the placed one")
     else:
         target = float(settings.get("DMC_UTILIZATION_TARGET", "50"))
         report.line(abs(percent - target) <= 1.0, "utilization", text + ", target %.0f%% +-1" % target)
@@ -428,6 +430,7 @@ def main():
     parser.add_argument("--dump", help="JSON dump to check in place of a database")
     parser.add_argument("--config", required=True, help="flow/config.mk")
     parser.add_argument("--build", default="build/flow/check", help="folder for the dump")
+    parser.add_argument("--routed", action="store_true", help="routed database: utilization is not judged")
     parser.add_argument("--write-dump", help=argparse.SUPPRESS)
     parser.add_argument("--keepout", help=argparse.SUPPRESS)
     args = parser.parse_args()
@@ -471,7 +474,7 @@ def main():
         report.line(False, "outline", "die %.2f x %.2f um, config %.2f x %.2f um" % (die[2] - die[0], die[3] - die[1], width, height))
     else:
         report.line(True, "outline", "die %.2f x %.2f um, keep-out %.2f x %.2f um" % (width, height, keepout[2], keepout[3]))
-    check_utilization(report, data, settings, keepout)
+    check_utilization(report, data, settings, keepout, args.routed)
     check_keepout(report, data, keepout)
     check_pins(report, data, keepout)
     check_macros(report, data, keepout)

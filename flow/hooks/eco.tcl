@@ -1,0 +1,112 @@
+# =============================================================================
+# eco.tcl : timing repair on the routed block
+# =============================================================================
+
+# Run by flow.mk in the FLOW_VARIANT eco on the base flow's 6_final.odb
+# (DMC_ECO_START). It writes 6_1_fill.odb and 6_final.sdc, from which ORFS's
+# final report and GDS merge run as in the base flow.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(DMC_ECO_START)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# =============================================================================
+# Parasitics and constraints
+# =============================================================================
+
+# One extraction, read into each corner, as sign-off times the layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_start.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(DMC_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+# Cells as routed, to find the nets that the repair touches
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(DMC_ECO_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(DMC_ECO_HOLD_MARGIN)
+
+# Only new and resized cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net on a new, resized or moved cell are removed, so that the
+# router connects them afresh.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 960 "[dict size $touched] nets rerouted after the repair."
+global_route -end_incremental
+global_connect
+
+# =============================================================================
+# Route and fill
+# =============================================================================
+
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 961 "Nets are left unrouted after the repair."
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc
