@@ -134,6 +134,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(HOOKS)/global_route.tcl
 
+# The clock gates are RVT cells, whose implant needs RVT fillers beside them
+# (DPL-0050 without). The platform adds the SLVT fillers itself.
+FILL_TYPES        = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS = $(foreach vt,L R,$(addsuffix _ASAP7_75t_$(vt),$(FILL_TYPES)))
+
 # =============================================================================
 # Finishing
 # =============================================================================

@@ -54,6 +54,9 @@ def dump_database(odb_path, keepout, json_path):
         data["pins"].append({"name": bterm.getName(), "signal": bterm.getSigType() not in ("POWER", "GROUND"),
                              "shapes": shapes})
 
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
             for swire in net.getSWires():
@@ -61,9 +64,16 @@ def dump_database(odb_path, keepout, json_path):
                     if overlaps(rect(shape), keepout):
                         data["keepout_supply_shapes"] += 1
         elif net.getWire() is not None:
-            box = net.getWire().getBBox()
-            if box is not None and overlaps(rect(box), keepout):
-                data["keepout_signal_wires"] += 1
+            # dbWire.getBBox returns an optional that the Python binding
+            # cannot read, so the wire's shapes are walked instead.
+            paths.begin(net.getWire())
+            inside = False
+            while not inside and paths.getNextPath(path):
+                while paths.getNextShape(path_shape):
+                    if overlaps(rect(path_shape.shape.getBox()), keepout):
+                        inside = True
+                        break
+            data["keepout_signal_wires"] += inside
 
     data["chains"] = trace_chains(block)
     with open(json_path, "w") as out:

@@ -61,6 +61,13 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# Inputs that the interface leaves unused
+[[allow]]
+what   = "unread_input"
+names  = ["csr_addr[0]", "csr_addr[1]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]",
+          "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "dfi0_phyupd_type", "dfi1_phyupd_type"]
+reason = "registers are word addressed and no writable field reaches bit 24; the controller takes every PHY update type alike"
+
 # Clock-domain crossings of the register port
 [[crossing]]
 scheme = "synchroniser"

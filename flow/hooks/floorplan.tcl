@@ -23,17 +23,23 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7 M8} {
   odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$keepout
 }
 
-# Rows that enter the keep-out restart at its east edge, so that neither
-# taps nor followpin rails are placed inside it.
+# Rows that enter the keep-out or a 0.54 um margin around it restart east of
+# the margin, so that neither taps nor followpin rails are placed inside it.
+# Without the margin, the router's landings on pins of cells that abut the
+# keep-out touched its obstructions (M5 spacing on the north edge).
+set margin   [ord::microns_to_dbu 0.54]
+set cell_x2  [expr {$keep_x2 + $margin}]
+set cell_y2  [expr {$keep_y2 + $margin}]
+odb::dbBlockage_create $block $keep_x1 $keep_y1 $cell_x2 $cell_y2
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $keep_y2 || [$box xMin] >= $keep_x2} {
+  if {[$box yMin] >= $cell_y2 || [$box xMin] >= $cell_x2} {
     continue
   }
   set site       [$row getSite]
   set site_width [$site getWidth]
   set row_x      [$box xMin]
-  set first_site [expr {int(ceil(double($keep_x2 - $row_x) / $site_width))}]
+  set first_site [expr {int(ceil(double($cell_x2 - $row_x) / $site_width))}]
   set sites      [expr {[$row getSiteCount] - $first_site}]
   set name       [$row getName]
   set origin_y   [lindex [$row getOrigin] 1]

@@ -15,10 +15,13 @@ for {set requestor 0} {$requestor < 8} {incr requestor} {
   set_io_pin_constraint -region top:$x1-$x2 -pin_names [get_ports rq${requestor}_*]
 }
 
-# South: clock and reset next to the keep-out, then DFI 0 and DFI 1
-set clock_x2 [expr {$keep_x2 + 3.0}]
+# South: clock and reset next to the keep-out, then DFI 0 and DFI 1. The
+# clock pins stay 1 um clear of the keep-out, whose obstructions the wire
+# to a pin on its edge shorted on M4.
+set clock_x1 [expr {$keep_x2 + 1.0}]
+set clock_x2 [expr {$keep_x2 + 4.0}]
 set dfi_split [expr {($clock_x2 + $east_limit) / 2.0}]
-set_io_pin_constraint -region bottom:$keep_x2-$clock_x2 -pin_names [get_ports {clk rst_n}]
+set_io_pin_constraint -region bottom:$clock_x1-$clock_x2 -pin_names [get_ports {clk rst_n}]
 set_io_pin_constraint -region bottom:$clock_x2-$dfi_split -pin_names [get_ports dfi0_*]
 set_io_pin_constraint -region bottom:$dfi_split-$east_limit -pin_names [get_ports dfi1_*]
 
