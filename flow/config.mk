@@ -58,6 +58,11 @@ export GDS_ALLOW_EMPTY  = fake.*
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS      = -noabc
 
+# Unpacked arrays stay registers. As memories, Yosys widened their words
+# (eight 3-bit words became two of 12 bits), and sign-off's comparison with
+# the RTL could not match 1,588 of the netlist's registers.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+
 # =============================================================================
 # Floorplan
 # =============================================================================
@@ -104,6 +109,10 @@ export PLACE_DENSITY         = 0.62
 # =============================================================================
 
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/detail_place.tcl
+
+# Slew is repaired to 80% of the limit at placement and global route,
+# because long nets lost up to 70 ps of slew to the routed parasitics.
+export SLEW_MARGIN = 20
 
 # =============================================================================
 # Clock tree

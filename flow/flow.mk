@@ -5,7 +5,7 @@
 PROJECT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SHELL        := /bin/bash
 FLOW_HOME    ?= /opt/orfs/flow
-BUILD        := $(PROJECT_HOME)/build/flow
+BUILD        ?= $(PROJECT_HOME)/build/flow
 STAMPS       := $(BUILD)/stamps
 RESULTS      := $(BUILD)/results/asap7/betanzos_dmc/base
 LOGS         := $(BUILD)/logs/asap7/betanzos_dmc/base

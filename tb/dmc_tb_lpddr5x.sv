@@ -81,6 +81,7 @@ module dmc_tb_lpddr5x #(
   longint      next_frame = 0;
   longint      frames_to_check [$];
   bit          was_reset = 1'b1;
+  bit          powered_up = 1'b0;
   longint      lock_frame = 0;
   bit          grid_tentative;
   longint      maintenance_end;
@@ -904,7 +905,11 @@ module dmc_tb_lpddr5x #(
   // ===========================================================================
 
   always @(posedge clk) begin
-    if (!dfi_reset_n) begin
+    // A netlist starts from random register values, which hold until the
+    // first clock edge in reset, so the DFI is not read before it.
+    if (!powered_up) begin
+      if (!rst_n) powered_up = 1'b1;
+    end else if (!dfi_reset_n) begin
       if (!was_reset) clear_device();
       was_reset = 1'b1;
       if (dfi_cs) fail(CHANNEL, -1, "command while dfi_reset_n is low");

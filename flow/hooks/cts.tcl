@@ -115,6 +115,125 @@ dict for {macro_name entries} $pins_by_macro {
 global_connect
 
 # =============================================================================
+# Gated branches
+# =============================================================================
+
+# The tree builder balances the clock gates' CLK pins, not the registers
+# behind them, against the register tree, so gated registers arrived up to
+# 130 ps before ungated ones after routing and missed setup from ungated
+# launches. A chain of buffers ahead of each gate's CLK pin brings the mean
+# arrival of its registers to that of the ungated registers at SS.
+proc clock_gate_of {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![regexp {^BUF} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc gated_arrivals {block} {
+  set ungated {}
+  set gated {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    if {![dict exists $corners slow]} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set gate [clock_gate_of [[$inst findITerm CLK] getNet]]
+    set time [expr {[dict get $corners slow] * 1e12}]
+    if {$gate eq ""} {
+      lappend ungated $time
+    } else {
+      dict lappend gated [$gate getName] $time
+    }
+  }
+  set target [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
+  set deficits {}
+  dict for {name times} $gated {
+    dict set deficits $name [expr {$target - [tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return [list $target $deficits]
+}
+
+# Register arrivals come from sign-off's own helper, which the SDC also uses.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set delay_cell  BUFx2_ASAP7_75t_L
+set stage_delay 16.0
+set added 0
+
+# Gated branches that arrive after the ungated mean cannot be made earlier,
+# so the register tree is first delayed at its root to the latest of them.
+lassign [gated_arrivals $block] target deficits
+set late [expr {-[tcl::mathfunc::min {*}[dict values $deficits]]}]
+set root_net [$block findNet clk_regs]
+if {$root_net eq "NULL"} {
+  utl::error FLW 956 "The register tree of clk (net clk_regs) was not found."
+}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set root_buffer [[$iterm getInst] getName]
+  }
+}
+set root_pin [get_pins $root_buffer/A]
+lassign [[$block findInst $root_buffer] getLocation] x y
+set count [expr {int(round($late / $stage_delay))}]
+for {set index 0} {$index < $count} {incr index} {
+  insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $root_pin] \
+    -load_pins $root_pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name dmc_tree_delay_$index -net_name dmc_tree_delay_net_$index
+  [[[$block findInst $root_buffer] findITerm A] getNet] setSigType CLOCK
+}
+utl::info FLW 957 [format "Latest gated branch %.1f ps after the ungated mean; %d delay buffers at the register tree root." $late $count]
+estimate_parasitics -placement
+
+set gate_cells {}
+foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+  dict set gate_cells [[sta::sta_to_db_inst $cell] getName] $cell
+}
+foreach pass {1 2} {
+  lassign [gated_arrivals $block] target deficits
+  set worst [tcl::mathfunc::max {*}[dict values $deficits]]
+  utl::info FLW 954 [format "Pass %d: ungated mean %.1f ps at SS, gated branches up to %.1f ps early." $pass $target $worst]
+  dict for {name deficit} $deficits {
+    set count [expr {int(round($deficit / $stage_delay))}]
+    set gate [$block findInst $name]
+    lassign [$gate getLocation] x y
+    set clock_pin [get_pins -of_objects [dict get $gate_cells $name] -filter "lib_pin_name == CLK"]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $clock_pin] \
+        -load_pins $clock_pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name dmc_gate_delay_$added -net_name dmc_gate_delay_net_$added
+      [[$gate findITerm CLK] getNet] setSigType CLOCK
+      incr added
+    }
+  }
+  estimate_parasitics -placement
+}
+lassign [gated_arrivals $block] target deficits
+utl::info FLW 955 [format "%d delay buffers ahead of clock gates; gated branches now %.1f to %.1f ps from the ungated mean." \
+  $added [expr {-[tcl::mathfunc::max {*}[dict values $deficits]]}] [expr {-[tcl::mathfunc::min {*}[dict values $deficits]]}]]
+global_connect
+
+# =============================================================================
 # Constraints after the tree
 # =============================================================================
 

@@ -13,15 +13,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # =============================================================================
 
 # The M8 straps are the block's supply pins. The keep-out carries an
-# obstruction on M1 to M8, which the straps stop at.
+# obstruction on M1 to M8, which the straps stop at. At a pitch of 21.6 um
+# for M7 and M8, static drop reached 3.5% at the channel 1 tags.
 define_pdn_grid -name core -voltage_domains CORE -pins M8
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4   -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

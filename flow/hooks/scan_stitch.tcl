@@ -115,6 +115,28 @@ lappend chains reg_clk [lsort -integer -index 1 [dict get $flops reg_clk]]
 # Stitching
 # =============================================================================
 
+# A BUFx2 beside the port, between the port's net and the chain. For an
+# input, the chain side is a new net that is returned.
+proc port_buffer {block bterm net name chain_net direction} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  set core [$block getCoreArea]
+  set pin_box [$bterm getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {$direction eq "input"} {
+    set chain_net [odb::dbNet_create $block $chain_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $chain_net
+    return $chain_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $chain_net
+  return $chain_net
+}
+
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -148,16 +170,23 @@ foreach {domain members} $chains {
     set insts [linsert [lreplace $insts $index $index] end $tail]
   }
 
-  # scan_in, through its input buffer if the flow gave it one
-  set in_net [[port_net $block "scan_in\[$chain\]"] getNet]
+  # scan_in, through its input buffer if the flow gave it one, else through
+  # a new one, so that no port meets a flop directly
+  set in_bterm [port_net $block "scan_in\[$chain\]"]
+  set in_net [$in_bterm getNet]
   if {$in_net eq "NULL"} {
     set in_net [odb::dbNet_create $block "scan_in_chain$chain"]
-    [port_net $block "scan_in\[$chain\]"] connect $in_net
+    $in_bterm connect $in_net
   }
+  set buffered 0
   foreach iterm [$in_net getITerms] {
     if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
       set in_net [[[$iterm getInst] findITerm Y] getNet]
+      set buffered 1
     }
+  }
+  if {!$buffered} {
+    set in_net [port_buffer $block $in_bterm $in_net "scan_in_buffer$chain" "scan_in_buffered$chain" input]
   }
 
   set previous $in_net
@@ -187,7 +216,9 @@ foreach {domain members} $chains {
   } else {
     set old_net $out_net
     $out_bterm disconnect
-    $out_bterm connect $previous
+    set port_side [odb::dbNet_create $block "scan_out_buffered$chain"]
+    $out_bterm connect $port_side
+    port_buffer $block $out_bterm $previous "scan_out_buffer$chain" $port_side output
   }
 
   # The tie cell that held scan_out low goes once it drives nothing
