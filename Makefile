@@ -49,7 +49,7 @@ own-checks: schedule floorplan-check-selftest fourstate-check scan-check
 
 # Own checks of the routed block: floorplan targets on the placed and the
 # routed database, and the scan shift through the routed netlist
-FINAL_ODB = build/flow/results/asap7/betanzos_dmc/base/6_final.odb
+FINAL_ODB = build/flow/results/asap7/betanzos_dmc/eco/6_final.odb
 PLACED_ODB = build/flow/results/asap7/betanzos_dmc/base/3_place.odb
 
 final-checks:
@@ -62,7 +62,7 @@ model:
 	$(MAKE) -C murphi model
 
 # Implementation stages
-synth floorplan place ci-place cts grt route final gds:
+synth floorplan place ci-place cts grt route final gds eco:
 	$(MAKE) -j1 -f flow/flow.mk $@
 
 # Hand-off views in build/views: GDS, LEF abstract, Liberty by corner,
@@ -72,7 +72,7 @@ views:
 
 # Full sign-off run of every check, with its figures in runs/signoff.csv
 signoff:
-	$(MAKE) -j1 -f flow/flow.mk gds
+	$(MAKE) -j1 -f flow/flow.mk eco
 	$(MAKE) own-checks final-checks
 	signoff run $(CONFIG) -j $(JOBS) --record
 

@@ -91,7 +91,7 @@ $(eval $(call stage,gds,,final,do-gds,$(FINAL_SETTINGS)))
 # report and GDS merge are ORFS's own.
 ECO_RESULTS := $(BUILD)/results/asap7/betanzos_dmc/eco
 ECO_STEPS = FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_HOME)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-            DMC_ECO_START=$(RESULTS)/6_final.odb && \
+            DMC_ECO_START=$(RESULTS)/6_final.odb DMC_ECO_SPEF=$(RESULTS)/6_final.spef && \
             $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 $(eval $(call stage,eco,$(ECO_INPUTS),gds,$(ECO_STEPS),$(ECO_SETTINGS)))
 
@@ -101,18 +101,19 @@ FORCE:
 # Hand-off views
 # =============================================================================
 
-# Each corner's timing model is written in a session of its own.
+# Each corner's timing model is written in a session of its own, from the
+# layout after the ECO.
 VIEWS := $(PROJECT_HOME)/build/views
 
-views: gds
+views: eco
 	rm -rf $(VIEWS)
 	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/hooks/views.tcl RUN_LOG_NAME_STEM=dmc_views_$$corner \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_HOME)/flow/hooks/views.tcl RUN_LOG_NAME_STEM=dmc_views_$$corner \
 	    CORNERS=$$corner DMC_VIEWS_DIR=$(VIEWS) || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/betanzos_dmc.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/betanzos_dmc.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/betanzos_dmc.spef
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/betanzos_dmc.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/betanzos_dmc.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/betanzos_dmc.spef
 	ls -l $(VIEWS)
 
 # =============================================================================

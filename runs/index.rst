@@ -126,6 +126,51 @@ route where one was run.
      - 0
      - not run
      - 53%
+   * - cts-3
+     - RTL 7f9eda5, frozen outline
+     - tree
+     - -0.6
+     - -0.6
+     - +13.6
+     - not run
+     - not run
+     - 52%
+   * - grt-3
+     - cts-3
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 69
+     - not run
+     - not read
+   * - grt-4
+     - cts-3, M6/M7 reduction 10%
+     - global route
+     - +0.1
+     - 0
+     - +12.2
+     - 0
+     - not run
+     - 52%
+   * - route-1
+     - grt-4
+     - routed, signed off (FAIL)
+     - -92.4
+     - -7,794
+     - -3.9
+     - 0
+     - 2
+     - 54.8% (floorplan check)
+   * - syn-mem
+     - RTL 7f9eda5, no implicit memories
+     - placed, rtl check
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
 
 Up to placement, Area is the utilization of the core less the keep-out by
 ``scripts/floorplan_check.py``, which is reported and not judged in the trial
@@ -182,6 +227,16 @@ following table.
    * - grt-2
      - Run grt-2: resistance-aware global route
      - ``ENABLE_RESISTANCE_AWARE`` kept, detailed route started
+   * - grt-3
+     - Run grt-3: global route overflow at the tags
+     - M6 and M7 capacity reduction lowered to 10%
+   * - route-1
+     - Run route-1: first routed block and whole sign-off
+     - gated branches balanced, denser M7 and M8, slew margin, keep-out
+       margin, buffered scan ports
+   * - syn-mem
+     - Run syn-mem: registers instead of memories
+     - ``--no-implicit-memories`` for the slang front end
 
 The picture ``betanzos_dmc_placed.png`` shows the placement of run rtl-ci5: cells in blue,
 macros in red, the keep-out hatched and signal pins in green.

@@ -6,8 +6,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/betanzos_dmc/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/betanzos_dmc/base/6_final.odb"
-gds   = "build/flow/results/asap7/betanzos_dmc/base/6_final.gds"
+odb   = "build/flow/results/asap7/betanzos_dmc/eco/6_final.odb"
+gds   = "build/flow/results/asap7/betanzos_dmc/eco/6_final.gds"
 
 # Modes
 [[mode]]

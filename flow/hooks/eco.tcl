@@ -3,7 +3,7 @@
 # =============================================================================
 
 # Run by flow.mk in the FLOW_VARIANT eco on the base flow's 6_final.odb
-# (DMC_ECO_START). It writes 6_1_fill.odb and 6_final.sdc, from which ORFS's
+# (DMC_ECO_START) and its SPEF (DMC_ECO_SPEF). It writes 6_1_fill.odb and 6_final.sdc, from which ORFS's
 # final report and GDS merge run as in the base flow.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -15,12 +15,10 @@ set block [ord::get_db_block]
 # Parasitics and constraints
 # =============================================================================
 
-# One extraction, read into each corner, as sign-off times the layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_start.spef
+# The final report's extraction, read into each corner. Extracting here
+# would drop the router's patches and break the detailed route that follows.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
+  read_spef -corner $corner $::env(DMC_ECO_SPEF)
 }
 
 set ::clock_tree_built 1
@@ -35,10 +33,26 @@ report_tns
 # Repair
 # =============================================================================
 
-# Cells as routed, to find the nets that the repair touches
+# Cells and connections as routed, to find the nets that the repair touches
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [net_pins $net]
+  }
 }
 
 remove_fillers
@@ -71,9 +85,17 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Wires of every net on a new, resized or moved cell are removed, so that the
-# router connects them afresh.
+# Wires of every net whose pins changed, or that reaches a new, resized or
+# moved cell, are removed, so that the router connects them afresh. A net
+# whose loads went to a clone or a new buffer keeps its driver, so it is
+# found by its pins.
 set touched {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
