@@ -916,12 +916,14 @@ clear of the east tenth of both outlines, because their coordinates are kept in
 the narrowed one (DR-10). The north edge carries about 2,360 pins on 187 um,
 which needs pins on M5 and M7 at an average pitch of 79 nm.
 
-The power grid uses M1 and M2 rails, M5 and M6 straps, and M7 and M8 straps over
-the core, whose M8 straps are the block's supply pins. Macro grids connect the M4
-supply pins of each macro. The clock enters at ``clk`` next to the keep-out, and
-the tree is balanced over the whole die, because port registers on three edges
-must stay within the port skew limit. The macros' clock pins are sinks of the
-register tree from the start.
+The power grid uses M1 and M2 rails, M5 and M6 straps at 5.4 um, and M7 and M8
+straps at 10.8 um over the core, whose M8 straps are the block's supply pins.
+Macro grids connect the M4 supply pins of each macro. The clock enters at ``clk``
+next to the keep-out, and the tree is balanced over the whole die, because port
+registers on three edges must stay within the port skew limit. The macros' clock
+pins are sinks of the register tree from the start, and the registers behind each
+clock gate are balanced against the ungated registers by delay ahead of the
+gate.
 
 Budgets
 =======

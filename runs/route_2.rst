@@ -29,7 +29,9 @@ after the mean of the ungated registers at SS:
    [INFO FLW-0953] Hold misses at FF before repair by endpoint pin: D 1431 SRAM 1094 SI 1464
    [INFO RSZ-0032] Inserted 3217 hold buffers.
 
-Hold repair after the tree needed 3,217 buffers, against 8,017 in run route-1.
+The repair log's count restarts during the run, so the hold cells are counted
+in the routed netlist (instances named ``hold``): 9,115, against 9,202 in run
+route-1. The balance did not reduce them.
 
 Route
 =====

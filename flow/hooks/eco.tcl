@@ -57,11 +57,14 @@ foreach net [$block getNets] {
 
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 
 global_route -start_incremental
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin $::env(DMC_ECO_SETUP_MARGIN) -skip_pin_swap
+
+# The HB delay cells are freed for hold repair only. Freed before the slew
+# repair, one of them became a repeater on 22 fF and gave 429 ps of slew.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(DMC_ECO_HOLD_MARGIN)
 report_worst_slack -max
 report_worst_slack -min
