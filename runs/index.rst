@@ -171,6 +171,33 @@ route where one was run.
      - not run
      - not run
      - not read
+   * - route-2
+     - RTL 7f9eda5, fixes of route-1
+     - routed, signed off (FAIL)
+     - -93.3
+     - -6,495
+     - +2.5
+     - 0
+     - 0
+     - 55.2% (floorplan check)
+   * - eco-1
+     - route-2, HB cells free
+     - ECO, sign-off stopped
+     - -236.8
+     - -5,233
+     - not read
+     - 0
+     - 0
+     - not read
+   * - eco-2
+     - route-2, HB cells for hold only
+     - ECO, signed off (FAIL)
+     - -121.2
+     - -1,605
+     - +2.5
+     - 0
+     - 0
+     - 9,740 um² cells
 
 Up to placement, Area is the utilization of the core less the keep-out by
 ``scripts/floorplan_check.py``, which is reported and not judged in the trial
@@ -237,6 +264,15 @@ following table.
    * - syn-mem
      - Run syn-mem: registers instead of memories
      - ``--no-implicit-memories`` for the slang front end
+   * - route-2
+     - Run route-2: the fixes of route-1, to GDS
+     - all checks but slack and electrical pass; ECO on the routed block
+   * - eco-1
+     - Run eco-1: repair on the routed block
+     - SPEF of the final report instead of extraction; HB cells for hold only
+   * - eco-2
+     - Run eco-2: repair with the HB cells held
+     - the layout of record; setup miss on the address compare listed
 
 The picture ``betanzos_dmc_placed.png`` shows the placement of run rtl-ci5: cells in blue,
 macros in red, the keep-out hatched and signal pins in green.

@@ -15,11 +15,12 @@ review findings with the test of each in [doc/design_review.rst](doc/design_revi
 
 ## Status
 
-The RTL is frozen at `QUEUE_DEPTH` 2 in an outline of 228 um x 152 um. The flow
-runs from synthesis through placement, clock trees, routing and an ECO on the
-routed block to GDS, and `make views` writes the hand-off views. Sign-off status
-is given by the last whole `signoff run`, recorded in runs/eco_1.rst and
-runs/signoff.csv; open items stand in `signoff/pending`.
+The design is not signed off. The RTL is frozen at `QUEUE_DEPTH` 2 in an
+outline of 228 um x 152 um. The flow runs from synthesis through placement,
+clock trees, routing and an ECO on the routed block to GDS, and `make views`
+writes the hand-off views. The last whole `signoff run` (runs/eco_2.rst,
+runs/signoff.csv) passed 27 checks and failed slack alone: setup misses at SS
+on 74 endpoints by up to 121 ps. The miss stands in `signoff/pending`.
 
 The targets against the measured figures are given in the following table.
 Timing rests on the SRAMs' typical-only views with a 10% derate, so every slack
@@ -27,9 +28,9 @@ is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | ECO_SETUP | runs/eco_1.rst |
-| Hold | met at SS and FF, 10 ps uncertainty | ECO_HOLD | runs/eco_1.rst |
-| Port skew, clock slew | port registers within the limit of the mean arrival | passed in every mode and corner | runs/route_2.rst, runs/eco_1.rst |
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | not met: -121.2 ps on 74 endpoints (TNS -1.61 ns) after the ECO, in the address compare of the channel select | runs/eco_2.rst |
+| Hold | met at SS and FF, 10 ps uncertainty | met: +2.5 ps worst over every mode and corner | runs/eco_2.rst |
+| Port skew, clock slew | port registers within the limit of the mean arrival | passed in every mode and corner | runs/route_2.rst, runs/eco_2.rst |
 | Cells | about 50,000 | 58,071 synthesized at `QUEUE_DEPTH` 2, 16.1% above | runs/syn_mem.rst |
 | SLVT share | at most 25% of cells | 8.1% of 72,166 routed cells | runs/route_2.rst |
 | Utilization | 50% at RTL freeze | 50.9% placed (55.2% routed) | runs/route_2.rst |
@@ -39,7 +40,7 @@ is an estimate.
 | Pins, keep-out, macros | sides, 0.82 W line, south-west keep-out empty | floorplan check passed on the placed and the routed block | runs/route_2.rst |
 | Signal layers | M1 to M7 | routed on M2 to M7, routing check passed | runs/route_2.rst |
 | Static IR drop | within 3% per rail | passed on VDD and VSS (M8 pins at 10.8 um) | runs/route_2.rst |
-| Power | none given | 81.2 mW in the workload at TT | runs/route_2.rst |
+| Power | none given | 81.2 mW in the workload at TT | runs/eco_2.rst |
 | DRC, LVS | no class of error beyond a stock block's | passed (LVS by connectivity trace, no deck for the kit) | runs/route_2.rst |
 | Equivalence | netlist equal to the RTL | equiv and rtl passed; 397 of 33,181 points rest on random cycles | runs/route_2.rst |
 | Coverage, mutants | 90% of lines and branches; mutants caught | coverage passed; one survivor (16-bit counter saturation) | runs/route_2.rst |
@@ -53,8 +54,8 @@ while others mix gets every second bundle.
 
 The project needs the machine's `signoff` command (version 1.6d), which is its
 sign-off: only SIGNOFF PASS is signed off. It also needs OpenROAD-flow-scripts
-with OpenROAD and Yosys, Verilator, Icarus Verilog, Python 3 and, outside CI,
-rumur for the Murphi models.
+with OpenROAD and Yosys, Verilator, Icarus Verilog, Python 3, KLayout's Python
+module for the layout picture and, outside CI, rumur for the Murphi models.
 
 ## Hand-off views
 
@@ -72,8 +73,9 @@ This runs the frame schedule check, the floorplan check's self-test and the
 four-state simulation, then the testbench and mutants through
 `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement
 with the floorplan check and `signoff run --early`. `.ci/run` calls it on a clean
-checkout; on a clean clone it took 14 min 56 s on 15 cores. `make model` runs the Murphi models, and
-`make signoff` rebuilds the block to the ECO, runs the own checks on the routed
+checkout; on a clean clone it took 14 min 55 s on 15 cores. `make model` runs the Murphi models, and
+The picture is drawn by `scripts/layout_picture.py` from the dump that
+`make final-checks` writes. `make signoff` rebuilds the block to the ECO, runs the own checks on the routed
 database and then the whole sign-off with `--record`.
 
 ## Layout of the repository
