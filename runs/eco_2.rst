@@ -69,8 +69,50 @@ The figures of the run are given in the following table.
      - 81.2 mW
    * - Port skew, clock slew, slew and capacitance
      - passed in every mode and corner
-   * - Routing, DRC, LVS, static IR drop
-     - passed
+   * - Static IR drop
+     - VDD 2.46% (17.2 mV), VSS 2.44% (17.1 mV), at the channel 1 tags
+   * - Routing, DRC, LVS
+     - 0 router markers, 0 judged DRC markers, LVS by trace passed
+   * - Logic cells (buffers and ties aside), placed cells
+     - 53,397 (6.8% above the estimate of 50,000), 72,204
+   * - Clock latency, skew, port skew at SS
+     - 361 ps, 41 ps, 22 ps
+
+Slack by mode and corner is given in the following table (ps). Shift and
+capture share their figures, because both time the scan clock at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - SS
+     - -121.2
+     - +30.3
+   * - func
+     - TT
+     - +179.6
+     - +17.8
+   * - func
+     - FF
+     - +272.7
+     - +2.5
+   * - shift, capture
+     - SS
+     - +4,538.7
+     - +30.3
+   * - shift, capture
+     - TT
+     - +4,659.7
+     - +17.8
+   * - shift, capture
+     - FF
+     - +4,729.1
+     - +2.5
 
 Second round
 ============

@@ -31,7 +31,7 @@ is an estimate.
 | Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | not met: -121.2 ps on 74 endpoints (TNS -1.61 ns) after the ECO, in the address compare of the channel select | runs/eco_2.rst |
 | Hold | met at SS and FF, 10 ps uncertainty | met: +2.5 ps worst over every mode and corner | runs/eco_2.rst |
 | Port skew, clock slew | port registers within the limit of the mean arrival | passed in every mode and corner | runs/route_2.rst, runs/eco_2.rst |
-| Cells | about 50,000 | 58,071 synthesized at `QUEUE_DEPTH` 2, 16.1% above | runs/syn_mem.rst |
+| Cells | about 50,000 | 58,059 synthesized at `QUEUE_DEPTH` 2, 53,397 without buffers and ties (6.8% above) | runs/syn_mem.rst, runs/eco_2.rst |
 | SLVT share | at most 25% of cells | 8.1% of 72,166 routed cells | runs/route_2.rst |
 | Utilization | 50% at RTL freeze | 50.9% placed (55.2% routed) | runs/route_2.rst |
 | Throughput | 64 bytes every 12 cycles (5333 bytes a kilocycle) | 5333, every bundle of 33 frames busy on each channel | runs/route_2.rst, `test=workload` |
@@ -39,7 +39,7 @@ is an estimate.
 | Port budgets | DFI 470 ps, requestor 645 ps, errors 590 ps, register 5 ns | constrained from the mean clock arrival; sdc and constrained checks passed | runs/route_2.rst |
 | Pins, keep-out, macros | sides, 0.82 W line, south-west keep-out empty | floorplan check passed on the placed and the routed block | runs/route_2.rst |
 | Signal layers | M1 to M7 | routed on M2 to M7, routing check passed | runs/route_2.rst |
-| Static IR drop | within 3% per rail | passed on VDD and VSS (M8 pins at 10.8 um) | runs/route_2.rst |
+| Static IR drop | within 3% per rail | VDD 2.46%, VSS 2.44% (M8 pins at 10.8 um) | runs/eco_2.rst |
 | Power | none given | 81.2 mW in the workload at TT | runs/eco_2.rst |
 | DRC, LVS | no class of error beyond a stock block's | passed (LVS by connectivity trace, no deck for the kit) | runs/route_2.rst |
 | Equivalence | netlist equal to the RTL | equiv and rtl passed; 397 of 33,181 points rest on random cycles | runs/route_2.rst |
