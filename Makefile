@@ -28,9 +28,16 @@ mutants:
 	signoff run $(CONFIG) -j $(JOBS) --only mutants --out build/signoff/mutants
 
 # Frame command tables against device timing; the bad table must fail
+# (tests/cases/schedule_cases.py writes the bad tables; each must fail on its rule)
 schedule:
-	python3 scripts/schedule_check.py
+	python3 scripts/schedule_check.py --margins
 	! python3 scripts/schedule_check.py tests/cases/schedule_bad_mwr.json > /dev/null
+	python3 scripts/schedule_check.py --no-slot-rule | grep -q "tCCD_L needs"
+	python3 scripts/schedule_check.py tests/cases/schedule_bad_tccd_s.json | grep -q "tCCD_S needs"
+	python3 scripts/schedule_check.py tests/cases/schedule_bad_rd_to_wr.json | grep -q "read to write needs"
+	python3 scripts/schedule_check.py tests/cases/schedule_bad_twtr.json | grep -q "tWTR_L needs"
+	python3 scripts/schedule_check.py tests/cases/schedule_bad_bank_ready.json | grep -q "before the banks are ready"
+	python3 scripts/schedule_check.py tests/cases/schedule_bad_cas.json | grep -q "CAS-WS_OFF at 71 meets"
 
 floorplan-check-selftest:
 	$(MAKE) -f flow/flow.mk floorplan-check-selftest

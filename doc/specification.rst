@@ -172,10 +172,16 @@ Command schedule
 Device timing
 -------------
 
-The schedule is built for the device timing in the following table, in cycles
-of the 1.176 ns core clock, rounded up. The values are typed in from JESD209-5C,
-Low Power Double Data Rate 5 (LPDDR5/5X), section 7 (AC timing), for 16 Gb per
-channel at 6400 to 6800 MT/s.
+At 6,800 MT/s the device runs in bank-group mode: four bank groups of four
+banks, BL16 bursts, and separate column and write-to-read spacing inside one
+bank group (``_L``) and between groups (``_S``). The schedule is built for the
+device timing in the following table, in cycles of the 1.176 ns core clock,
+rounded up. The values are taken from JESD209-5C, Low Power Double Data Rate 5
+(LPDDR5/5X), section 7 (AC timing), for 16 Gb per channel at 6400 to 6800 MT/s.
+The bank-group values (tCCD_L, tCCD_S, tWTR_L, tWTR_S, BL/n_max) were entered
+without the standard's text at hand; where a value was uncertain the larger one
+was taken, and the whole table must be checked against the device's data sheet
+before a device is chosen (design review record, DR-20).
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +206,7 @@ channel at 6400 to 6800 MT/s.
    * - tRRD
      - 5 ns
      - 5
-     - ACT to ACT, other bank
+     - ACT to ACT, other bank, any bank group
    * - tFAW
      - 20 ns
      - 18
@@ -213,10 +219,22 @@ channel at 6400 to 6800 MT/s.
      - 7.5 ns
      - 7
      - read to precharge
-   * - tWTR
+   * - tCCD_S
+     - BL/n_min
+     - 2
+     - column to column, other bank group
+   * - tCCD_L
+     - BL/n_max
+     - 4
+     - column to column, same bank group
+   * - tWTR_S
      - 6.25 ns
      - 6
-     - end of write data to read
+     - end of write data to read, other bank group
+   * - tWTR_L
+     - 12 ns
+     - 11
+     - end of write data to read, same bank group
    * - tRFCab
      - 280 ns
      - 239
@@ -233,19 +251,20 @@ channel at 6400 to 6800 MT/s.
      - 20, 9 nCK
      - 20, 9
      - read and write latency
-   * - BL/n
+   * - BL/n_min, BL/n_max
      - BL16
-     - 2
-     - one burst is two DFI cycles
+     - 2, 4
+     - a burst holds the data bus for 2 cycles; the end of a burst in the
+       rules below is counted at BL/n_max
 
 Every column command carries auto-precharge. A read's precharge starts at
-max(column + BL/n + tRTP, ACT + tRAS), a write's at
-max(column + WL + BL/n + tWR, ACT + tRAS), and the bank may be activated tRPpb
-later. A write follows a read column by at least RL + BL/n − WL + 3 = 16 cycles,
-and a read follows a write column by at least WL + BL/n + tWTR = 17 cycles.
-The table uses the device's single-group rules (one tCCD and one tWTR for all
-banks). Bank-group rules are not applied, and this is listed as an open item
-in the design review record.
+max(column + BL/n_max + tRTP, ACT + tRAS), a write's at
+max(column + WL + BL/n_max + tWR, ACT + tRAS), and the bank may be activated
+tRPpb later. Column commands are at least tCCD_S apart, and tCCD_L apart inside
+one bank group. A write follows a read column by at least
+RL + BL/n_max − WL + 3 = 18 cycles, and a read follows a write column by at least
+WL + BL/n_max + tWTR_L = 24 cycles in the same bank group and
+WL + BL/n_max + tWTR_S = 19 cycles in another.
 
 Frames and frame types
 ----------------------
@@ -339,11 +358,19 @@ The tables hold every rule of section 3.1 for each of the four pairs of
 consecutive frame types (read then read, read then write, write then read,
 write then write), because a bundle's commands end before the second frame
 after its own. ``scripts/schedule_check.py`` checks the rules for all four pairs:
-one command per cycle, tAAD, tRCD, tRRD and tFAW over both frames, column
-spacing with both turnarounds, and, for each slot, that both banks are ready
-before the slot's next activation and that tRC holds. The run recorded in
-runs/schedule_check.txt prints ``SCHEDULE PASS``. The following table gives the
-tightest margins that it reports.
+one command per cycle, tAAD, tRCD, tRRD and tFAW over both frames; column
+spacing by tCCD_S, and by tCCD_L wherever two columns can be in one bank group
+under the bank map and slot table rule of section 3.9; the read-to-write
+turnaround; the write-to-read turnaround by tWTR_L wherever a group can be
+shared and tWTR_S elsewhere; for each slot, that both banks are ready before the
+slot's next activation and that tRC holds; and that the maintenance period's
+CAS-WS_OFF and REF (section 3.10) meet no late command of the frame before and
+come after its last data. ``make schedule`` runs it and prints ``SCHEDULE PASS``
+with the tightest margins of the column and bank rules; it also runs it on a
+table with one rule broken for each of tCCD_S, tCCD_L (the read window without
+the slot table rule), the read-to-write turnaround, tWTR_L, bank readiness, the
+CAS-WS_OFF cycle and the masked write's column, and each of those fails on its
+rule. The tightest margins follow.
 
 .. list-table::
    :header-rows: 1
@@ -352,15 +379,21 @@ tightest margins that it reports.
    * - Rule
      - Worst case
      - Margin (cycles)
-   * - Write recovery before a read (tWR + tRPpb)
+   * - Bank ready before the next activation (tWR + tRPpb)
      - slot 7, write then read
+     - 0
+   * - Read to write turnaround (18 cycles)
+     - read frame then write frame, RD at 94, WR at 115
+     - 3
+   * - Write to read turnaround (tWTR_L, 24 cycles)
+     - write frame then read frame, MWR at 109, RD at 160
+     - 27
+   * - tCCD_S
+     - every pair of columns in the read window
+     - 0
+   * - tCCD_L
+     - read window, columns 6 cycles apart in one group
      - 2
-   * - Read to write turnaround
-     - read frame then write frame
-     - 5
-   * - Write to read turnaround
-     - write frame then read frame
-     - 34
    * - tRRD
      - read frame, every activation 5 cycles after the last
      - 0
@@ -374,8 +407,13 @@ tightest margins that it reports.
      - read frame slot 5
      - 1
 
+Under these rules a single table for every mix of read and write bundles is
+still impossible: it needs 32 activations a frame at least tRRD apart, 155
+cycles against 96, which the script prints as the check of DR-14; bank-group
+mode adds rules and relaxes none.
+
 Every bank pair is used by at most one bundle a frame, and a bundle's banks are
-ready at most 69 cycles into the next frame (write frame, slot 7), so every bank
+ready at most 71 cycles into the next frame (write frame, slot 7), so every bank
 is free within one frame of its bundle.
 
 Frame type choice
@@ -447,6 +485,99 @@ has left the DFI before that frame starts (the longest bundle ends at frame
 cycle 139 with RDLAT at its maximum of 40), so no bundle straddles two settings
 (DR-05, DR-06). Maintenance frames count as idle frames. A second write before the
 commit replaces the pending value.
+
+Bank groups
+-----------
+
+The channel's 16 banks are numbered as in section 2.2: requestor r owns banks r
+and r+8. Bank b is addressed on the device as bank group BG = {b[3], b[0]} and
+bank BA = b[2:1]. A requestor's two banks are therefore in two different bank
+groups, and two requestors of different parity share no bank group.
+
+The read window places a column every 2 cycles (section 3.3): the code word of
+slot s at 64 + 4s, its data at 66 + 4s. Every pair of columns less than tCCD_L
+apart is either the two banks of one bundle or a column of slot s and one of
+slot s+1. The first differ in b[3]. The second differ in b[0] because the slot
+table alternates requestor parity: a ``SLOT_TABLE`` write is accepted only if it
+is a permutation of 0 to 7 and the requestors of slots s and s+1 differ in their
+lowest bit for s = 0 to 6 (Interface Specification, section 4). The reset table
+(slot s serves requestor s) alternates. Every requestor can still take any slot;
+the rule ties the slots of the even requestors to one parity of slot. The
+write window places columns 6 cycles apart, so it needs no such rule. Without
+the rule a read window would need 6 cycles a bundle, 48 cycles for 16 columns,
+and the read latencies and the read return of section 4 would change.
+
+DFI command encoding
+--------------------
+
+The scheduler drives the LPDDR5X command and address pins through the DFI as
+DFI 5.1 defines them for LPDDR5 at a DFI-to-CK ratio of 1:1: in a cycle with
+``dfiN_cs`` high, ``dfiN_address[6:0]`` are CA0 to CA6 at the rising edge of CK
+and ``dfiN_address[13:7]`` are CA0 to CA6 at the falling edge. With ``dfiN_cs``
+low the command is DES and ``dfiN_address`` is 0. Each command takes one cycle.
+The encoding is formed from the planned command ahead of the DFI output
+register, so every DFI output stays a register output.
+
+The scheduler issues the commands in the following table. H is 1, L is 0,
+BA0 to BA3 are the device's BA0, BA1, BG0 and BG1 of section 3.9, R is the row,
+C the burst column (6 bits), and AP = 1 (auto-precharge) on every column command.
+The truth table was entered without the standard's text at hand, like the
+bank-group values of section 3.1, and is checked only against the testbench's
+device model, which decodes the pins by the same table (DR-20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Command
+     - Rising edge CA0 .. CA6
+     - Falling edge CA0 .. CA6
+   * - ACT-1
+     - H H H R14 R15 R16 R17
+     - BA0 BA1 BA2 BA3 R11 R12 R13
+   * - ACT-2
+     - H H L R7 R8 R9 R10
+     - R0 R1 R2 R3 R4 R5 R6
+   * - RD16
+     - H L L C0 C3 C4 C5
+     - BA0 BA1 BA2 BA3 C1 C2 AP
+   * - WR16
+     - L H H C0 C3 C4 C5
+     - BA0 BA1 BA2 BA3 C1 C2 AP
+   * - MWR
+     - L H L C0 C3 C4 C5
+     - BA0 BA1 BA2 BA3 C1 C2 AP
+   * - CAS
+     - L L H WS_WR WS_RD WS_FS WS_OFF
+     - L L L L L L L
+   * - PRE (one bank)
+     - L L L H H H H
+     - BA0 BA1 BA2 BA3 L L L
+   * - REF (all banks)
+     - L L L H H H L
+     - L L L L L L H
+
+Rows are 16 bits wide here, so R16 and R17 are L. The device model fails a
+bench run on any other pin pattern with ``dfiN_cs`` high, and on a command that
+the schedule does not expect in that cycle.
+
+WCK is run always on (WCK_ON in the device's mode registers, set by the PHY's
+initialization together with bank-group mode, RL and WL). The scheduler
+synchronizes it with CAS-WS_FS (WS_FS = H, the other WS bits L) in frame cycle
+90 of the frame in which ``start`` is taken, and again in frame cycle 90 of the
+last frame of every maintenance period, 25 or more cycles before the first column
+of the next frame. It stops WCK with CAS-WS_OFF (WS_OFF = H) in cycle 71 of the
+first maintenance frame, after the last data of the frames before and ahead of
+the refresh, so that a PHY update finds WCK stopped. The DFI 5.1 WCK controls
+follow the CAS commands:
+
+* ``dfiN_wck_en`` and ``dfiN_wck_cs`` are high from the cycle of CAS-WS_FS up to
+  and including the cycle of CAS-WS_OFF, and low otherwise;
+* ``dfiN_wck_toggle`` is 2'b11 (fast toggle) in the cycle of CAS-WS_FS and the
+  three cycles after it, 2'b10 (toggle) after that while WCK runs, and 2'b00
+  (static low) while it is stopped.
+
+All three are registered outputs like the rest of the DFI.
 
 Datapaths
 =========

@@ -7,7 +7,10 @@ against the device timing rules, for every pair of consecutive frame types.
 A read bundle's code-word bank closes either by its RD (miss) or by its PRE
 (hit), so both are placed and both are checked.
 
-Usage: schedule_check.py [TABLE.json]
+Usage: schedule_check.py [TABLE.json] [--margins] [--no-slot-rule]
+
+--no-slot-rule drops the slot table rule of section 3.9 (requestors of
+adjacent slots differ in parity), with which the read window breaks tCCD_L.
 
 With no argument the tables of the specification (section 3.3) are checked.
 A JSON file replaces them, which is how the check is shown to fail.
@@ -17,16 +20,32 @@ import itertools
 import json
 import sys
 
+MARGINS = {}
+
+
+def margin(rule, value, where):
+    """Keeps the tightest margin of each rule, for the specification's table."""
+    if rule not in MARGINS or value < MARGINS[rule][0]:
+        MARGINS[rule] = (value, where)
+
 FRAME = 96
 
-# Device timing in clock cycles at 1.176 ns (specification, table 3.1)
+# Device timing in clock cycles at 1.176 ns, bank-group mode (specification,
+# section 3.1). BL is BL/n_min, the data bus time of a burst; BLMAX is
+# BL/n_max, at which the end of a burst is counted.
 T = {
     "tRCD": 16, "tRP": 16, "tRAS": 36, "tRTP": 7, "tWR": 29,
-    "RL": 20, "WL": 9, "BL": 2, "tRRD": 5, "tFAW": 18,
-    "tWTR": 6, "tAAD": 8, "tRFC": 239,
+    "RL": 20, "WL": 9, "BL": 2, "BLMAX": 4, "tRRD": 5, "tFAW": 18,
+    "tCCD_S": 2, "tCCD_L": 4, "tWTR_S": 6, "tWTR_L": 11,
+    "tAAD": 8, "tRFC": 239,
 }
-RD_TO_WR = T["RL"] + T["BL"] - T["WL"] + 3
-WR_TO_RD = T["WL"] + T["BL"] + T["tWTR"]
+RD_TO_WR = T["RL"] + T["BLMAX"] - T["WL"] + 3
+WR_TO_RD_S = T["WL"] + T["BLMAX"] + T["tWTR_S"]
+WR_TO_RD_L = T["WL"] + T["BLMAX"] + T["tWTR_L"]
+
+# Commands of the maintenance period (section 3.10 and 3.6): CAS-WS_OFF in
+# cycle 71 and REF in cycle 72 of its first frame
+MAINTENANCE_COMMANDS = {71: "CAS-WS_OFF", 72: "REF"}
 
 
 def spec_tables():
@@ -44,11 +63,13 @@ def spec_tables():
             "act2": [read_act[first], read_act[second]],
             "col": [64 + 4 * slot, 66 + 4 * slot],
             "pre": read_pre[slot],
+            "banks": ["code", "data"],
         }
         write[slot] = {
             "act1": [12 * slot - 1, 12 * slot + 5],
             "act2": [12 * slot, 12 * slot + 6],
             "col": [12 * slot + 19, 12 * slot + 25],
+            "banks": ["data", "code"],
         }
     return {"R": read, "W": write}
 
@@ -58,16 +79,16 @@ def bank_ready(kind, bundle):
     ready = 0
     for act, col in zip(bundle["act2"], bundle["col"]):
         if kind == "W":
-            precharge = max(col + T["WL"] + T["BL"] + T["tWR"], act + T["tRAS"])
+            precharge = max(col + T["WL"] + T["BLMAX"] + T["tWR"], act + T["tRAS"])
         else:
-            precharge = max(col + T["BL"] + T["tRTP"], act + T["tRAS"])
+            precharge = max(col + T["BLMAX"] + T["tRTP"], act + T["tRAS"])
         ready = max(ready, precharge + T["tRP"])
     if "pre" in bundle:
         ready = max(ready, bundle["pre"] + T["tRP"])
     return ready
 
 
-def check(tables):
+def check(tables, parity_rule=True):
     errors = []
 
     # Rules inside one bundle
@@ -117,18 +138,52 @@ def check(tables):
             if acts[index + 4] - acts[index] < T["tFAW"]:
                 errors.append(f"{name}: five activations from {acts[index]} to {acts[index + 4]} inside tFAW")
 
-        # column spacing and bus turnaround
-        columns = sorted((cycle, what) for cycle, what in commands if what in ("RD", "WR"))
-        for (cycle_a, kind_a), (cycle_b, kind_b) in zip(columns, columns[1:]):
-            need = {("RD", "RD"): T["BL"], ("WR", "WR"): T["BL"],
-                    ("RD", "WR"): RD_TO_WR, ("WR", "RD"): WR_TO_RD}[(kind_a, kind_b)]
-            if cycle_b - cycle_a < need:
-                errors.append(f"{name}: {kind_a} at {cycle_a} then {kind_b} at {cycle_b}, need {need}")
+        # column spacing, bank groups and bus turnaround. A column's bank group
+        # is {b[3], b[0]} (section 3.9): b[3] tells the code-word bank from the
+        # data bank of a bundle for a given half, and b[0] is the parity of the
+        # slot's requestor, which alternates from slot to slot under the slot
+        # table rule. Two columns can share a group unless they are the two
+        # banks of one bundle, or of slots of different requestor parity in one
+        # frame. Frames may differ in their table, so across frames any two
+        # columns can share a group.
+        columns = []
+        for slot in range(8):
+            for kind, base, frame in ((first, 0, 0), (second, FRAME, 1)):
+                bundle = tables[kind][slot]
+                for cycle, bank in zip(bundle["col"], bundle.get("banks", ["code", "data"])):
+                    columns.append((cycle + base, "RD" if kind == "R" else "WR", frame, slot, bank))
+        columns.sort()
+
+        def may_share_group(a, b):
+            if a[2] != b[2]:
+                return True
+            if a[3] == b[3]:
+                return a[4] == b[4]
+            if parity_rule:
+                return (a[3] - b[3]) % 2 == 0
+            return True
+
+        for index, a in enumerate(columns):
+            for b in columns[index + 1:]:
+                distance = b[0] - a[0]
+                same = may_share_group(a, b)
+                if a[1] == b[1]:
+                    need = T["tCCD_L"] if same else T["tCCD_S"]
+                    rule = "tCCD_L" if same else "tCCD_S"
+                elif a[1] == "RD":
+                    need, rule = RD_TO_WR, "read to write"
+                else:
+                    need = WR_TO_RD_L if same else WR_TO_RD_S
+                    rule = "tWTR_L" if same else "tWTR_S"
+                margin(rule, distance - need, f"{name}, {a[1]} at {a[0]} then {b[1]} at {b[0]}")
+                if distance < need:
+                    errors.append(f"{name}: {a[1]} at {a[0]} then {b[1]} at {b[0]}, {rule} needs {need}")
 
         # each bank pair before its next activation
         for slot in range(8):
             ready = bank_ready(first, tables[first][slot])
             next_act = min(tables[second][slot]["act2"]) + FRAME
+            margin("bank ready (tWR or tRTP, tRAS, tRPpb)", next_act - ready, f"{name} slot {slot}")
             if next_act < ready:
                 errors.append(f"{name} slot {slot}: activation at {next_act} before the banks are ready at {ready}")
             last_act = max(tables[first][slot]["act2"])
@@ -138,6 +193,22 @@ def check(tables):
     # refresh in the maintenance period
     worst = max(bank_ready(kind, tables[kind][slot]) for kind in "RW" for slot in range(8))
     refresh_cycle = 72
+    # a maintenance period's commands share the bus with the last frame's
+    # commands that fall into its first cycles
+    for kind in "RW":
+        for slot in range(8):
+            bundle = tables[kind][slot]
+            late = [c - FRAME for c in bundle["act1"] + bundle["act2"] + bundle["col"] + [bundle.get("pre", -1)]
+                    if c >= FRAME]
+            for cycle in late:
+                if cycle in MAINTENANCE_COMMANDS:
+                    errors.append(f"{MAINTENANCE_COMMANDS[cycle]} at {cycle} meets a command of {kind} slot {slot}")
+    last_data = 0
+    for slot in range(8):
+        last_data = max(last_data, max(tables["R"][slot]["col"]) + T["RL"] + T["BLMAX"],
+                        max(tables["W"][slot]["col"]) + T["WL"] + T["BLMAX"])
+    if FRAME + min(MAINTENANCE_COMMANDS) <= last_data:
+        errors.append(f"CAS-WS_OFF at {min(MAINTENANCE_COMMANDS)} before the last data of the frame before ends ({last_data - FRAME})")
     if FRAME + refresh_cycle < worst:
         errors.append(f"refresh at {refresh_cycle} of the first maintenance frame before banks are ready ({worst - FRAME})")
     first_act = min(min(tables[kind][slot]["act2"]) for kind in "RW" for slot in range(8))
@@ -146,14 +217,33 @@ def check(tables):
     return errors
 
 
+def dr14_bound():
+    """DR-14 under the rules above: a table serving every mix of read and
+    write bundles needs 32 activations (ACT-2) a frame, one data and one
+    code-word bank per bundle and direction, at least tRRD apart, and no five
+    within tFAW. Returns the cycles that they need against the frame."""
+    acts = 32
+    by_rrd = (acts - 1) * T["tRRD"]
+    by_faw = ((acts - 1) // 4) * T["tFAW"] + ((acts - 1) % 4) * T["tRRD"]
+    return max(by_rrd, by_faw)
+
+
 def main():
-    if len(sys.argv) > 1:
-        with open(sys.argv[1]) as handle:
+    args = [a for a in sys.argv[1:] if not a.startswith("--")]
+    parity_rule = "--no-slot-rule" not in sys.argv
+    if args:
+        with open(args[0]) as handle:
             raw = json.load(handle)
         tables = {kind: {int(slot): value for slot, value in raw[kind].items()} for kind in "RW"}
     else:
         tables = spec_tables()
-    errors = check(tables)
+    errors = check(tables, parity_rule)
+    need = dr14_bound()
+    print(f"DR-14: a table for every mix needs {need} cycles of activations, the frame has {FRAME}: "
+          + ("does not fit" if need > FRAME else "fits"))
+    if "--margins" in sys.argv:
+        for rule, (value, where) in sorted(MARGINS.items()):
+            print(f"MARGIN {rule}: {value} cycles ({where})")
     for line in errors:
         print("SCHEDULE FAIL", line)
     if errors:
