@@ -73,8 +73,8 @@ This runs the frame schedule check, the floorplan check's self-test and the
 four-state simulation, then the testbench and mutants through
 `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement
 with the floorplan check and `signoff run --early`. `.ci/run` calls it on a clean
-checkout; on a clean clone it took 13 min 14 s on 15 cores. `make model` runs the Murphi models, and
-The picture is drawn by `scripts/layout_picture.py` from the dump that
+checkout; on a clean clone it took 13 min 14 s on 15 cores. `make model` runs the Murphi models
+outside CI. The layout picture is drawn by `scripts/layout_picture.py` from the dump that
 `make final-checks` writes. `make signoff` rebuilds the block to the ECO, runs the own checks on the routed
 database and then the whole sign-off with `--record`.
 
