@@ -31,7 +31,7 @@ mutants:
 # (tests/cases/schedule_cases.py writes the bad tables; each must fail on its rule)
 schedule:
 	python3 scripts/schedule_check.py --margins
-	! python3 scripts/schedule_check.py tests/cases/schedule_bad_mwr.json > /dev/null
+	python3 scripts/schedule_check.py tests/cases/schedule_bad_mwr.json | grep -q "two commands in cycle 107"
 	python3 scripts/schedule_check.py --no-slot-rule | grep -q "tCCD_L needs"
 	python3 scripts/schedule_check.py tests/cases/schedule_bad_tccd_s.json | grep -q "tCCD_S needs"
 	python3 scripts/schedule_check.py tests/cases/schedule_bad_rd_to_wr.json | grep -q "read to write needs"

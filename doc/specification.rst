@@ -368,9 +368,13 @@ CAS-WS_OFF and REF (section 3.10) meet no late command of the frame before and
 come after its last data. ``make schedule`` runs it and prints ``SCHEDULE PASS``
 with the tightest margins of the column and bank rules; it also runs it on a
 table with one rule broken for each of tCCD_S, tCCD_L (the read window without
-the slot table rule), the read-to-write turnaround, tWTR_L, bank readiness, the
-CAS-WS_OFF cycle and the masked write's column, and each of those fails on its
-rule. The tightest margins follow.
+the slot table rule), the read-to-write turnaround, tWTR_L, bank readiness and the
+CAS-WS_OFF cycle, and on a table whose masked write shares a cycle with another
+command, and each of those fails on its rule. tPPD (2 cycles) is checked
+between the precharges of hits. A bank takes at most one column a frame, so
+same-bank column rules such as tCCDMW (16 cycles) hold by 96 cycles and are not
+checked. tRRD and tFAW are counted from ACT-2, as the device model counts them;
+the ACT-1 commands of a read frame at 59 and 63 are 4 cycles apart (DR-20). The tightest margins follow.
 
 .. list-table::
    :header-rows: 1
@@ -394,6 +398,9 @@ rule. The tightest margins follow.
    * - tCCD_L
      - read window, columns 6 cycles apart in one group
      - 2
+   * - tPPD
+     - read frame, hit precharges at 79, 81 and 83
+     - 0
    * - tRRD
      - read frame, every activation 5 cycles after the last
      - 0
@@ -447,10 +454,13 @@ In its cycle 72, when the last bank of the previous frame is ready, the
 scheduler issues an all-bank refresh (REF). The next activation is at cycle
 383 at the earliest (ACT-1 of the next frame), after tRFCab. The refresh interval
 is 34 frames, 3,264 cycles or 3.84 us, below tREFI. Refresh takes 4 of every 34
-frames (11.8%) of each channel.
+frames (11.8%) of each channel. The rate of REQ-08 is that of read and write
+frames, as the bench figure ``bytes_per_kcycle`` measures it; over whole refresh
+intervals the block moves 30/34 of it, 4,706 bytes per thousand cycles.
 
-PHY update requests are served in maintenance periods. The DFI is idle from
-cycle 73 to cycle 380 of the period. When ``dfiN_phyupd_req`` is high between
+PHY update requests are served in maintenance periods. The DFI carries no
+command from cycle 73 to cycle 377 of the period, and WCK is stopped then
+(section 3.10). The CAS-WS_FS in cycle 378 comes after the hold check. When ``dfiN_phyupd_req`` is high between
 cycle 73 and the hold check (cycle 374 of channel 0, 368 of channel 1),
 ``dfiN_phyupd_ack`` is asserted in the next cycle and stays high until the
 request falls. A request that rises after the hold check waits for the next
@@ -460,7 +470,10 @@ counters until the cycle after both requests are low, and the channel whose
 request was late sets its sticky status bit ``phyupd_late``. Holding both keeps
 channel 1 exactly 6 cycles behind channel 0. A PHY used with this block must give
 tphyupd_resp of at least 36 frames (3,456 cycles) and end each update within
-300 cycles.
+300 cycles. A hold of 300 cycles stretches one refresh interval to 3,564 cycles
+(4.19 us), which the device takes as one postponed refresh. The interval of 30
+frames assumes the device at or below 85 C; above it, with the refresh rate
+doubled, ``REFRESH.interval`` must be 13 or less.
 
 DFI read and write timing
 -------------------------
@@ -569,15 +582,42 @@ last frame of every maintenance period, 25 or more cycles before the first colum
 of the next frame. It stops WCK with CAS-WS_OFF (WS_OFF = H) in cycle 71 of the
 first maintenance frame, after the last data of the frames before and ahead of
 the refresh, so that a PHY update finds WCK stopped. The DFI 5.1 WCK controls
-follow the CAS commands:
+follow the CAS commands, with the device's WCK timing in whole cycles of CK at
+4:1 (tWCKENL_FS 1, tWCKPRE_static 2, tWCKPRE_toggle_FS 4, entered like the
+values of section 3.1 and checked by DR-20). The following table gives them for
+a CAS-WS_FS in cycle t and a CAS-WS_OFF in cycle u.
 
-* ``dfiN_wck_en`` and ``dfiN_wck_cs`` are high from the cycle of CAS-WS_FS up to
-  and including the cycle of CAS-WS_OFF, and low otherwise;
-* ``dfiN_wck_toggle`` is 2'b11 (fast toggle) in the cycle of CAS-WS_FS and the
-  three cycles after it, 2'b10 (toggle) after that while WCK runs, and 2'b00
-  (static low) while it is stopped.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
 
-All three are registered outputs like the rest of the DFI.
+   * - Cycles
+     - ``dfiN_wck_en``, ``dfiN_wck_cs``
+     - ``dfiN_wck_toggle``
+     - WCK
+   * - before t, and after u + 2
+     - 0
+     - 2'b00
+     - stopped
+   * - t to t + 2
+     - 1
+     - 2'b00 (static)
+     - tWCKENL_FS and tWCKPRE_static
+   * - t + 3 to t + 6
+     - 1
+     - 2'b10 (preamble toggle)
+     - tWCKPRE_toggle_FS
+   * - t + 7 to u
+     - 1
+     - 2'b11 (full-rate toggle)
+     - running
+   * - u + 1 to u + 2
+     - 1
+     - 2'b00 (static)
+     - stopping
+
+The first column after a CAS-WS_FS comes 25 cycles or more after it, and WCK
+runs at full rate from t + 7. All three are registered outputs like the rest of the DFI.
 
 Datapaths
 =========

@@ -37,7 +37,7 @@ T = {
     "tRCD": 16, "tRP": 16, "tRAS": 36, "tRTP": 7, "tWR": 29,
     "RL": 20, "WL": 9, "BL": 2, "BLMAX": 4, "tRRD": 5, "tFAW": 18,
     "tCCD_S": 2, "tCCD_L": 4, "tWTR_S": 6, "tWTR_L": 11,
-    "tAAD": 8, "tRFC": 239,
+    "tAAD": 8, "tRFC": 239, "tPPD": 2,
 }
 RD_TO_WR = T["RL"] + T["BLMAX"] - T["WL"] + 3
 WR_TO_RD_S = T["WL"] + T["BLMAX"] + T["tWTR_S"]
@@ -128,6 +128,13 @@ def check(tables, parity_rule=True):
         for cycle in sorted(set(cycles)):
             if cycles.count(cycle) > 1:
                 errors.append(f"{name}: two commands in cycle {cycle}")
+
+        # precharge spacing, counted over explicit PRE commands
+        pres = sorted(cycle for cycle, what in commands if what == "PRE")
+        for earlier, later in zip(pres, pres[1:]):
+            margin("tPPD", later - earlier - T["tPPD"], f"{name}, PRE at {earlier} and {later}")
+            if later - earlier < T["tPPD"]:
+                errors.append(f"{name}: PRE at {earlier} then PRE at {later}, tPPD needs {T['tPPD']}")
 
         # activation spacing
         acts = sorted(cycle for cycle, what in commands if what == "ACT-2")
