@@ -155,15 +155,51 @@ verification plan.
      - ``test=maintenance``
    * - DR-18
      - Above 3,200 MT/s the device runs bank-group timing (tCCD_L, tWTR_L); the
-       tables use one tCCD and one tWTR for all banks.
+       tables use one tCCD and one tWTR for all banks. In the read window a
+       column comes every 2 cycles, and a data bank of slot s and the code-word
+       bank of slot s+1 can share a group (slot table {6,7,5,4,3,2,1,0}: RD to
+       bank 7 at 70 and to bank 5 at 72, against tCCD_L of 4).
      - serious
-     - Open. With bank-group spacing the read window of 30 cycles grows, and the
-       schedule must be rebuilt on the device's full rule set.
-     - not covered; listed as open in the README
+     - Bank map BG = {b[3], b[0]} and a slot table rule (adjacent slots alternate
+       requestor parity), so every pair of columns under tCCD_L apart lies in two
+       groups; the full rule set of bank-group mode in the tables' proof
+       (specification, sections 3.1, 3.5 and 3.9); the tables' cycles, the
+       throughput and the read latencies do not change. DR-14 checked again under
+       these rules: 155 cycles of activations against 96, so frames of one
+       direction stay.
+     - ``make schedule`` (each rule fails once on a bad table); the device
+       model's bank-group rules in every bench run; ``make model-rules`` (each
+       rule fails once on a broken scheduler); ``test=reconfig`` (refused tables)
    * - DR-19
      - ``dfiN_address`` carries the controller's command word, not the LPDDR5X CA
-       pin values that DFI 5.1 defines.
+       pin values that DFI 5.1 defines, and nothing synchronizes WCK.
+     - serious
+     - CA pins by the command truth table, encoded ahead of the DFI output
+       register; WCK always on, synchronized by CAS-WS_FS and stopped by
+       CAS-WS_OFF around each maintenance period, with the DFI WCK controls
+       (specification, section 3.10).
+     - the device model decodes the pins and fails on an illegal or unexpected
+       code and on a column without WCK at full rate, in every bench run
+   * - DR-20
+     - The bank-group values, the WCK timing and the CA truth table were entered
+       without the standard's text at hand, and the device model decodes the
+       pins by the same table, so the bench cannot find an error in the table
+       itself. Close cases that depend on the standard: the write frame's slot 7
+       is ready exactly at its next activation (margin 0) and fails if the
+       device counts one cycle more for write recovery or rounds nWR up to 30;
+       tRRD and tFAW are counted from ACT-2 (ACT-1 commands at 59 and 63 are 4
+       cycles apart); hit precharges 2 cycles apart rest on tPPD of 2.
+     - serious
+     - Open. The values and the truth table must be checked against JESD209-5C
+       and the device's data sheet before a device is chosen; a set of expected
+       pin vectors typed from the standard, independent of the RTL and the bench,
+       would close it.
+     - not covered; listed as open in the README
+   * - DR-21
+     - A PHY update hold of 300 cycles stretches a refresh interval to 3,564
+       cycles (4.19 us), over tREFI; above 85 C the device needs refresh twice as
+       often.
      - minor
-     - Open as an integration item: the PHY wrapper translates a fixed table
-       (Interface Specification, section 2.4).
+     - Taken as a postponed refresh; the interval must be 13 or less above 85 C
+       (specification, section 3.6).
      - not covered
