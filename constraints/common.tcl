@@ -52,7 +52,7 @@ set_output_delay {*}$core_clock -min 0   $requestor_outputs
 
 # DFI ports on clk
 set dfi_inputs  [get_ports {dfi*_rddata dfi*_rddata_valid dfi*_init_complete dfi*_phyupd_req dfi*_phyupd_type}]
-set dfi_outputs [get_ports {dfi*_cs dfi*_address dfi*_wrdata_en dfi*_wrdata dfi*_wrdata_mask dfi*_rddata_en dfi*_init_start dfi*_phyupd_ack dfi*_reset_n}]
+set dfi_outputs [get_ports {dfi*_cs dfi*_address dfi*_wck_en dfi*_wck_cs dfi*_wck_toggle dfi*_wrdata_en dfi*_wrdata dfi*_wrdata_mask dfi*_rddata_en dfi*_init_start dfi*_phyupd_ack dfi*_reset_n}]
 set_input_delay  {*}$core_clock -max 470 $dfi_inputs
 set_input_delay  {*}$core_clock -min 0   $dfi_inputs
 set_output_delay {*}$core_clock -max 470 $dfi_outputs

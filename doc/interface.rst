@@ -151,7 +151,20 @@ Each channel N (0 or 1) has the DFI 5.1 signals of the following table, on
    * - ``dfiN_address``
      - out
      - 14
-     - command word (section 2.4)
+     - CA0 to CA6 at the rising edge of CK in [6:0] and at the falling edge
+       in [13:7] (section 2.4)
+   * - ``dfiN_wck_en``
+     - out
+     - 1
+     - WCK enable
+   * - ``dfiN_wck_cs``
+     - out
+     - 1
+     - WCK chip select
+   * - ``dfiN_wck_toggle``
+     - out
+     - 2
+     - static, preamble or full-rate toggle of WCK (section 2.4)
    * - ``dfiN_wrdata_en``
      - out
      - 1
@@ -201,45 +214,20 @@ Each channel N (0 or 1) has the DFI 5.1 signals of the following table, on
      - 1
      - device reset, low while the core is in reset
 
-Command word
-------------
+Command and address
+-------------------
 
-``dfiN_address`` carries one command in each cycle in which ``dfiN_cs`` is high,
-coded as the following table shows. The PHY forms the LPDDR5X command and
-address sequence from this word. This differs from DFI 5.1, in which
-``dfi_address`` carries the CA pin values, and the PHY wrapper must make the
-fixed translation. Every column command carries auto-precharge.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 12 72
-
-   * - Command
-     - [13:11]
-     - Fields
-   * - ACT-1
-     - 0
-     - [10:7] bank, [6:0] row[15:9]
-   * - ACT-2
-     - 1
-     - [8:0] row[8:0], for the bank of the preceding ACT-1
-   * - RD
-     - 2
-     - [10:7] bank, [5:0] column (burst), read with auto-precharge
-   * - WR
-     - 3
-     - [10:7] bank, [5:0] column, write with auto-precharge
-   * - MWR
-     - 4
-     - [10:7] bank, [5:0] column, masked write with auto-precharge
-   * - REF
-     - 5
-     - all-bank refresh; other bits 0
-   * - PRE
-     - 6
-     - [10:7] bank, precharge of one bank
-
-Unused bits are 0. Code 7 is not used.
+``dfiN_address`` carries the LPDDR5X CA pins as DFI 5.1 defines them at a 1:1
+frequency ratio. In a cycle with ``dfiN_cs`` high it holds one command, encoded
+by the truth table of the specification (section 3.10), and the device's bank
+group and bank are taken from the controller's bank by the map of the
+specification (section 3.9). With ``dfiN_cs`` low, ``dfiN_address`` is 0.
+Besides the commands of the bundles, each channel issues a REF and the CAS
+commands that synchronize and stop WCK in every maintenance period, and a
+CAS-WS_FS in the frame in which the channel starts, in the cycles that the
+specification gives (sections 3.6 and 3.10). ``dfiN_wck_en``, ``dfiN_wck_cs``
+and ``dfiN_wck_toggle`` follow the CAS commands by the WCK table of the same
+section. Every column command carries auto-precharge.
 
 Register port
 -------------
@@ -463,8 +451,10 @@ Addresses not listed read 0 and ignore writes. Reset values are those after
      - 0
      - as ``LAST_ERROR0``, for channel 1
 
-A write to ``SLOT_TABLE`` whose eight fields are not a permutation of 0 to 7 is
-refused: the table stays, and ``STATUS[6]`` is set until the next accepted write.
+A write to ``SLOT_TABLE`` is refused if its eight fields are not a permutation
+of 0 to 7, or if the requestors of slots s and s+1 have the same lowest bit for
+any s from 0 to 6. The table then stays, and ``STATUS[6]`` is set until the next
+accepted write.
 An accepted ``SLOT_TABLE`` write and every ``TIMING`` write with both fields in
 range are held pending and committed by each channel as the specification
 (section 3.8) states; ``STATUS[3]`` is high until both channels have committed.

@@ -65,6 +65,7 @@ module dmc_csr_registers (
   logic             write_ue_count;
   logic             write_parity_count;
   logic [7:0]       slot_used;
+  logic             slot_parity_alternates;
   logic             slot_table_valid;
   logic             timing_valid;
   logic             refresh_valid;
@@ -97,7 +98,16 @@ module dmc_csr_registers (
       slot_used[access_wdata[3*s +: 3]] = 1'b1;
   end
 
-  assign slot_table_valid = &slot_used;
+  // Adjacent slots serve requestors of opposite parity, so that columns of
+  // neighbouring bundles in the read window fall in different bank groups.
+  always_comb begin
+    slot_parity_alternates = 1'b1;
+    for (int s = 0; s < 7; s++)
+      if (access_wdata[3*s] == access_wdata[3*(s+1)])
+        slot_parity_alternates = 1'b0;
+  end
+
+  assign slot_table_valid = &slot_used && slot_parity_alternates;
   assign timing_valid     = access_wdata[5:0] >= 6'd12 && access_wdata[5:0] <= 6'd40
                          && access_wdata[13:8] >= 6'd2 && access_wdata[13:8] <= 6'd24;
   assign refresh_valid    = access_wdata[4:0] >= 5'd1 && access_wdata[4:0] <= 5'd30;

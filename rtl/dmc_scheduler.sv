@@ -53,6 +53,9 @@ module dmc_scheduler #(
   // DFI command and control
   output logic             dfi_cs,
   output logic [13:0]      dfi_address,
+  output logic             dfi_wck_en,
+  output logic             dfi_wck_cs,
+  output logic [1:0]       dfi_wck_toggle,
   output logic             dfi_init_start,
   input  logic             dfi_init_complete,
   input  logic             dfi_phyupd_req,
@@ -79,14 +82,13 @@ module dmc_scheduler #(
   localparam logic [3:0] CMD_WR        = 4'd7;
   localparam logic [3:0] CMD_MWR       = 4'd8;
   localparam logic [3:0] CMD_PRE_CODE  = 4'd9;
+  localparam logic [3:0] CMD_REF       = 4'd10;
+  localparam logic [3:0] CMD_WCK_SYNC  = 4'd11;
+  localparam logic [3:0] CMD_WCK_STOP  = 4'd12;
 
-  localparam logic [2:0] CODE_ACT1 = 3'd0;
-  localparam logic [2:0] CODE_ACT2 = 3'd1;
-  localparam logic [2:0] CODE_RD   = 3'd2;
-  localparam logic [2:0] CODE_WR   = 3'd3;
-  localparam logic [2:0] CODE_MWR  = 3'd4;
-  localparam logic [2:0] CODE_REF  = 3'd5;
-  localparam logic [2:0] CODE_PRE  = 3'd6;
+  localparam logic [1:0] WCK_STATIC    = 2'b00;
+  localparam logic [1:0] WCK_PREAMBLE  = 2'b10;
+  localparam logic [1:0] WCK_FULL_RATE = 2'b11;
 
   // Channel 1 is 6 cycles behind, so its hold check sits 6 frame cycles
   // earlier in the same absolute cycle as channel 0's.
@@ -94,9 +96,11 @@ module dmc_scheduler #(
   localparam logic [6:0] CHECK_CYCLE = 7'(86 - 6 * CHANNEL);
   localparam logic [6:0] LATCH_CYCLE = 7'(6 - 6 * CHANNEL);
 
-  localparam logic [6:0] COMMIT_CYCLE = 7'd90;
-  localparam logic [6:0] CHOICE_CYCLE = 7'd92;
-  localparam logic [6:0] REF_CYCLE    = 7'd72;
+  localparam logic [6:0] COMMIT_CYCLE    = 7'd90;
+  localparam logic [6:0] CHOICE_CYCLE    = 7'd92;
+  localparam logic [6:0] REF_CYCLE       = 7'd72;
+  localparam logic [6:0] WCK_SYNC_CYCLE  = 7'd90;
+  localparam logic [6:0] WCK_STOP_CYCLE  = 7'd71;
 
   localparam logic [23:0] SLOT_TABLE_RESET = 24'hFAC688;
   localparam logic [5:0]  RDLAT_RESET      = 6'd24;
@@ -225,6 +229,12 @@ module dmc_scheduler #(
   assign any_write = |write_waiting;
 
   assign previous_busy = type_current == FRAME_READ || type_current == FRAME_WRITE;
+
+  logic in_first_maintenance;
+  logic in_last_maintenance;
+
+  assign in_first_maintenance = type_current == FRAME_MAINTENANCE && maintenance_index == 2'd0;
+  assign in_last_maintenance  = type_current == FRAME_MAINTENANCE && maintenance_index == 2'd3;
 
   // A new interval is taken in the same absolute cycle by both channels
   logic interval_latch;
@@ -421,8 +431,6 @@ module dmc_scheduler #(
   logic [3:0]  plan_command;
   logic [2:0]  plan_slot;
   logic        plan_ready;
-  logic [13:0] plan_word;
-  logic        plan_refresh;
 
   assign plan_cycle = (frame_cycle == 7'd95) ? 7'd0 : frame_cycle + 7'd1;
 
@@ -460,10 +468,17 @@ module dmc_scheduler #(
     endcase
   end
 
-  assign plan_refresh = type_current == FRAME_MAINTENANCE && maintenance_index == 2'd0
-                        && plan_cycle == REF_CYCLE;
+  // Refresh and WCK commands of the current frame. The first CAS-WS_FS falls
+  // in the partial frame in which start is taken, while running is still low.
+  logic plan_refresh;
+  logic plan_wck_sync;
+  logic plan_wck_stop;
 
-  // Command word from the slot's descriptor
+  assign plan_refresh  = in_first_maintenance && plan_cycle == REF_CYCLE;
+  assign plan_wck_stop = in_first_maintenance && plan_cycle == WCK_STOP_CYCLE;
+  assign plan_wck_sync = (!running || in_last_maintenance) && plan_cycle == WCK_SYNC_CYCLE;
+
+  // Bank, row and column from the slot's descriptor
   logic [22:0] plan_addr;
   logic [2:0]  plan_requestor;
   logic [15:0] data_row;
@@ -473,6 +488,11 @@ module dmc_scheduler #(
   logic [3:0]  data_bank;
   logic [3:0]  code_bank;
   logic        address_error;
+  logic        plan_code;
+  logic [3:0]  plan_bank;
+  logic [15:0] plan_row;
+  logic [5:0]  plan_column;
+  logic [3:0]  bank_pins;
 
   assign plan_addr      = bundle_addr[23 * plan_slot +: 23];
   assign plan_requestor = active_slot_table[3 * plan_slot +: 3];
@@ -484,20 +504,15 @@ module dmc_scheduler #(
   assign code_bank      = {!plan_addr[6], plan_requestor};
   assign address_error  = &data_row[15:13];
 
-  always_comb begin
-    case (plan_command)
-      CMD_ACT1_CODE: plan_word = {CODE_ACT1, code_bank, code_row[15:9]};
-      CMD_ACT2_CODE: plan_word = {CODE_ACT2, 2'b00, code_row[8:0]};
-      CMD_ACT1_DATA: plan_word = {CODE_ACT1, data_bank, data_row[15:9]};
-      CMD_ACT2_DATA: plan_word = {CODE_ACT2, 2'b00, data_row[8:0]};
-      CMD_RD_CODE:   plan_word = {CODE_RD, code_bank, 1'b0, code_column};
-      CMD_RD_DATA:   plan_word = {CODE_RD, data_bank, 1'b0, data_column};
-      CMD_WR:        plan_word = {CODE_WR, data_bank, 1'b0, data_column};
-      CMD_MWR:       plan_word = {CODE_MWR, code_bank, 1'b0, code_column};
-      CMD_PRE_CODE:  plan_word = {CODE_PRE, code_bank, 7'd0};
-      default:       plan_word = {CODE_REF, 11'd0};
-    endcase
-  end
+  assign plan_code   = plan_command == CMD_ACT1_CODE || plan_command == CMD_ACT2_CODE
+                    || plan_command == CMD_RD_CODE || plan_command == CMD_MWR
+                    || plan_command == CMD_PRE_CODE;
+  assign plan_bank   = plan_code ? code_bank : data_bank;
+  assign plan_row    = plan_code ? code_row : data_row;
+  assign plan_column = plan_code ? code_column : data_column;
+
+  // Device bank group and bank: BG1, BG0, BA1, BA0
+  assign bank_pins = {plan_bank[3], plan_bank[0], plan_bank[2], plan_bank[1]};
 
   // A read hit closes its code-word bank by PRE in place of the code-word RD.
   // lookup_miss is the compare of slot s, registered in cycle 63 + 4s, which
@@ -523,9 +538,78 @@ module dmc_scheduler #(
   assign plan_ready     = plan_command != CMD_NONE && bundle_valid[plan_slot] && !address_error
                           && !skip_code_read && !skip_precharge;
 
-  logic command_valid;
+  // Command issued in the next cycle
+  logic [3:0] issue_command;
+  logic       command_valid;
 
-  assign command_valid = tick && (plan_ready || plan_refresh);
+  always_comb begin
+    if (plan_refresh)
+      issue_command = CMD_REF;
+    else if (plan_wck_sync)
+      issue_command = CMD_WCK_SYNC;
+    else if (plan_wck_stop)
+      issue_command = CMD_WCK_STOP;
+    else if (plan_ready)
+      issue_command = plan_command;
+    else
+      issue_command = CMD_NONE;
+  end
+
+  assign command_valid = tick && issue_command != CMD_NONE;
+
+  // ===========================================================================
+  // CA pin encoding
+  // ===========================================================================
+
+  // Each edge's pins run CA6 down to CA0. Rows have 16 bits, so R16 and R17
+  // are 0, and every column command sets AP.
+  logic [6:0] ca_rise;
+  logic [6:0] ca_fall;
+
+  always_comb begin
+    case (issue_command)
+      CMD_ACT1_CODE, CMD_ACT1_DATA: begin
+        ca_rise = {2'b00, plan_row[15:14], 3'b111};
+        ca_fall = {plan_row[13:11], bank_pins};
+      end
+      CMD_ACT2_CODE, CMD_ACT2_DATA: begin
+        ca_rise = {plan_row[10:7], 3'b011};
+        ca_fall = plan_row[6:0];
+      end
+      CMD_RD_CODE, CMD_RD_DATA: begin
+        ca_rise = {plan_column[5:3], plan_column[0], 3'b001};
+        ca_fall = {1'b1, plan_column[2:1], bank_pins};
+      end
+      CMD_WR: begin
+        ca_rise = {plan_column[5:3], plan_column[0], 3'b110};
+        ca_fall = {1'b1, plan_column[2:1], bank_pins};
+      end
+      CMD_MWR: begin
+        ca_rise = {plan_column[5:3], plan_column[0], 3'b010};
+        ca_fall = {1'b1, plan_column[2:1], bank_pins};
+      end
+      CMD_PRE_CODE: begin
+        ca_rise = 7'b1111000;
+        ca_fall = {3'b000, bank_pins};
+      end
+      CMD_REF: begin
+        ca_rise = 7'b0111000;
+        ca_fall = 7'b1000000;
+      end
+      CMD_WCK_SYNC: begin
+        ca_rise = 7'b0100100;
+        ca_fall = 7'b0000000;
+      end
+      CMD_WCK_STOP: begin
+        ca_rise = 7'b1000100;
+        ca_fall = 7'b0000000;
+      end
+      default: begin
+        ca_rise = 7'b0000000;
+        ca_fall = 7'b0000000;
+      end
+    endcase
+  end
 
   // ===========================================================================
   // DFI command register
@@ -537,7 +621,67 @@ module dmc_scheduler #(
       dfi_address <= 14'd0;
     end else begin
       dfi_cs      <= command_valid;
-      dfi_address <= !command_valid ? 14'd0 : plan_refresh ? {CODE_REF, 11'd0} : plan_word;
+      dfi_address <= command_valid ? {ca_fall, ca_rise} : 14'd0;
+    end
+  end
+
+  // ===========================================================================
+  // WCK control
+  // ===========================================================================
+
+  // The sequence counts clock cycles from its CAS, not frame cycles. A PHY
+  // update hold ends before the CAS-WS_FS of the last maintenance frame and
+  // begins long after the CAS-WS_OFF, so it never falls inside a sequence.
+  logic       wck_sync_now;
+  logic       wck_stop_now;
+  logic       wck_stopping;
+  logic       wck_stopping_next;
+  logic [2:0] wck_count;
+  logic [2:0] wck_count_next;
+  logic       wck_enable_next;
+  logic [1:0] wck_toggle_next;
+
+  assign wck_sync_now = command_valid && issue_command == CMD_WCK_SYNC;
+  assign wck_stop_now = command_valid && issue_command == CMD_WCK_STOP;
+
+  always_comb begin
+    wck_stopping_next = wck_stop_now || (wck_stopping && !wck_sync_now);
+
+    if (wck_sync_now || wck_stop_now)
+      wck_count_next = 3'd0;
+    else if (wck_count == 3'd7)
+      wck_count_next = 3'd7;
+    else
+      wck_count_next = wck_count + 3'd1;
+
+    if (wck_stopping_next) begin
+      wck_enable_next = wck_count_next <= 3'd2;
+      wck_toggle_next = (wck_count_next == 3'd0) ? WCK_FULL_RATE : WCK_STATIC;
+    end else begin
+      wck_enable_next = 1'b1;
+      if (wck_count_next == 3'd7)
+        wck_toggle_next = WCK_FULL_RATE;
+      else if (wck_count_next >= 3'd3)
+        wck_toggle_next = WCK_PREAMBLE;
+      else
+        wck_toggle_next = WCK_STATIC;
+    end
+  end
+
+  // WCK starts out stopped, as after a CAS-WS_OFF long ago
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wck_stopping   <= 1'b1;
+      wck_count      <= 3'd7;
+      dfi_wck_en     <= 1'b0;
+      dfi_wck_cs     <= 1'b0;
+      dfi_wck_toggle <= WCK_STATIC;
+    end else begin
+      wck_stopping   <= wck_stopping_next;
+      wck_count      <= wck_count_next;
+      dfi_wck_en     <= wck_enable_next;
+      dfi_wck_cs     <= wck_enable_next;
+      dfi_wck_toggle <= wck_toggle_next;
     end
   end
 
@@ -549,11 +693,6 @@ module dmc_scheduler #(
   logic ack_window;
   logic holding;
   logic check_now;
-  logic in_first_maintenance;
-  logic in_last_maintenance;
-
-  assign in_first_maintenance = type_current == FRAME_MAINTENANCE && maintenance_index == 2'd0;
-  assign in_last_maintenance  = type_current == FRAME_MAINTENANCE && maintenance_index == 2'd3;
 
   // The pin is registered, so the check at CHECK_CYCLE looks at the
   // registered request one cycle later, while the counter is at CHECK_CYCLE + 1.

@@ -36,6 +36,9 @@ module fourstate_tb;
 
   wire  [1:0]         dfi_cs;
   wire  [1:0][13:0]   dfi_address;
+  wire  [1:0]         dfi_wck_en;
+  wire  [1:0]         dfi_wck_cs;
+  wire  [1:0][1:0]    dfi_wck_toggle;
   wire  [1:0]         dfi_wrdata_en;
   wire  [1:0][127:0]  dfi_wrdata;
   wire  [1:0][15:0]   dfi_wrdata_mask;
@@ -179,6 +182,9 @@ module fourstate_tb;
     // DFI channel 0
     .dfi0_cs            (dfi_cs[0]),
     .dfi0_address       (dfi_address[0]),
+    .dfi0_wck_en        (dfi_wck_en[0]),
+    .dfi0_wck_cs        (dfi_wck_cs[0]),
+    .dfi0_wck_toggle    (dfi_wck_toggle[0]),
     .dfi0_wrdata_en     (dfi_wrdata_en[0]),
     .dfi0_wrdata        (dfi_wrdata[0]),
     .dfi0_wrdata_mask   (dfi_wrdata_mask[0]),
@@ -195,6 +201,9 @@ module fourstate_tb;
     // DFI channel 1
     .dfi1_cs            (dfi_cs[1]),
     .dfi1_address       (dfi_address[1]),
+    .dfi1_wck_en        (dfi_wck_en[1]),
+    .dfi1_wck_cs        (dfi_wck_cs[1]),
+    .dfi1_wck_toggle    (dfi_wck_toggle[1]),
     .dfi1_wrdata_en     (dfi_wrdata_en[1]),
     .dfi1_wrdata        (dfi_wrdata[1]),
     .dfi1_wrdata_mask   (dfi_wrdata_mask[1]),
@@ -289,6 +298,9 @@ module fourstate_tb;
       for (int channel = 0; channel < 2; channel++) begin
         if ($isunknown(dfi_cs[channel]))         unknown($sformatf("dfi%0d_cs", channel));
         if ($isunknown(dfi_address[channel]))    unknown($sformatf("dfi%0d_address", channel));
+        if ($isunknown(dfi_wck_en[channel]))     unknown($sformatf("dfi%0d_wck_en", channel));
+        if ($isunknown(dfi_wck_cs[channel]))     unknown($sformatf("dfi%0d_wck_cs", channel));
+        if ($isunknown(dfi_wck_toggle[channel])) unknown($sformatf("dfi%0d_wck_toggle", channel));
         if ($isunknown(dfi_wrdata_en[channel]))  unknown($sformatf("dfi%0d_wrdata_en", channel));
         if ($isunknown(dfi_rddata_en[channel]))  unknown($sformatf("dfi%0d_rddata_en", channel));
         if ($isunknown(dfi_init_start[channel])) unknown($sformatf("dfi%0d_init_start", channel));
@@ -419,7 +431,7 @@ module fourstate_tb;
       bad_responses++;
     end
 
-    $display("Checked %0d cycles: 79 control bits every cycle, %0d qualified bits, %0d unknown in %0d outputs",
+    $display("Checked %0d cycles: 87 control bits every cycle, %0d qualified bits, %0d unknown in %0d outputs",
              checked_cycles, qualified_bits, unknown_count, unknown_names.size());
     if (unknown_count == 0 && bad_responses == 0)
       $display("FOURSTATE PASS");
