@@ -973,6 +973,14 @@ queue entries, the write and read datapath registers and the fill buffer. In
 ``shift`` and ``capture`` ``test_mode`` forces them on and takes the reset
 synchronizers out of the reset path (``dmc_reset_sync``).
 
+The gates of the queue entries and of the write-data buffer's port registers are
+enabled from registers and the queue pop alone, to keep the address compare and
+the arbitration off the gate enables. A queue entry is loaded whenever its port
+register holds a request of its kind, and the compare and the depth check decide
+only whether the queue count takes the push. Entries at or beyond the count
+therefore change without a push and hold no defined value. The buffer's write
+enable is set for the granted beat alone.
+
 Scan
 ----
 

@@ -37,6 +37,7 @@ module dmc_frontend #(
 );
 
   logic [7:0] write_request;
+  logic [7:0] write_candidate;
   logic [7:0] second_beat;
   logic [7:0] grant;
   logic [2:0] grant_index;
@@ -77,22 +78,24 @@ module dmc_frontend #(
     assign read_ok  = is_read && read_count < 3'(QUEUE_DEPTH) && !write_match;
     assign first_ok = is_first && write_count < 3'(QUEUE_DEPTH) && !read_match;
 
-    assign write_request[r] = first_ok || second_beat[r];
-    assign in_take[r]       = read_ok || grant[r];
+    assign write_request[r]   = first_ok || second_beat[r];
+    assign write_candidate[r] = is_first || second_beat[r];
+    assign in_take[r]         = read_ok || grant[r];
 
     dmc_request_queue #(
       .DEPTH (QUEUE_DEPTH)
     ) u_read_queue (
-      .clk        (clk),
-      .rst        (rst),
-      .test_mode  (test_mode),
-      .push       (read_ok),
-      .push_entry (incoming),
-      .pop        (read_pop),
-      .match_addr (address),
-      .match      (read_match),
-      .count      (read_count),
-      .head       (read_head[27 * r +: 27])
+      .clk            (clk),
+      .rst            (rst),
+      .test_mode      (test_mode),
+      .push_candidate (is_read),
+      .push           (read_ok),
+      .push_entry     (incoming),
+      .pop            (read_pop),
+      .match_addr     (address),
+      .match          (read_match),
+      .count          (read_count),
+      .head           (read_head[27 * r +: 27])
     );
 
     // The write entry is pushed with the first beat and stays open, not
@@ -100,16 +103,17 @@ module dmc_frontend #(
     dmc_request_queue #(
       .DEPTH (QUEUE_DEPTH)
     ) u_write_queue (
-      .clk        (clk),
-      .rst        (rst),
-      .test_mode  (test_mode),
-      .push       (grant[r] && !in_beat[r]),
-      .push_entry (incoming),
-      .pop        (write_pop),
-      .match_addr (address),
-      .match      (write_match),
-      .count      (write_count),
-      .head       (write_head[27 * r +: 27])
+      .clk            (clk),
+      .rst            (rst),
+      .test_mode      (test_mode),
+      .push_candidate (is_first),
+      .push           (grant[r] && !in_beat[r]),
+      .push_entry     (incoming),
+      .pop            (write_pop),
+      .match_addr     (address),
+      .match          (write_match),
+      .count          (write_count),
+      .head           (write_head[27 * r +: 27])
     );
 
     assign read_waiting[r]  = read_count != 3'd0;
@@ -165,9 +169,11 @@ module dmc_frontend #(
   // Beat b of burst n of requestor r is at address {r, n, b}
   logic buffer_clk;
 
+  // The gate opens for any write beat in a port register, to keep the address
+  // compare off its enable. Only buffer_wr_en marks a granted beat.
   dmc_clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (write_request != 8'd0),
+    .enable      (write_candidate != 8'd0),
     .test_enable (test_mode),
     .gated_clk   (buffer_clk)
   );

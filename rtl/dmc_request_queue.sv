@@ -8,6 +8,7 @@ module dmc_request_queue #(
   input  logic        clk,
   input  logic        rst,
   input  logic        test_mode,
+  input  logic        push_candidate,
   input  logic        push,
   input  logic [26:0] push_entry,
   input  logic        pop,
@@ -39,7 +40,10 @@ module dmc_request_queue #(
     logic        gated_clk;
     logic [26:0] value;
 
-    assign take_push = push && target == 3'(i);
+    // The target entry is loaded for every push candidate, and push only moves
+    // the count, to keep the address compare and the grant off the gate
+    // enable. A load without a push lands at or beyond the new count.
+    assign take_push = push_candidate && target == 3'(i);
     assign load      = take_push || (pop && 3'(i + 1) < count);
 
     if (i == DEPTH - 1) begin : g_last
