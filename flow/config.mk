@@ -126,7 +126,13 @@ export PRE_CTS_TCL            = $(HOOKS)/pre_cts.tcl
 export POST_CTS_TCL           = $(HOOKS)/cts.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 15
+
+# The SRAM clock pins hang one tree level above the register leaves, about
+# 35 ps early at SS, against their 50 ps input hold. Hold repair after the
+# tree aims at 8 ps over the 10 ps uncertainty and 5% derate; the routed
+# block's remaining misses are repaired by the ECO stage on extracted wires.
+export DMC_SRAM_CLOCK_LEVELS  = 1
+export HOLD_SLACK_MARGIN      = 8
 
 # =============================================================================
 # Routing
@@ -158,10 +164,12 @@ export PRE_FINAL_REPORT_TCL = $(HOOKS)/layer_rc.tcl
 # ECO
 # =============================================================================
 
-# Timing repair on the routed block, against the extracted layout. The
-# margins are those of sign-off itself, so that the ECO adds no cells
-# where the layout already meets timing.
-export DMC_ECO_SETUP_MARGIN = 0
+# Timing repair on the routed block, against the extracted layout, in two
+# rounds. A round sees the nets that it changes only as estimates until they
+# are routed, and the first ECO saw +0.29 ps where sign-off then saw
+# -121.2 ps, so setup is repaired to 5 ps and the second round works from
+# the first round's own extraction.
+export DMC_ECO_SETUP_MARGIN = 5
 export DMC_ECO_HOLD_MARGIN  = 2
 
 # =============================================================================

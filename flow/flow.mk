@@ -10,7 +10,8 @@ STAMPS       := $(BUILD)/stamps
 RESULTS      := $(BUILD)/results/asap7/betanzos_dmc/base
 LOGS         := $(BUILD)/logs/asap7/betanzos_dmc/base
 REPORTS      := $(BUILD)/reports/asap7/betanzos_dmc/base
-CONFIG       := $(PROJECT_HOME)/flow/config.mk
+CONFIG       ?= $(PROJECT_HOME)/flow/config.mk
+CONFIG_FILES ?= $(CONFIG)
 NUM_CORES    ?= 8
 
 # The platform sets DONT_USE_CELLS itself, so the list is given here.
@@ -25,11 +26,11 @@ RTL_FILES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard $(PROJECT_H
 SDC_FILES = $(wildcard $(PROJECT_HOME)/constraints/*.sdc $(PROJECT_HOME)/constraints/*.tcl)
 SIGNOFF_CONFIG ?= $(firstword $(wildcard $(PROJECT_HOME)/signoff/betanzos_dmc.toml) $(BUILD)/signoff/betanzos_dmc.toml)
 
-SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FILES)
-FLOORPLAN_INPUTS = $(addprefix $(PROJECT_HOME)/flow/hooks/,floorplan.tcl scan_swap.tcl macros.tcl pdn.tcl grid_check.tcl)
-GPLACE_INPUTS    = $(addprefix $(PROJECT_HOME)/flow/hooks/,pin_constraints.tcl scan_stitch.tcl)
+SYNTH_INPUTS     ?= $(RTL_FILES) $(SDC_FILES)
+FLOORPLAN_INPUTS ?= $(addprefix $(PROJECT_HOME)/flow/hooks/,floorplan.tcl scan_swap.tcl macros.tcl pdn.tcl grid_check.tcl)
+GPLACE_INPUTS    ?= $(addprefix $(PROJECT_HOME)/flow/hooks/,pin_constraints.tcl scan_stitch.tcl)
 PLACE_INPUTS     = $(PROJECT_HOME)/flow/hooks/detail_place.tcl
-CTS_INPUTS       = $(addprefix $(PROJECT_HOME)/flow/hooks/,pre_cts.tcl cts.tcl)
+CTS_INPUTS       = $(addprefix $(PROJECT_HOME)/flow/hooks/,pre_cts.tcl cts.tcl scan_order.tcl scan_procs.tcl)
 GRT_INPUTS       = $(PROJECT_HOME)/flow/hooks/global_route.tcl
 FINAL_INPUTS     = $(PROJECT_HOME)/flow/hooks/layer_rc.tcl
 ECO_INPUTS       = $(PROJECT_HOME)/flow/hooks/eco.tcl $(PROJECT_HOME)/flow/hooks/layer_rc.tcl
@@ -45,7 +46,7 @@ ROUTE_SETTINGS     = Routing|Reports
 FINAL_SETTINGS     = Finishing|Reports
 ECO_SETTINGS       = Finishing|ECO|Reports
 
-.PHONY: synth floorplan gplace place cts grt route final gds eco views ci-place check-constraints \
+.PHONY: synth floorplan gplace place cts grt route final gds eco1 eco views ci-place check-constraints \
         check-floorplan early timing congestion stage-report floorplan-check-selftest clean-flow
 
 # =============================================================================
@@ -61,7 +62,7 @@ $(STAMPS)/$(1).want: $(if $(3),$(STAMPS)/$(3).want) FORCE
 	@mkdir -p $(STAMPS)
 	@{ $(if $(3),cat $(STAMPS)/$(3).want;) \
 	   $(if $(strip $(2)),sha256sum $(2);) \
-	   awk 'ruled && /^# / { keep = ($$$$0 ~ /^# ($(5))$$$$/) } { ruled = /^# =+$$$$/ } keep' $(CONFIG); \
+	   awk 'ruled && /^# / { keep = ($$$$0 ~ /^# ($(5))$$$$/) } { ruled = /^# =+$$$$/ } keep' $(CONFIG_FILES); \
 	   echo '$(VERILOG_FILES) $(DONT_USE_CELLS)'; } | sha256sum > $$@.new
 	@mv $$@.new $$@
 
@@ -77,7 +78,10 @@ $(1): $(if $(3),$(3)) $(STAMPS)/$(1).want
 	fi
 endef
 
-$(eval $(call stage,synth,$(SYNTH_INPUTS),,do-yosys-canonicalize do-yosys do-1_synth,$(SYNTH_SETTINGS)))
+# A revision that starts from a synthesized netlist gives it in
+# SYNTH_NETLIST_FILES and sets SYNTH_STEPS to do-yosys do-1_synth.
+SYNTH_STEPS ?= do-yosys-canonicalize do-yosys do-1_synth
+$(eval $(call stage,synth,$(SYNTH_INPUTS),,$(SYNTH_STEPS),$(SYNTH_SETTINGS)))
 $(eval $(call stage,floorplan,$(FLOORPLAN_INPUTS),synth,do-floorplan,$(FLOORPLAN_SETTINGS)))
 $(eval $(call stage,gplace,$(GPLACE_INPUTS),floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(GPLACE_SETTINGS)))
 $(eval $(call stage,place,$(PLACE_INPUTS),gplace,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(PLACE_SETTINGS)))
@@ -89,11 +93,19 @@ $(eval $(call stage,gds,,final,do-gds,$(FINAL_SETTINGS)))
 
 # The ECO repairs the routed block in the FLOW_VARIANT eco, whose final
 # report and GDS merge are ORFS's own.
-ECO_RESULTS := $(BUILD)/results/asap7/betanzos_dmc/eco
-ECO_STEPS = FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_HOME)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-            DMC_ECO_START=$(RESULTS)/6_final.odb DMC_ECO_SPEF=$(RESULTS)/6_final.spef && \
-            $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
-$(eval $(call stage,eco,$(ECO_INPUTS),gds,$(ECO_STEPS),$(ECO_SETTINGS)))
+# A second round in the FLOW_VARIANT eco2 repairs what the first round's
+# own extraction shows, since the first round sees its new wires only as
+# estimates; eco2 is the block of record.
+ECO1_RESULTS := $(BUILD)/results/asap7/betanzos_dmc/eco
+ECO_RESULTS  := $(BUILD)/results/asap7/betanzos_dmc/eco2
+ECO1_STEPS = FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_HOME)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+             DMC_ECO_ROUND=1 DMC_ECO_START=$(RESULTS)/6_final.odb DMC_ECO_SPEF=$(RESULTS)/6_final.spef && \
+             $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+ECO2_STEPS = FLOW_VARIANT=eco2 run RUN_SCRIPT=$(PROJECT_HOME)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+             DMC_ECO_ROUND=2 DMC_ECO_START=$(ECO1_RESULTS)/6_final.odb DMC_ECO_SPEF=$(ECO1_RESULTS)/6_final.spef && \
+             $(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
+$(eval $(call stage,eco1,$(ECO_INPUTS),gds,$(ECO1_STEPS),$(ECO_SETTINGS)))
+$(eval $(call stage,eco,$(ECO_INPUTS),eco1,$(ECO2_STEPS),$(ECO_SETTINGS)))
 
 FORCE:
 
@@ -101,20 +113,39 @@ FORCE:
 # Hand-off views
 # =============================================================================
 
-# Each corner's timing model is written in a session of its own, from the
-# layout after the ECO.
-VIEWS := $(PROJECT_HOME)/build/views
+# The views of a finished layout: VIEWS_RESULTS holds its 6_final.odb, .gds
+# and .v, VIEWS_DIR receives the views and VIEWS_NAME is their file stem.
+# Another revision sets the three, and VIEWS_ORFS if its ORFS settings differ,
+# and runs write-views.
+VIEWS_RESULTS ?= $(ECO_RESULTS)
+VIEWS_DIR     ?= $(PROJECT_HOME)/build/views
+VIEWS_NAME    ?= betanzos_dmc
+VIEWS_ORFS    ?= $(ORFS) FLOW_VARIANT=$(notdir $(VIEWS_RESULTS))
+VIEWS_FILES    = $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),.gds .lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef) \
+                 $(VIEWS_DIR)/README
+
+# Each corner is extracted and modelled in an OpenROAD session of its own.
+define views_recipe
+	test -f $(VIEWS_RESULTS)/6_final.odb
+	rm -f $(VIEWS_FILES)
+	for corner in slow fast; do \
+	  $(VIEWS_ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/hooks/views.tcl RUN_LOG_NAME_STEM=dmc_views_$$corner \
+	    CORNERS=$$corner DMC_VIEWS_RESULTS=$(VIEWS_RESULTS) DMC_VIEWS_DIR=$(VIEWS_DIR) DMC_VIEWS_NAME=$(VIEWS_NAME) \
+	    || exit 1; \
+	done
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/$(VIEWS_NAME).gds
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/$(VIEWS_NAME).v
+	python3 $(PROJECT_HOME)/scripts/sdc_standalone_check.py $(VIEWS_DIR)/$(VIEWS_NAME).sdc
+	ls -l $(VIEWS_FILES)
+endef
+
+.PHONY: write-views
 
 views: eco
-	rm -rf $(VIEWS)
-	for corner in slow fast; do \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_HOME)/flow/hooks/views.tcl RUN_LOG_NAME_STEM=dmc_views_$$corner \
-	    CORNERS=$$corner DMC_VIEWS_DIR=$(VIEWS) || exit 1; \
-	done
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/betanzos_dmc.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/betanzos_dmc.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/betanzos_dmc.spef
-	ls -l $(VIEWS)
+	$(views_recipe)
+
+write-views:
+	$(views_recipe)
 
 # =============================================================================
 # Checks
@@ -153,7 +184,7 @@ check-constraints:
 
 check-floorplan:
 	python3 $(PROJECT_HOME)/scripts/floorplan_check.py \
-	  --odb $(RESULTS)/3_place.odb --config $(CONFIG) --build $(BUILD)/check
+	  --odb $(RESULTS)/3_place.odb $(addprefix --config ,$(CONFIG_FILES)) --build $(BUILD)/check
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb

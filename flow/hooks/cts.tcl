@@ -98,18 +98,35 @@ dict for {macro_name entries} $pins_by_macro {
     }
   }
 
+  # The SRAMs need 50 ps of hold at their inputs. Tapping the tree
+  # DMC_SRAM_CLOCK_LEVELS buffers above the leaf clocks them that much
+  # earlier, which removes hold buffers and gives the read data the time.
+  set source [[$nearest findITerm A] getNet]
+  for {set level 0} {$level < $::env(DMC_SRAM_CLOCK_LEVELS)} {incr level} {
+    set driver ""
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set source [[$driver findITerm A] getNet]
+  }
+
   set buffer [odb::dbInst_create $block [$nearest getMaster] "dmc_sram_clkbuf_$count"]
   set net [odb::dbNet_create $block "dmc_sram_clknet_$count"]
   $net setSigType CLOCK
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   foreach entry $entries {
     [lindex $entry 0] connect $net
   }
-  utl::info FLW 952 [format "%-52s on %s beside leaf %s, %.1f um away" $macro_name \
-    [$buffer getName] [$nearest getName] [ord::dbu_to_microns $best_distance]]
+  utl::info FLW 952 [format "%-52s on %s beside leaf %s, %.1f um away, fed from %s" $macro_name \
+    [$buffer getName] [$nearest getName] [ord::dbu_to_microns $best_distance] [$source getName]]
   incr count
 }
 global_connect
@@ -234,6 +251,12 @@ utl::info FLW 955 [format "%d delay buffers ahead of clock gates; gated branches
 global_connect
 
 # =============================================================================
+# Scan chains in tree order
+# =============================================================================
+
+source [file join [file dirname [file normalize [info script]]] scan_order.tcl]
+
+# =============================================================================
 # Constraints after the tree
 # =============================================================================
 
@@ -275,3 +298,13 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# SRAM inputs after repair, to judge the early SRAM clock
+set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "direction == input"]
+foreach path [find_timing_paths -path_delay max -to $sram_inputs -group_path_count 1] {
+  utl::info FLW 958 [format "Worst setup slack into an SRAM input %.1f ps at %s" \
+    [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+foreach path [find_timing_paths -path_delay min -corner fast -to $sram_inputs -group_path_count 1] {
+  utl::info FLW 959 [format "Worst hold slack into an SRAM input at FF %.1f ps" [get_property $path slack]]
+}

@@ -3,8 +3,10 @@
 # =============================================================================
 
 # Run by flow.mk in the FLOW_VARIANT eco on the base flow's 6_final.odb
-# (DMC_ECO_START) and its SPEF (DMC_ECO_SPEF). It writes 6_1_fill.odb and 6_final.sdc, from which ORFS's
-# final report and GDS merge run as in the base flow.
+# (DMC_ECO_START) and its SPEF (DMC_ECO_SPEF), and again in eco2 on the
+# first round's result with its own extraction. It writes 6_1_fill.odb and
+# 6_final.sdc, from which ORFS's final report and GDS merge run as in the
+# base flow.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(DMC_ECO_START)
@@ -57,6 +59,14 @@ foreach net [$block getNets] {
 
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
+
+# A later round starts from a block whose guides cover only the nets that
+# the round before rerouted, and repair then stops with RSZ-0074. Those
+# rounds route every net globally afresh first; the wires stay.
+if {$::env(DMC_ECO_ROUND) > 1} {
+  source [file join [file dirname [file normalize [info script]]] global_route.tcl]
+  global_route -congestion_iterations 30 -verbose
+}
 
 global_route -start_incremental
 repair_design -slew_margin 5
