@@ -8,23 +8,34 @@ package dmc_reference_model;
   // Device timing in core cycles
   // ===========================================================================
 
-  localparam int T_RCD          = 16;
-  localparam int T_RPPB         = 16;
-  localparam int T_RAS          = 36;
-  localparam int T_RRD          = 5;
-  localparam int T_FAW          = 18;
-  localparam int T_WR           = 29;
-  localparam int T_RTP          = 7;
-  localparam int T_WTR          = 6;
-  localparam int T_RFCAB        = 239;
-  localparam int T_REFI         = 3321;
-  localparam int T_AAD          = 8;
-  localparam int DEVICE_RL      = 20;
-  localparam int DEVICE_WL      = 9;
-  localparam int BURST_CYCLES   = 2;
-  localparam int T_RC           = T_RAS + T_RPPB;
-  localparam int READ_TO_WRITE  = DEVICE_RL + BURST_CYCLES - DEVICE_WL + 3;
-  localparam int WRITE_TO_READ  = DEVICE_WL + BURST_CYCLES + T_WTR;
+  localparam int T_RCD           = 16;
+  localparam int T_RPPB          = 16;
+  localparam int T_RAS           = 36;
+  localparam int T_RRD           = 5;
+  localparam int T_FAW           = 18;
+  localparam int T_WR            = 29;
+  localparam int T_RTP           = 7;
+  localparam int T_CCD_S         = 2;
+  localparam int T_CCD_L         = 4;
+  localparam int T_WTR_S         = 6;
+  localparam int T_WTR_L         = 11;
+  localparam int T_PPD           = 2;
+  localparam int T_RFCAB         = 239;
+  localparam int T_REFI          = 3321;
+  localparam int T_AAD           = 8;
+  localparam int DEVICE_RL       = 20;
+  localparam int DEVICE_WL       = 9;
+  localparam int BURST_END       = 4;
+  localparam int T_RC            = T_RAS + T_RPPB;
+  localparam int READ_TO_WRITE   = DEVICE_RL + BURST_END - DEVICE_WL + 3;
+  localparam int WRITE_TO_READ_S = DEVICE_WL + BURST_END + T_WTR_S;
+  localparam int WRITE_TO_READ_L = DEVICE_WL + BURST_END + T_WTR_L;
+
+  // WCK after a CAS-WS_FS in cycle t and a CAS-WS_OFF in cycle u
+  localparam int WCK_PREAMBLE     = 3;
+  localparam int WCK_FULL_RATE    = 7;
+  localparam int WCK_STOPPING     = 2;
+  localparam int WCK_FIRST_COLUMN = 25;
 
   // ===========================================================================
   // Frames
@@ -41,17 +52,11 @@ package dmc_reference_model;
   localparam int CODE_WORD_ROW      = 57344;
   localparam int SWEEP_CYCLES       = 64;
   localparam int FIRST_FRAME_DELAY  = 11;
+  localparam int CAS_OFF_CYCLE      = 71;
+  localparam int CAS_SYNC_CYCLE     = 90;
+  localparam int CAS_SYNC_LEAD      = FRAME_CYCLES - CAS_SYNC_CYCLE;
 
   typedef enum int {FRAME_NONE = 0, FRAME_READ = 1, FRAME_WRITE = 2} frame_kind_t;
-
-  // Command codes of dfiN_address[13:11]
-  localparam logic [2:0] CMD_ACT1 = 3'd0;
-  localparam logic [2:0] CMD_ACT2 = 3'd1;
-  localparam logic [2:0] CMD_RD   = 3'd2;
-  localparam logic [2:0] CMD_WR   = 3'd3;
-  localparam logic [2:0] CMD_MWR  = 3'd4;
-  localparam logic [2:0] CMD_REF  = 3'd5;
-  localparam logic [2:0] CMD_PRE  = 3'd6;
 
   // Bundle command positions
   typedef enum int {
@@ -206,6 +211,124 @@ package dmc_reference_model;
   endfunction
 
   // ===========================================================================
+  // Bank groups and CA pins
+  // ===========================================================================
+
+  function automatic int bank_group(int bank);
+    return ((bank >> 2) & 2) | (bank & 1);
+  endfunction
+
+  typedef enum int {
+    CA_ILLEGAL, CA_ACT1, CA_ACT2, CA_RD, CA_WR, CA_MWR, CA_CAS_SYNC, CA_CAS_OFF, CA_PRE, CA_REF
+  } ca_command_t;
+
+  typedef struct {
+    ca_command_t command;
+    int          bank;
+    int          row;
+    int          column;
+    bit          auto_precharge;
+  } ca_decoded_t;
+
+  // dfi_address[6:0] is CA0 to CA6 at the rising edge, [13:7] at the falling edge
+  function automatic logic [13:0] ca_pins(logic [6:0] rising, logic [6:0] falling);
+    return {falling, rising};
+  endfunction
+
+  // BA0, BA1, BA2 (BG0), BA3 (BG1) of bank b: b[1], b[2], b[0], b[3]
+  function automatic logic [3:0] ca_bank(int bank);
+    logic [3:0] value = 4'(bank);
+    return {value[3], value[0], value[2], value[1]};
+  endfunction
+
+  function automatic int ca_bank_of(logic [3:0] pins);
+    return int'({pins[3], pins[1], pins[0], pins[2]});
+  endfunction
+
+  // Row bits [15:11] travel with ACT-1 and [10:0] with ACT-2
+  function automatic logic [13:0] ca_act1(int bank, int row);
+    logic [15:0] value = 16'(row);
+    return ca_pins({2'b00, value[15:14], 3'b111}, {value[13:11], ca_bank(bank)});
+  endfunction
+
+  function automatic logic [13:0] ca_act2(int row);
+    logic [15:0] value = 16'(row);
+    return ca_pins({value[10:7], 3'b011}, value[6:0]);
+  endfunction
+
+  function automatic logic [13:0] ca_column(ca_command_t command, int bank, int column, bit auto_precharge);
+    logic [5:0] value = 6'(column);
+    logic [2:0] code = command == CA_RD ? 3'b001 : command == CA_WR ? 3'b110 : 3'b010;
+    return ca_pins({value[5:3], value[0], code}, {auto_precharge, value[2:1], ca_bank(bank)});
+  endfunction
+
+  function automatic logic [13:0] ca_cas(bit sync, bit off);
+    return ca_pins({off, sync, 2'b00, 3'b100}, 7'd0);
+  endfunction
+
+  function automatic logic [13:0] ca_precharge(int bank);
+    return ca_pins(7'b1111000, {3'b000, ca_bank(bank)});
+  endfunction
+
+  function automatic logic [13:0] ca_refresh();
+    return ca_pins(7'b0111000, 7'b1000000);
+  endfunction
+
+  // Fields are read as for the command that CA0 to CA2 select, and the pins
+  // must then equal that command's encoding exactly
+  function automatic ca_decoded_t ca_decode(logic [13:0] pins);
+    logic [6:0]  rising = pins[6:0];
+    logic [6:0]  falling = pins[13:7];
+    int          bank = ca_bank_of(falling[3:0]);
+    int          column = int'({rising[6:4], falling[5:4], rising[3]});
+    ca_decoded_t decoded;
+    logic [13:0] expected;
+    decoded = '{command: CA_ILLEGAL, bank: bank, row: 0, column: column, auto_precharge: falling[6]};
+    case (rising[2:0])
+      3'b111: begin
+        decoded.command = CA_ACT1;
+        decoded.row = int'({rising[4:3], falling[6:4]}) << 11;
+        expected = ca_act1(bank, decoded.row);
+      end
+      3'b011: begin
+        decoded.command = CA_ACT2;
+        decoded.row = int'({rising[6:3], falling});
+        expected = ca_act2(decoded.row);
+      end
+      3'b001, 3'b110, 3'b010: begin
+        decoded.command = rising[2:0] == 3'b001 ? CA_RD : rising[2:0] == 3'b110 ? CA_WR : CA_MWR;
+        expected = ca_column(decoded.command, bank, column, falling[6]);
+      end
+      3'b100: begin
+        decoded.command = rising[5] ? CA_CAS_SYNC : CA_CAS_OFF;
+        expected = ca_cas(decoded.command == CA_CAS_SYNC, decoded.command == CA_CAS_OFF);
+      end
+      3'b000: begin
+        decoded.command = rising[6] ? CA_PRE : CA_REF;
+        expected = rising[6] ? ca_precharge(bank) : ca_refresh();
+      end
+      default: expected = ~pins;
+    endcase
+    if (pins !== expected) decoded.command = CA_ILLEGAL;
+    return decoded;
+  endfunction
+
+  function automatic string ca_name(ca_command_t command);
+    case (command)
+      CA_ACT1:     return "ACT-1";
+      CA_ACT2:     return "ACT-2";
+      CA_RD:       return "RD";
+      CA_WR:       return "WR";
+      CA_MWR:      return "MWR";
+      CA_CAS_SYNC: return "CAS-WS_FS";
+      CA_CAS_OFF:  return "CAS-WS_OFF";
+      CA_PRE:      return "PRE";
+      CA_REF:      return "REF";
+      default:     return "illegal";
+    endcase
+  endfunction
+
+  // ===========================================================================
   // SEC-DED (72,64)
   // ===========================================================================
 
@@ -327,10 +450,13 @@ package dmc_reference_model;
     return -1;
   endfunction
 
+  // A permutation whose adjacent slots alternate requestor parity
   function automatic bit slot_table_valid(logic [31:0] value);
     logic [7:0] seen = '0;
     for (int slot = 0; slot < SLOTS; slot++)
       seen[value[3*slot +: 3]] = 1'b1;
+    for (int slot = 0; slot < SLOTS - 1; slot++)
+      if (value[3*slot] == value[3*slot + 3]) return 1'b0;
     return seen == 8'hFF;
   endfunction
 

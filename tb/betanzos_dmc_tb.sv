@@ -66,6 +66,9 @@ module betanzos_dmc_tb;
 
   logic         dfi_cs [2];
   logic [13:0]  dfi_address [2];
+  logic         dfi_wck_en [2];
+  logic         dfi_wck_cs [2];
+  logic [1:0]   dfi_wck_toggle [2];
   logic         dfi_wrdata_en [2];
   logic [127:0] dfi_wrdata [2];
   logic [15:0]  dfi_wrdata_mask [2];
@@ -107,6 +110,9 @@ module betanzos_dmc_tb;
 `define DMC_TB_DFI(N) \
     .dfi``N``_cs               (dfi_cs[N]), \
     .dfi``N``_address          (dfi_address[N]), \
+    .dfi``N``_wck_en           (dfi_wck_en[N]), \
+    .dfi``N``_wck_cs           (dfi_wck_cs[N]), \
+    .dfi``N``_wck_toggle       (dfi_wck_toggle[N]), \
     .dfi``N``_wrdata_en        (dfi_wrdata_en[N]), \
     .dfi``N``_wrdata           (dfi_wrdata[N]), \
     .dfi``N``_wrdata_mask      (dfi_wrdata_mask[N]), \
@@ -176,6 +182,9 @@ module betanzos_dmc_tb;
       .dfi_wrdata_en   (dfi_wrdata_en[channel]),
       .dfi_wrdata      (dfi_wrdata[channel]),
       .dfi_wrdata_mask (dfi_wrdata_mask[channel]),
+      .dfi_wck_en      (dfi_wck_en[channel]),
+      .dfi_wck_cs      (dfi_wck_cs[channel]),
+      .dfi_wck_toggle  (dfi_wck_toggle[channel]),
       .dfi_reset_n     (dfi_reset_n[channel])
     );
 
@@ -191,6 +200,7 @@ module betanzos_dmc_tb;
       .dfi_phyupd_req    (dfi_phyupd_req[channel]),
       .dfi_phyupd_type   (dfi_phyupd_type[channel]),
       .dfi_phyupd_ack    (dfi_phyupd_ack[channel]),
+      .dfi_wck_en        (dfi_wck_en[channel]),
       .dfi_reset_n       (dfi_reset_n[channel])
     );
   end
@@ -901,7 +911,8 @@ module betanzos_dmc_tb;
   task automatic run_reconfig();
     int reverse [8] = '{7, 6, 5, 4, 3, 2, 1, 0};
     int rotate [8] = '{3, 4, 5, 6, 7, 0, 1, 2};
-    int swapped [8] = '{6, 7, 5, 4, 3, 2, 1, 0};
+    int swapped [8] = '{6, 7, 4, 5, 2, 3, 0, 1};
+    int same_parity [2][8] = '{'{0, 2, 1, 3, 4, 5, 6, 7}, '{1, 3, 0, 2, 5, 7, 4, 6}};
     watchdog_cycles = 12000;
     start_up(8, 8);
     set_traffic(TRAFFIC_WORKLOAD);
@@ -924,6 +935,13 @@ module betanzos_dmc_tb;
       int order [8] = '{7, 6, 5, 4, 3, 2, 1, 0};
       order[7 - missing] = (missing + 1) % 8;
       csr_write_register(REG_SLOT_TABLE, slot_table_of(order));
+      csr_check(REG_SLOT_TABLE);
+      csr_check(REG_STATUS, 32'h4F);
+    end
+
+    // Permutations with one parity in two adjacent slots are refused
+    for (int index = 0; index < 2; index++) begin
+      csr_write_register(REG_SLOT_TABLE, slot_table_of(same_parity[index]));
       csr_check(REG_SLOT_TABLE);
       csr_check(REG_STATUS, 32'h4F);
     end
@@ -1101,7 +1119,22 @@ module betanzos_dmc_tb;
                    int'($urandom_range(31)));
       case (step)
         2: begin
-          order.shuffle();
+          int evens [4] = '{0, 2, 4, 6};
+          int odds [4] = '{1, 3, 5, 7};
+          int even_slot = int'($urandom_range(1));
+          int broken [8];
+          evens.shuffle();
+          odds.shuffle();
+          for (int slot = 0; slot < 8; slot++)
+            order[slot] = slot % 2 == even_slot ? evens[slot / 2] : odds[slot / 2];
+
+          // Slots 1 and 2 swapped put one parity side by side, which is refused
+          broken = order;
+          broken[1] = order[2];
+          broken[2] = order[1];
+          csr_write_register(REG_SLOT_TABLE, slot_table_of(broken));
+          csr_check(REG_SLOT_TABLE);
+          csr_check(REG_STATUS, 32'h40);
           csr_write_register(REG_SLOT_TABLE, slot_table_of(order));
         end
         5: csr_check(REG_LAST_ERROR0, 32'h8000_0000);
@@ -1113,6 +1146,68 @@ module betanzos_dmc_tb;
     csr_check(REG_CE_COUNT);
     csr_check(REG_UE_COUNT);
     csr_check(REG_SLOT_TABLE);
+  endtask
+
+  // ===========================================================================
+  // saturation: CE_COUNT of both channels counted up to 65,535 and held there
+  // ===========================================================================
+
+  logic [23:0] saturation_address [8][2];
+
+  task automatic saturation_reads(int rounds);
+    int planned [8] = '{default: 0};
+    bit done = 1'b0;
+    while (!done) begin
+      done = 1'b1;
+      for (int requestor = 0; requestor < 8; requestor++) begin
+        if (planned[requestor] < rounds && plans[requestor].size() < 4) begin
+          for (int channel = 0; channel < 2; channel++) single(requestor, 1'b0, saturation_address[requestor][channel]);
+          planned[requestor]++;
+        end
+        if (planned[requestor] < rounds) done = 1'b0;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic run_saturation();
+    watchdog_cycles = 1000000;
+    start_up(8, 8);
+
+    // One burst per requestor and channel with a single-bit error, in data
+    // for even requestors and in the check bytes of the line for odd ones
+    for (int requestor = 0; requestor < 8; requestor++)
+      for (int channel = 0; channel < 2; channel++) begin
+        saturation_address[requestor][channel] = address_of(requestor, channel, requestor % 2, 500 + 8 * requestor,
+                                                            7 * requestor + 3);
+        inject_error(requestor, saturation_address[requestor][channel], 1'(requestor % 2),
+                     requestor % 2 ? 4 * requestor + channel : 31 * requestor + 17 * channel + 4);
+      end
+
+    // Every read is corrected, eight in each read frame of each channel
+    saturation_reads(8190);
+    wait_drained();
+    csr_check(REG_CE_COUNT);
+    if (ce_count[0] != 65520 || ce_count[1] != 65520)
+      fail(-1, -1, $sformatf("%0d and %0d corrected reads before saturation, 65520 expected", ce_count[0], ce_count[1]));
+    csr_check(REG_UE_COUNT);
+
+    // 120 more on each channel: the count stops at 65,535
+    saturation_reads(15);
+    csr_check(REG_CE_COUNT);
+    wait_drained();
+    csr_check(REG_CE_COUNT);
+    csr_check(REG_LAST_ERROR0);
+    csr_check(REG_LAST_ERROR1);
+
+    // Cleared from saturation, the count starts again
+    csr_write_register(REG_CE_COUNT, 32'h0);
+    csr_check(REG_CE_COUNT);
+    saturation_reads(1);
+    wait_drained();
+    csr_check(REG_CE_COUNT);
+    csr_check(REG_UE_COUNT);
+    csr_check(REG_STATUS, 32'h7F);
   endtask
 
   // ===========================================================================
@@ -1163,6 +1258,7 @@ module betanzos_dmc_tb;
       phyupd_length[channel] = 50;
     end
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("failure_limit=%d", failure_limit));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     if (!$value$plusargs("test=%s", name)) name = "workload";
@@ -1177,6 +1273,7 @@ module betanzos_dmc_tb;
       "queues":      run_queues();
       "maintenance": run_maintenance();
       "random":      run_random();
+      "saturation":  run_saturation();
       default: begin
         $display("BENCH FAIL unknown test %s", name);
         $finish;

@@ -12,6 +12,9 @@ module dmc_tb_lpddr5x #(
   input  logic         dfi_wrdata_en,
   input  logic [127:0] dfi_wrdata,
   input  logic [15:0]  dfi_wrdata_mask,
+  input  logic         dfi_wck_en,
+  input  logic         dfi_wck_cs,
+  input  logic [1:0]   dfi_wck_toggle,
   input  logic         dfi_reset_n
 );
 
@@ -28,8 +31,12 @@ module dmc_tb_lpddr5x #(
   longint bank_ready [16];
   longint last_act2;
   longint act2_history [$];
+  longint last_column;
   longint last_read_column;
   longint last_write_column;
+  longint last_group_column [4];
+  longint last_group_write [4];
+  longint last_precharge;
   longint last_refresh;
   int     refreshes;
   longint device_start;
@@ -40,6 +47,11 @@ module dmc_tb_lpddr5x #(
   longint act1_cycle;
   longint act1_bundle;
   bit     act1_code_word;
+
+  // CAS-WS_FS and CAS-WS_OFF of the current WCK run, -1 when none
+  longint wck_sync;
+  longint wck_off;
+  bit     wck_reported;
 
   // ===========================================================================
   // Bundles
@@ -117,9 +129,18 @@ module dmc_tb_lpddr5x #(
     end
     last_act2 = -1000;
     act2_history.delete();
+    last_column = -1000;
     last_read_column = -1000;
     last_write_column = -1000;
+    for (int group = 0; group < 4; group++) begin
+      last_group_column[group] = -1000;
+      last_group_write[group] = -1000;
+    end
+    last_precharge = -1000;
     last_refresh = -1000;
+    wck_sync = -1;
+    wck_off = -1;
+    wck_reported = 1'b0;
     act1_waiting = 1'b0;
     captures.delete();
     bundles.delete();
@@ -156,16 +177,18 @@ module dmc_tb_lpddr5x #(
       violation($sformatf("ACT-2 to bank %0d, which is open", bank));
     if (cycle < bank_ready[bank])
       violation($sformatf("ACT-2 to bank %0d at %0d, before precharge and tRPpb end at %0d",
-                                  bank, cycle, bank_ready[bank]));
+                          bank, cycle, bank_ready[bank]));
     if (cycle - bank_activated[bank] < T_RC)
       violation($sformatf("ACT-2 to bank %0d only %0d cycles after its last, under tRC",
-                                  bank, cycle - bank_activated[bank]));
-    if (cycle - last_act2 < T_RRD)
-      violation($sformatf("ACT-2 to bank %0d only %0d cycles after the last ACT-2, under tRRD",
-                                  bank, cycle - last_act2));
+                          bank, cycle - bank_activated[bank]));
+
+    // tFAW is below 4 tRRD, so it can only break together with tRRD and is checked first
     if (act2_history.size() >= 4 && cycle - act2_history[act2_history.size() - 4] < T_FAW)
       violation($sformatf("fifth ACT-2 within tFAW, first at %0d",
-                                  act2_history[act2_history.size() - 4]));
+                          act2_history[act2_history.size() - 4]));
+    if (cycle - last_act2 < T_RRD)
+      violation($sformatf("ACT-2 to bank %0d only %0d cycles after the last ACT-2, under tRRD",
+                          bank, cycle - last_act2));
     act2_history.push_back(cycle);
     if (act2_history.size() > 4) void'(act2_history.pop_front());
     last_act2 = cycle;
@@ -174,6 +197,7 @@ module dmc_tb_lpddr5x #(
   endtask
 
   task automatic check_column(int bank, bit write);
+    int     group = bank_group(bank);
     longint precharge;
     if (!bank_open[bank]) begin
       violation($sformatf("column command to bank %0d, which is not open", bank));
@@ -181,27 +205,55 @@ module dmc_tb_lpddr5x #(
     end
     if (cycle - bank_activated[bank] < T_RCD)
       violation($sformatf("column to bank %0d %0d cycles after ACT-2, under tRCD",
-                                  bank, cycle - bank_activated[bank]));
+                          bank, cycle - bank_activated[bank]));
+    if (cycle - last_group_column[group] < T_CCD_L)
+      violation($sformatf("column to bank group %0d %0d cycles after the last in the group, under tCCD_L",
+                          group, cycle - last_group_column[group]));
+    else if (cycle - last_column < T_CCD_S)
+      violation($sformatf("column %0d cycles after the last column, under tCCD_S", cycle - last_column));
     if (write) begin
-      if (cycle - last_write_column < BURST_CYCLES)
-        violation("write columns closer than BL/n");
       if (cycle - last_read_column < READ_TO_WRITE)
-        violation($sformatf("write %0d cycles after a read column, need %0d",
-                                    cycle - last_read_column, READ_TO_WRITE));
+        violation($sformatf("write %0d cycles after a read column, under the read-to-write turnaround of %0d",
+                            cycle - last_read_column, READ_TO_WRITE));
       last_write_column = cycle;
-      precharge = cycle + DEVICE_WL + BURST_CYCLES + T_WR;
+      last_group_write[group] = cycle;
+      precharge = cycle + DEVICE_WL + BURST_END + T_WR;
     end else begin
-      if (cycle - last_read_column < BURST_CYCLES)
-        violation("read columns closer than BL/n");
-      if (cycle - last_write_column < WRITE_TO_READ)
-        violation($sformatf("read %0d cycles after a write column, need %0d",
-                                    cycle - last_write_column, WRITE_TO_READ));
+      for (int other = 0; other < 4; other++) begin
+        int need = other == group ? WRITE_TO_READ_L : WRITE_TO_READ_S;
+        if (cycle - last_group_write[other] < need)
+          violation($sformatf("read of bank group %0d %0d cycles after a write to group %0d, under %s (%0d)",
+                              group, cycle - last_group_write[other], other,
+                              other == group ? "tWTR_L" : "tWTR_S", need));
+      end
       last_read_column = cycle;
-      precharge = cycle + BURST_CYCLES + T_RTP;
+      precharge = cycle + BURST_END + T_RTP;
     end
+    if (wck_sync < 0 || wck_off >= 0 || cycle < wck_sync + WCK_FULL_RATE)
+      violation($sformatf("column to bank %0d while WCK not at full rate", bank));
+    else if (cycle < wck_sync + WCK_FIRST_COLUMN)
+      violation($sformatf("column %0d cycles after the CAS-WS_FS at %0d, the first comes %0d or more after it",
+                          cycle - wck_sync, wck_sync, WCK_FIRST_COLUMN));
+    last_column = cycle;
+    last_group_column[group] = cycle;
     if (precharge < bank_activated[bank] + T_RAS) precharge = bank_activated[bank] + T_RAS;
     bank_ready[bank] = precharge + T_RPPB;
     bank_open[bank] = 1'b0;
+  endtask
+
+  task automatic check_precharge(int bank);
+    if (cycle - last_precharge < T_PPD)
+      violation($sformatf("PRE to bank %0d %0d cycles after the last PRE, under tPPD", bank, cycle - last_precharge));
+    last_precharge = cycle;
+    if (!bank_open[bank]) begin
+      fail(CHANNEL, -1, $sformatf("PRE to bank %0d, which is not open", bank));
+      return;
+    end
+    if (cycle < bank_activated[bank] + T_RAS)
+      violation($sformatf("PRE to bank %0d %0d cycles after ACT-2, under tRAS", bank, cycle - bank_activated[bank]));
+    if (bank_row[bank] < CODE_WORD_ROW) fail(CHANNEL, -1, $sformatf("PRE to bank %0d, open on a data row", bank));
+    bank_open[bank] = 1'b0;
+    bank_ready[bank] = cycle + T_RPPB;
   endtask
 
   task automatic check_refresh();
@@ -321,17 +373,8 @@ module dmc_tb_lpddr5x #(
     bit     placed;
     key = -1;
     if (!phase_locked[CHANNEL]) begin
-      // The first command after start-up opens a bundle: code-word ACT-1 of a read or data ACT-1 of a write
-      if (position == POS_CW_ACT1) begin
-        slot = requestor_slot(committed[CHANNEL].slot_table, requestor);
-        lock_phase(cycle - read_position(slot, POS_CW_ACT1));
-      end else if (position == POS_DATA_ACT1) begin
-        slot = requestor_slot(committed[CHANNEL].slot_table, requestor);
-        lock_phase(cycle - write_position(slot, POS_DATA_ACT1));
-      end else begin
-        fail(CHANNEL, -1, $sformatf("first command after start-up is a %s", name));
-        return;
-      end
+      fail(CHANNEL, -1, $sformatf("%s before the CAS-WS_FS of start-up", name));
+      return;
     end
     placed = place_command(position, requestor, allow_read, allow_write, frame, slot, write);
     if (!placed && grid_tentative) placed = place_tentative(position, requestor, allow_read, allow_write, frame, slot, write);
@@ -562,6 +605,32 @@ module dmc_tb_lpddr5x #(
   endtask
 
   // ===========================================================================
+  // WCK
+  // ===========================================================================
+
+  // {dfi_wck_en and dfi_wck_cs, dfi_wck_toggle} of the sequence table
+  function automatic logic [2:0] wck_expected();
+    if (wck_sync < 0 || cycle < wck_sync) return 3'b000;
+    if (wck_off >= 0 && cycle > wck_off + WCK_STOPPING) return 3'b000;
+    if (wck_off >= 0 && cycle > wck_off) return 3'b100;
+    if (cycle >= wck_sync + WCK_FULL_RATE) return 3'b111;
+    if (cycle >= wck_sync + WCK_PREAMBLE) return 3'b110;
+    return 3'b100;
+  endfunction
+
+  task automatic check_wck();
+    logic [2:0] expected = wck_expected();
+    if (dfi_wck_en === expected[2] && dfi_wck_cs === expected[2] && dfi_wck_toggle === expected[1:0]) begin
+      wck_reported = 1'b0;
+    end else if (!wck_reported) begin
+      fail(CHANNEL, -1, $sformatf("WCK sequence: dfi_wck_en %b, dfi_wck_cs %b, dfi_wck_toggle %b, expected %b, %b, %b (CAS-WS_FS at %0d, CAS-WS_OFF at %0d)",
+                                  dfi_wck_en, dfi_wck_cs, dfi_wck_toggle, expected[2], expected[2], expected[1:0],
+                                  wck_sync, wck_off));
+      wck_reported = 1'b1;
+    end
+  endtask
+
+  // ===========================================================================
   // Commands
   // ===========================================================================
 
@@ -584,39 +653,57 @@ module dmc_tb_lpddr5x #(
     end
   endtask
 
+  // After a PHY update hold the grid is an estimate, which the next
+  // maintenance command confirms
+  task automatic confirm_grid(int frame_cycle);
+    if (!grid_tentative) return;
+    if (!on_grid(CHANNEL, cycle - frame_cycle))
+      for (int delta = -3; delta <= 3; delta++)
+        if (on_grid(CHANNEL, cycle - frame_cycle - delta)) begin
+          grid[CHANNEL] += delta;
+          next_frame += delta;
+          maintenance_end += delta;
+        end
+    grid_tentative = 1'b0;
+  endtask
+
   task automatic command();
-    logic [2:0] code = dfi_address[13:11];
-    int         bank = int'(dfi_address[10:7]);
-    longint     key;
-    if (trace) $display("BENCH TRACE cycle %0d: channel %0d command %0d bank %0d address %04h",
-                        cycle, CHANNEL, code, bank, dfi_address);
-    case (code)
-      CMD_ACT1: begin
-        bit code_word_row_flag = dfi_address[6:0] >= 7'(CODE_WORD_ROW >> 9);
-        check_any_command("ACT-1");
+    ca_decoded_t decoded = ca_decode(dfi_address);
+    string       name = ca_name(decoded.command);
+    int          bank = decoded.bank;
+    longint      key;
+    if (trace) $display("BENCH TRACE cycle %0d: channel %0d %s bank %0d CA %04h",
+                        cycle, CHANNEL, name, bank, dfi_address);
+    if (decoded.command == CA_ILLEGAL) begin
+      violation($sformatf("illegal CA pattern %04h (rising CA6..CA0 %07b, falling %07b)",
+                          dfi_address, dfi_address[6:0], dfi_address[13:7]));
+      return;
+    end
+    check_any_command(name);
+    case (decoded.command)
+      CA_ACT1: begin
+        bit code_word_row_flag = decoded.row >= CODE_WORD_ROW;
         if (act1_waiting)
           violation($sformatf("ACT-1 to bank %0d while ACT-1 to bank %0d waits for its ACT-2", bank, act1_bank));
-        attach(code_word_row_flag ? POS_CW_ACT1 : POS_DATA_ACT1, bank, "ACT-1", 1'b1, 1'b1, key);
+        attach(code_word_row_flag ? POS_CW_ACT1 : POS_DATA_ACT1, bank, name, 1'b1, 1'b1, key);
         act1_waiting = 1'b1;
         act1_bank = bank;
-        act1_row_high = int'(dfi_address[6:0]);
+        act1_row_high = decoded.row;
         act1_cycle = cycle;
         act1_bundle = key;
         act1_code_word = code_word_row_flag;
       end
-      CMD_ACT2: begin
+      CA_ACT2: begin
         int row;
-        check_any_command("ACT-2");
-        if (dfi_address[10:9] != 0) fail(CHANNEL, -1, "ACT-2 with unused bits set");
         if (!act1_waiting) begin
           violation("ACT-2 without ACT-1");
           return;
         end
         act1_waiting = 1'b0;
-        row = (act1_row_high << 9) | int'(dfi_address[8:0]);
+        row = act1_row_high | decoded.row;
         check_activation(act1_bank);
         bank_row[act1_bank] = row;
-        attach(act1_code_word ? POS_CW_ACT2 : POS_DATA_ACT2, act1_bank, "ACT-2", 1'b1, 1'b1, key);
+        attach(act1_code_word ? POS_CW_ACT2 : POS_DATA_ACT2, act1_bank, name, 1'b1, 1'b1, key);
         if (key != act1_bundle && key >= 0 && act1_bundle >= 0)
           fail(CHANNEL, -1, "ACT-2 and its ACT-1 belong to different bundles");
         if (key < 0) return;
@@ -628,15 +715,13 @@ module dmc_tb_lpddr5x #(
           bundles[key].data_row = row;
         end
       end
-      CMD_RD, CMD_WR, CMD_MWR: begin
+      CA_RD, CA_WR, CA_MWR: begin
         bit code_word = bank_row[bank] >= CODE_WORD_ROW;
-        bit write = code != CMD_RD;
-        int column = int'(dfi_address[5:0]);
-        string name = code == CMD_RD ? "RD" : code == CMD_WR ? "WR" : "MWR";
-        check_any_command(name);
-        if (dfi_address[6] != 0) fail(CHANNEL, -1, $sformatf("%s with unused bit 6 set", name));
-        if (code == CMD_WR && code_word) fail(CHANNEL, -1, "WR to a code-word row");
-        if (code == CMD_MWR && !code_word) fail(CHANNEL, -1, "MWR to a data row");
+        bit write = decoded.command != CA_RD;
+        int column = decoded.column;
+        if (!decoded.auto_precharge) violation($sformatf("%s to bank %0d with AP = 0", name, bank));
+        if (decoded.command == CA_WR && code_word) fail(CHANNEL, -1, "WR to a code-word row");
+        if (decoded.command == CA_MWR && !code_word) fail(CHANNEL, -1, "MWR to a data row");
         check_column(bank, write);
         attach(code_word ? POS_CW_COLUMN : POS_DATA_COLUMN, bank, name, !write, write, key);
         if (key < 0) return;
@@ -647,7 +732,7 @@ module dmc_tb_lpddr5x #(
           bundles[key].data_column = column;
           if (bank != bundles[key].data_bank) fail(CHANNEL, bundles[key].slot, "data column to another bank than its ACT");
         end
-        if (code == CMD_RD) begin
+        if (decoded.command == CA_RD) begin
           push_read_beats(key, code_word, bank, bank_row[bank], column);
           if (!code_word) begin
             serve_read(key);
@@ -655,47 +740,67 @@ module dmc_tb_lpddr5x #(
               if (read_beats[CHANNEL][i].command_cycle == cycle) read_beats[CHANNEL][i].request_id = bundles[key].request_id;
           end
         end else begin
-          if (code == CMD_WR) serve_write(key);
+          if (decoded.command == CA_WR) serve_write(key);
           for (int beat = 0; beat < 2; beat++)
             captures.push_back('{command_cycle: cycle, frame: bundles[key].frame, beat: beat,
                                  bundle: key, code_word: code_word});
         end
       end
-      CMD_REF: begin
-        check_any_command("REF");
-        if (dfi_address[10:0] != 0) fail(CHANNEL, -1, "REF with other bits set");
-        if (!phase_locked[CHANNEL]) lock_phase(cycle - REFRESH_CYCLE);
-        else if (grid_tentative && !on_grid(CHANNEL, cycle - REFRESH_CYCLE)) begin
-          for (int delta = -3; delta <= 3; delta++)
-            if (on_grid(CHANNEL, cycle - REFRESH_CYCLE - delta)) begin
-              grid[CHANNEL] += delta;
-              next_frame += delta;
-              maintenance_end += delta;
-            end
-          grid_tentative = 1'b0;
+
+      // The start-up CAS-WS_FS comes 6 cycles before the first frame and sets the phase
+      CA_CAS_SYNC: begin
+        if (wck_expected() != 3'b000)
+          fail(CHANNEL, -1, $sformatf("CAS-WS_FS while WCK is not stopped (CAS-WS_FS at %0d)", wck_sync));
+        if (!phase_locked[CHANNEL]) begin
+          lock_phase(cycle + CAS_SYNC_LEAD);
+          if (first_frame[CHANNEL] != cycle + CAS_SYNC_LEAD)
+            fail(CHANNEL, -1, $sformatf("CAS at an unexpected cycle: start-up CAS-WS_FS at %0d, first frame at %0d",
+                                        cycle, first_frame[CHANNEL]));
+        end else begin
+          confirm_grid(CAS_SYNC_CYCLE);
+          if (cycle != maintenance_end - CAS_SYNC_LEAD)
+            fail(CHANNEL, -1, $sformatf("CAS at an unexpected cycle: CAS-WS_FS at %0d, the last maintenance frame gives %0d",
+                                        cycle, maintenance_end - CAS_SYNC_LEAD));
         end
+        wck_sync = cycle;
+        wck_off = -1;
+      end
+      CA_CAS_OFF: begin
+        if (!phase_locked[CHANNEL]) begin
+          fail(CHANNEL, -1, "CAS at an unexpected cycle: CAS-WS_OFF before the CAS-WS_FS of start-up");
+          return;
+        end
+        confirm_grid(CAS_OFF_CYCLE);
+        if (!on_grid(CHANNEL, cycle - CAS_OFF_CYCLE))
+          fail(CHANNEL, -1, "CAS at an unexpected cycle: CAS-WS_OFF is not at cycle 71 of a frame");
+        if (wck_expected() != 3'b111)
+          fail(CHANNEL, -1, "CAS-WS_OFF while WCK not at full rate");
+        if (cycle <= last_read_column + DEVICE_RL + BURST_END || cycle <= last_write_column + DEVICE_WL + BURST_END)
+          fail(CHANNEL, -1, $sformatf("CAS-WS_OFF before the data of the columns at %0d (read) and %0d (write) ends",
+                                      last_read_column, last_write_column));
+        wck_off = cycle;
+      end
+
+      CA_REF: begin
+        if (!phase_locked[CHANNEL]) begin
+          fail(CHANNEL, -1, "REF before the CAS-WS_FS of start-up");
+          return;
+        end
+        confirm_grid(REFRESH_CYCLE);
         if (!on_grid(CHANNEL, cycle - REFRESH_CYCLE))
           fail(CHANNEL, -1, "REF is not at cycle 72 of a frame");
+        if (wck_off != cycle - 1)
+          fail(CHANNEL, -1, "REF without a CAS-WS_OFF in the cycle before");
         check_refresh();
       end
-      CMD_PRE: begin
-        check_any_command("PRE");
-        if (dfi_address[6:0] != 0) fail(CHANNEL, -1, "PRE with unused bits set");
-        if (!bank_open[bank]) begin
-          fail(CHANNEL, -1, $sformatf("PRE to bank %0d, which is not open", bank));
-        end else begin
-          if (cycle < bank_activated[bank] + T_RAS)
-            violation($sformatf("PRE to bank %0d %0d cycles after ACT-2, under tRAS", bank, cycle - bank_activated[bank]));
-          if (bank_row[bank] < CODE_WORD_ROW) fail(CHANNEL, -1, $sformatf("PRE to bank %0d, open on a data row", bank));
-          bank_open[bank] = 1'b0;
-          bank_ready[bank] = cycle + T_RPPB;
-        end
-        attach(POS_CW_PRE, bank, "PRE", 1'b1, 1'b0, key);
+      CA_PRE: begin
+        check_precharge(bank);
+        attach(POS_CW_PRE, bank, name, 1'b1, 1'b0, key);
         if (key >= 0 && bank != bundles[key].cw_bank)
           fail(CHANNEL, bundles[key].slot, $sformatf("PRE to bank %0d, the bundle's code-word bank is %0d",
                                                      bank, bundles[key].cw_bank));
       end
-      default: fail(CHANNEL, -1, $sformatf("unused command code %0d", code));
+      default: ;
     endcase
   endtask
 
@@ -892,6 +997,8 @@ module dmc_tb_lpddr5x #(
       overdue_reported = 1'b0;
       return;
     end
+    if (wck_off == frame + CAS_OFF_CYCLE)
+      fail(CHANNEL, -1, $sformatf("CAS at an unexpected cycle: CAS-WS_OFF at %0d without a maintenance period", wck_off));
     refresh_frames[CHANNEL]++;
     if (refresh_frames[CHANNEL] > refresh_limit(CHANNEL) && !overdue_reported) begin
       fail(CHANNEL, -1, $sformatf("no maintenance after %0d frames, REFRESH.interval is %0d",
@@ -915,11 +1022,16 @@ module dmc_tb_lpddr5x #(
       if (dfi_cs) fail(CHANNEL, -1, "command while dfi_reset_n is low");
     end else if (!reset_settling()) begin
       was_reset = 1'b0;
-      if (dfi_cs) command();
-      else if (act1_waiting && cycle - act1_cycle > T_AAD) begin
-        violation($sformatf("ACT-1 of bank %0d at %0d has no ACT-2 within tAAD", act1_bank, act1_cycle));
-        act1_waiting = 1'b0;
+      if (dfi_cs) begin
+        command();
+      end else begin
+        if (dfi_address != '0) violation($sformatf("DES with dfi_address %04h", dfi_address));
+        if (act1_waiting && cycle - act1_cycle > T_AAD) begin
+          violation($sformatf("ACT-1 of bank %0d at %0d has no ACT-2 within tAAD", act1_bank, act1_cycle));
+          act1_waiting = 1'b0;
+        end
       end
+      check_wck();
       if (dfi_wrdata_en) capture_beat();
       if (captures.size() > 0 && cycle > captures[0].command_cycle + 26 + captures[0].beat) begin
         fail(CHANNEL, -1, $sformatf("no write data for the command at %0d", captures[0].command_cycle));

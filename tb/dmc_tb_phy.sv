@@ -16,6 +16,7 @@ module dmc_tb_phy #(
   output logic         dfi_phyupd_req,
   output logic [1:0]   dfi_phyupd_type,
   input  logic         dfi_phyupd_ack,
+  input  logic         dfi_wck_en,
   input  logic         dfi_reset_n
 );
 
@@ -181,6 +182,8 @@ module dmc_tb_phy #(
       fail(CHANNEL, -1, "dfi_phyupd_ack falls while dfi_phyupd_req is high");
     if (dfi_phyupd_ack && dfi_cs)
       fail(CHANNEL, -1, "command during a PHY update");
+    if (dfi_phyupd_ack && dfi_wck_en)
+      fail(CHANNEL, -1, "WCK enabled during a PHY update");
     ack_previous = dfi_phyupd_ack;
     req_previous = dfi_phyupd_req;
 
