@@ -47,7 +47,7 @@ package dmc_reference_model;
   localparam int MAINTENANCE_CYCLES = 384;
   localparam int REFRESH_CYCLE      = 72;
   localparam int UPDATE_FIRST       = 73;
-  localparam int UPDATE_LAST        = 380;
+  localparam int UPDATE_LAST        = 377;
   localparam int UPDATE_HOLD_CYCLE  = 374;
   localparam int CODE_WORD_ROW      = 57344;
   localparam int SWEEP_CYCLES       = 64;

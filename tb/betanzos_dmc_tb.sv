@@ -638,6 +638,13 @@ module betanzos_dmc_tb;
     single(6, 1'b0, {16'd57344, 8'h21});
     wait_drained();
 
+    // Address-error writes in every slot of both channels
+    for (int channel = 0; channel < 2; channel++)
+      for (int requestor = 0; requestor < 8; requestor++)
+        single(requestor, 1'b1, address_of(requestor, channel, requestor % 2, CODE_WORD_ROW + 1000 * requestor, 9 * requestor),
+               random_burst());
+    wait_drained();
+
     csr_check(REG_ID);
     csr_check(8'h1C);
     csr_check(8'h2C);
@@ -930,14 +937,17 @@ module betanzos_dmc_tb;
     csr_check(REG_SLOT_TABLE);
     csr_check(REG_STATUS, 32'h4F);
 
-    // Each requestor value missing in turn, then a permutation again
-    for (int missing = 0; missing < 8; missing++) begin
-      int order [8] = '{7, 6, 5, 4, 3, 2, 1, 0};
-      order[7 - missing] = (missing + 1) % 8;
-      csr_write_register(REG_SLOT_TABLE, slot_table_of(order));
-      csr_check(REG_SLOT_TABLE);
-      csr_check(REG_STATUS, 32'h4F);
-    end
+    // Each requestor value missing in turn, replaced by a value one or two
+    // above it. The replacement two above has the same parity, so that table
+    // still alternates parity and only the permutation check refuses it.
+    for (int missing = 0; missing < 8; missing++)
+      for (int step = 1; step <= 2; step++) begin
+        int order [8] = '{7, 6, 5, 4, 3, 2, 1, 0};
+        order[7 - missing] = (missing + step) % 8;
+        csr_write_register(REG_SLOT_TABLE, slot_table_of(order));
+        csr_check(REG_SLOT_TABLE);
+        csr_check(REG_STATUS, 32'h4F);
+      end
 
     // Permutations with one parity in two adjacent slots are refused
     for (int index = 0; index < 2; index++) begin
