@@ -978,8 +978,13 @@ enabled from registers and the queue pop alone, to keep the address compare and
 the arbitration off the gate enables. A queue entry is loaded whenever its port
 register holds a request of its kind, and the compare and the depth check decide
 only whether the queue count takes the push. Entries at or beyond the count
-therefore change without a push and hold no defined value. The buffer's write
-enable is set for the granted beat alone.
+therefore change without a push and hold no defined value. A granted write beat
+is written into the buffer two cycles after its grant: the grant and the beat's
+buffer address are registered first, and the data is taken from the port
+register in the next cycle, which still holds it because a port register is
+loaded again only in the cycle after it is emptied. The bundle that writes the
+burst reads the buffer at least 11 cycles after it takes the request, so the
+later write costs nothing.
 
 Scan
 ----
@@ -1103,6 +1108,119 @@ registers on three edges must stay within the port skew limit. The macros' clock
 pins are sinks of the register tree from the start, and the registers behind each
 clock gate are balanced against the ungated registers by delay ahead of the
 gate.
+
+Narrow revision
+---------------
+
+The narrow revision ``betanzos_dmc_narrow`` gives a strip of the east edge to the
+safety island. It is an ECO of the frozen design and starts from the base's
+synthesized netlist (``1_2_yosys.v`` and its copy of the functional SDC in the
+base's build folder), not from the RTL. A second synthesis could merge, rename or
+restructure registers and gates, so that the narrow layout could no longer be
+compared with the frozen block register for register, and the frozen RTL and its
+scripts must stay as they are. Cells and macros are placed afresh, the power
+grid, clock tree and repair run again with the base's scripts, and the scan
+chains are stitched again in the base's order.
+
+The narrow outline keeps the height, the core inset of 2.16 um and the keep-out
+of the base. Its width gives the cells and macros of the frozen placement
+(15,883 um²) a utilization of 55% by the base's measure, which needs
+28,878 um² of core less keep-out. The core is then trimmed down to whole sites.
+The resulting figures are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Base
+     - Narrow
+   * - Die
+     - 228 x 152 um
+     - 210.762 x 152 um
+   * - Core
+     - 223.668 x 147.42 um
+     - 206.442 x 147.42 um (3,823 sites)
+   * - Removed strip
+     - none
+     - 17.238 x 152 um (2,620 um²) at the east edge
+   * - Keep-out
+     - 45.6 x 38 um
+     - 45.6 x 38 um, same place
+   * - Core less keep-out
+     - 31,416 um²
+     - 28,877 um²
+   * - Utilization, frozen cells and macros
+     - 50.6%
+     - 55.0%
+   * - East tenth
+     - east of 205.2 um
+     - east of 189.686 um
+
+The macros are arranged by the same data flow as in the base, with two
+changes for the narrower die. First, the spine is not centred on the die.
+Channel 0's column loses the keep-out and channel 1's column holds the register
+block, so the spine is placed where both columns offer the same free area for
+each of their registers (shared port logic counts half to each side). Second,
+the write-data buffers of channel 1 leave the east pin window to the register
+block, which then sits directly behind the register port and error pins. One
+macro is placed below the window and one above it, on the east edge with pins
+west, and each feeds one of the two encoders of the write path. The tag macros
+follow the spine's edges as in the base. The places of run narrow-p1 are given
+in the following table, as lower-left corners in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 10 20
+
+   * - Macros
+     - x
+     - y
+     - Orient
+     - Rule
+   * - Ways, channel 0
+     - 75.600
+     - 25.872, 73.200
+     - R0
+     - spine centre 108.786
+   * - Ways, channel 1
+     - 108.864
+     - 25.872, 73.200
+     - MY
+     - spine centre 108.786
+   * - Tags, channel 0
+     - 69.984
+     - 2.688, 14.400
+     - R0
+     - under the spine's west edge
+   * - Tags, channel 1
+     - 142.128
+     - 2.688, 14.400
+     - MY
+     - under the spine's east edge
+   * - Write-data buffers, channel 0
+     - 2.160
+     - 41.328, 77.088
+     - MY
+     - as in the base
+   * - Write-data buffers, channel 1
+     - 200.016
+     - 25.104, 70.944
+     - R0
+     - 2.16 um below and above the east pins
+
+Every north, south and west pin has the shape, layer and coordinates of the base's
+final block. The east pins move west with the edge by 17.238 um and so keep their
+order, layer and height. The line at 0.82 W of the base (186.96 um), which the
+base's north and south pins stay west of, lies 2.726 um west of the narrow east
+tenth. In run narrow-p1 those pins ended at 186.936 um.
+
+The scan chains keep the flop order of the base, read from its final block.
+Chains stitched again by placement or by the new clock tree would connect almost
+every SI pin to another QN, which the frozen logic comparison does not allow. The
+narrow tree is therefore built without the base's reordering along the tree, and
+the links between its leaves cost hold buffers on the SI pins (123 SI hold misses
+before repair in run narrow-p1, against 3 in the base).
 
 Budgets
 =======

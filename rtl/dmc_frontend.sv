@@ -37,7 +37,6 @@ module dmc_frontend #(
 );
 
   logic [7:0] write_request;
-  logic [7:0] write_candidate;
   logic [7:0] second_beat;
   logic [7:0] grant;
   logic [2:0] grant_index;
@@ -79,7 +78,6 @@ module dmc_frontend #(
     assign first_ok = is_first && write_count < 3'(QUEUE_DEPTH) && !read_match;
 
     assign write_request[r]   = first_ok || second_beat[r];
-    assign write_candidate[r] = is_first || second_beat[r];
     assign in_take[r]         = read_ok || grant[r];
 
     dmc_request_queue #(
@@ -155,32 +153,47 @@ module dmc_frontend #(
       grant[grant_index] = 1'b1;
   end
 
+  // The grant is registered with the beat's buffer address, and the data is
+  // taken from the port register in the next cycle, which still holds it
+  // then. This keeps the address compare and the arbitration off the
+  // 128-bit data select.
+  logic       write_granted;
+  logic [6:0] write_addr;
+  logic [2:0] write_index;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      round_robin  <= 3'd0;
-      buffer_wr_en <= 1'b0;
+      round_robin   <= 3'd0;
+      write_granted <= 1'b0;
+      buffer_wr_en  <= 1'b0;
     end else begin
-      buffer_wr_en <= write_request != 8'd0;
+      write_granted <= write_request != 8'd0;
+      buffer_wr_en  <= write_granted;
       if (write_request != 8'd0)
         round_robin <= grant_index + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_request != 8'd0) begin
+      write_addr  <= {grant_index, fill_burst[grant_index], in_beat[grant_index]};
+      write_index <= grant_index;
     end
   end
 
   // Beat b of burst n of requestor r is at address {r, n, b}
   logic buffer_clk;
 
-  // The gate opens for any write beat in a port register, to keep the address
-  // compare off its enable. Only buffer_wr_en marks a granted beat.
   dmc_clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (write_candidate != 8'd0),
+    .enable      (write_granted),
     .test_enable (test_mode),
     .gated_clk   (buffer_clk)
   );
 
   always_ff @(posedge buffer_clk) begin
-    buffer_wr_addr <= {grant_index, fill_burst[grant_index], in_beat[grant_index]};
-    buffer_wr_data <= in_data[128 * grant_index +: 128];
+    buffer_wr_addr <= write_addr;
+    buffer_wr_data <= in_data[128 * write_index +: 128];
   end
 
 endmodule
