@@ -61,14 +61,14 @@ remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 
 # A later round starts from a block whose guides cover only the nets that
-# the round before rerouted, and repair then stops with RSZ-0074. Those
-# rounds route every net globally afresh first; the wires stay.
-if {$::env(DMC_ECO_ROUND) > 1} {
-  source [file join [file dirname [file normalize [info script]]] global_route.tcl]
-  global_route -congestion_iterations 30 -verbose
+# the round before rerouted, and an incremental global route then stops
+# repair with RSZ-0074. A full global route before repair is no cure: it
+# drops the parasitics read from the SPEF. Later rounds therefore repair
+# without the incremental route and route the touched nets globally after.
+set incremental [expr {$::env(DMC_ECO_ROUND) == 1}]
+if {$incremental} {
+  global_route -start_incremental
 }
-
-global_route -start_incremental
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin $::env(DMC_ECO_SETUP_MARGIN) -skip_pin_swap
 
@@ -128,7 +128,12 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 960 "[dict size $touched] nets rerouted after the repair."
-global_route -end_incremental
+if {$incremental} {
+  global_route -end_incremental
+} else {
+  source [file join [file dirname [file normalize [info script]]] global_route.tcl]
+  global_route
+}
 global_connect
 
 # =============================================================================
