@@ -95,8 +95,8 @@ verification plan.
        tenth.
      - serious
      - North and south pins stay west of 0.82 W of the base outline.
-     - floorplan check (pin sides); the kept-pin comparison of the narrowed
-       revision, not built yet
+     - floorplan check (pin sides); ``scripts/pin_compare.py`` (east tenth of
+       the narrow outline) in ``make narrow-checks``, run narrow-p1
    * - DR-11
      - The locked ceiling of 100,000 cells lets 150,000 synthesized cells pass.
      - minor

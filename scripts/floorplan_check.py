@@ -216,6 +216,15 @@ def outline(settings):
     return width, height
 
 
+def numbers(name, settings, count):
+    # A setting of plain numbers, or None where it is computed by make
+    try:
+        values = [float(v) for v in evaluate(settings.get(name, ""), settings).split()]
+    except ValueError:
+        return None
+    return values if len(values) == count else None
+
+
 # =============================================================================
 # Checks
 # =============================================================================
@@ -275,11 +284,9 @@ def pin_side(shape, die):
     return side if distances[side] <= EDGE_TOLERANCE_UM else "inside"
 
 
-def check_pins(report, data, keepout):
+def check_pins(report, data, keepout, east_limit):
     die = data["die"]
-    width = die[2] - die[0]
     height = die[3] - die[1]
-    east_limit = 0.82 * width
     groups = {}
     for pin in data["pins"]:
         if not pin["signal"]:
@@ -337,13 +344,18 @@ def check_macros(report, data, keepout):
     die = data["die"]
     width = die[2] - die[0]
     height = die[3] - die[1]
-    centre = width / 2
     macros = [i for i in data["insts"] if i["block"]]
     problems = []
 
     def channel_of(inst):
         match = re.search(r"u_channel([01])", inst["name"])
         return int(match.group(1)) if match else -1
+
+    # The channels meet at the spine, between the two stacks of way macros.
+    # It is the die's centre line in the base and lies east of it in the
+    # narrow revision.
+    ways = {c: [m["box"] for m in macros if m["master"] == "fakeram7_64x256" and channel_of(m) == c] for c in (0, 1)}
+    centre = (max(b[2] for b in ways[0]) + min(b[0] for b in ways[1])) / 2 if ways[0] and ways[1] else width / 2
 
     expected = {"fakeram7_64x256": 4, "fakeram7_64x21": 4, "fakeregfile_128x64": 4}
     for master, count in expected.items():
@@ -438,7 +450,8 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan, pin, layer, scan and Vt checks of betanzos_dmc.")
     parser.add_argument("--odb", help="placed database")
     parser.add_argument("--dump", help="JSON dump to check in place of a database")
-    parser.add_argument("--config", required=True, help="flow/config.mk")
+    parser.add_argument("--config", required=True, action="append",
+                        help="flow/config.mk; a revision gives the base's file and then its own")
     parser.add_argument("--build", default="build/flow/check", help="folder for the dump")
     parser.add_argument("--routed", action="store_true", help="routed database: utilization is not judged")
     parser.add_argument("--write-dump", help=argparse.SUPPRESS)
@@ -450,19 +463,25 @@ def main():
         return 0
 
     report = Report()
-    if not os.path.isfile(args.config):
-        report.line(False, "inputs", "config %s is missing" % args.config)
-        return 1
-    settings = read_config(args.config)
+    settings = {}
+    for path in args.config:
+        if not os.path.isfile(path):
+            report.line(False, "inputs", "config %s is missing" % path)
+            return 1
+        settings.update(read_config(path))
     width, height = outline(settings)
-    keepout = [0.0, 0.0, width / 5, height / 4]
+
+    # A revision states the keep-out and the pin line of the base outline;
+    # the base derives them from its own outline.
+    keepout = numbers("DMC_KEEPOUT", settings, 4) or [0.0, 0.0, width / 5, height / 4]
+    east_limit = (numbers("DMC_PIN_EAST_LIMIT", settings, 1) or [0.82 * width])[0]
 
     if args.dump:
         json_path = args.dump
     elif args.odb and os.path.isfile(args.odb):
         os.makedirs(args.build, exist_ok=True)
         json_path = os.path.join(args.build, "floorplan_dump.json")
-        command = ["openroad", "-no_init", "-exit", "-python", os.path.abspath(__file__), "--config", args.config,
+        command = ["openroad", "-no_init", "-exit", "-python", os.path.abspath(__file__), "--config", args.config[0],
                    "--odb", args.odb, "--write-dump", json_path, "--keepout", " ".join(str(v) for v in keepout)]
         if os.path.exists(json_path):
             os.remove(json_path)
@@ -486,7 +505,7 @@ def main():
         report.line(True, "outline", "die %.2f x %.2f um, keep-out %.2f x %.2f um" % (width, height, keepout[2], keepout[3]))
     check_utilization(report, data, settings, keepout, args.routed)
     check_keepout(report, data, keepout)
-    check_pins(report, data, keepout)
+    check_pins(report, data, keepout, east_limit)
     check_macros(report, data, keepout)
     check_layers(report, data, settings)
     check_scan(report, data)

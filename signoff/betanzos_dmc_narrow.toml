@@ -1,0 +1,116 @@
+# =============================================================================
+# betanzos_dmc_narrow.toml : sign-off configuration of the narrow revision
+# =============================================================================
+include = "signoff/betanzos_dmc.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/narrow/results/asap7/betanzos_dmc/base/1_2_yosys.v"
+odb   = "build/narrow/results/asap7/betanzos_dmc/eco2/6_final.odb"
+gds   = "build/narrow/results/asap7/betanzos_dmc/eco2/6_final.gds"
+
+# The revision is placed and routed again from the base's netlist, so only
+# its logic, ports and pin order are held to the base's final block.
+[frozen]
+start  = "build/flow/results/asap7/betanzos_dmc/eco2/6_final.odb"
+keep   = ["ports", "logic", "pin_order"]
+reason = "narrow outline of REQ-21: the same netlist, north and south pins in place, east pins in order on the new edge"
+
+# Outline of the narrow revision: 210.762 um x 152 um for 55% utilization,
+# and its core of 3,823 sites by 546 rows (206.442 um x 147.42 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 32035.824
+
+[[goal]]
+figure = "core_area_um2"
+max    = 30433.7
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# SRAMs with own behavioural models
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram7_64x21"
+model = ["rtl/models/fakeram7_64x21.v"]
+
+# Scan added after synthesis
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# Ports that the specification's budgets leave open
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# Drive and load of every port
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Inputs that the interface leaves unused
+[[allow]]
+what   = "unread_input"
+names  = ["csr_addr[0]", "csr_addr[1]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]",
+          "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "dfi0_phyupd_type", "dfi1_phyupd_type"]
+reason = "registers are word addressed and no writable field reaches bit 24; the controller takes every PHY update type alike"
+
+# Clock-domain crossings of the register port
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr.u_crossing.request_level", "u_csr.u_crossing.ack_level"]
+reason = "request and acknowledge levels of the register port handshake, two stages each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.u_crossing.access_write", "u_csr.u_crossing.access_index", "u_csr.u_crossing.access_wdata"]
+reason = "held in reg_clk while request_level is high; clk reads them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.u_crossing.read_hold"]
+to     = ["u_csr.u_crossing.csr_rdata"]
+reason = "held in clk while ack_level is high; reg_clk loads csr_rdata only once the synchronized acknowledge is seen"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["capture"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets high through capture"
