@@ -198,6 +198,15 @@ route where one was run.
      - 0
      - 0
      - 9,740 um² cells
+   * - narrow-p1
+     - RTL c7dd30e, narrow outline
+     - clock tree
+     - +2.9
+     - 0
+     - +5.6
+     - 0 (placed)
+     - not run
+     - 55.3% placed
 
 Up to placement, Area is the utilization of the core less the keep-out by
 ``scripts/floorplan_check.py``, which is reported and not judged in the trial
@@ -273,6 +282,9 @@ following table.
    * - eco-2
      - Run eco-2: repair with the HB cells held
      - the layout of record; setup miss on the address compare listed
+   * - narrow-p1
+     - Run narrow-p1: narrow revision through the clock tree
+     - narrow floorplan, kept pins and chain order taken to the clock tree
 
 The picture ``betanzos_dmc_placed.png`` shows the placement of run rtl-ci5: cells in blue,
 macros in red, the keep-out hatched and signal pins in green.

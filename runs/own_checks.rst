@@ -35,6 +35,11 @@ run once on its bad input in tests/cases/ and failed there.
      - ``make -f flow/flow.mk check-floorplan``
      - FLOORPLAN CHECK PASS, 23 lines (runs/rtl_ci_5.rst); the bad dump and the
        M8 configuration fail with 11 lines
+   * - Hand-off SDC
+     - ``make -f flow/flow.mk write-views`` on a copy of the routed block of
+       run route-3 before the ECO (``base/6_final.odb``)
+     - SDC PASS, 9,259 commands, in a recipe of 3.5 minutes on 4 threads;
+       ``make sdc-check-selftest`` fails the bad hand-off SDC with 11 errors
 
 Not checked
 ===========
@@ -42,3 +47,5 @@ Not checked
 The scan shift has no delays and does not exercise capture. The four-state run
 checks the ports only, on the RTL, where an unknown condition takes the else
 branch. Neither has been run on a routed netlist, which does not exist yet.
+The hand-off views were written from the routed base layout, because no layout
+after the ECO existed then, and the top level has not read them.

@@ -60,8 +60,23 @@ module for the layout picture and, outside CI, rumur for the Murphi models.
 ## Hand-off views
 
 `make views` runs the flow to the ECO and writes into `build/views` the GDS, the
-LEF abstract, a Liberty timing model for SS and one for FF (each written in a
-session of its own), the routed netlist, its SPEF and the functional SDC.
+LEF abstract, a Liberty timing model and a SPEF for SS and for FF (each corner
+extracted and modelled in a session of its own), the routed netlist and the
+functional SDC, which must read without any file of the flow or the sign-off.
+The integration notes are in [doc/integration.rst](doc/integration.rst).
+`make views-narrow` writes the same views of the narrow revision into
+`build/views_narrow`.
+
+## Narrow revision
+
+`betanzos_dmc_narrow` is the same netlist in an outline of 210.762 um x 152 um,
+which gives a strip of 17.238 um along the east edge to the neighbouring block and raises
+utilization from 50% to 55%. It is an ECO of the frozen design. `make narrow`
+places and routes the base's synthesized netlist again in `build/narrow`, with
+the base's north, south and west pins in place, its east pins in order on the
+new edge and its scan chain order. Its sign-off configuration is
+`signoff/betanzos_dmc_narrow.toml`. So far it has been run through the clock
+tree only (runs/narrow_p1.rst), and it is not signed off.
 
 ## Test command
 
@@ -69,14 +84,16 @@ session of its own), the routed netlist, its SPEF and the functional SDC.
 make ci
 ```
 
-This runs the frame schedule check, the floorplan check's self-test and the
-four-state simulation, then the testbench and mutants through
-`signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement
-with the floorplan check and `signoff run --early`. `.ci/run` calls it on a clean
-checkout; on a clean clone it took 13 min 14 s on 15 cores. `make model` runs the Murphi models
+This runs the frame schedule check, the floorplan check's self-test, the
+four-state simulation and the kept-pin comparison's self-test, then the testbench
+and mutants through `signoff run --only lock,design,bench,coverage,mutants` beside
+the flow through placement with the floorplan check and `signoff run --early`. Once
+the base is globally placed, the narrow revision is placed beside the rest of the
+base's flow and gets the floorplan check and its own `signoff run --early`. `.ci/run` calls it on a clean
+checkout; on a clean clone it took 13 min 14 s on 15 cores before the narrow revision joined it, and it has not been timed since. `make model` runs the Murphi models
 outside CI. The layout picture is drawn by `scripts/layout_picture.py` from the dump that
-`make final-checks` writes. `make signoff` rebuilds the block to the ECO, runs the own checks on the routed
-database and then the whole sign-off with `--record`.
+`make final-checks` writes. `make signoff` rebuilds both revisions to their ECO, runs the own checks on the
+routed databases, the kept-pin comparison among them, and then the whole sign-off of each with `--record`.
 
 ## Layout of the repository
 
@@ -86,8 +103,8 @@ database and then the whole sign-off with `--record`.
 | tb/, model/ | testbench and reference model |
 | murphi/ | models of the metadata cache protocol |
 | constraints/ | SDC by mode (func, shift, capture) |
-| flow/ | ORFS settings and hooks (floorplan, pins, macros, grid, scan, clock tree, routing, ECO, views) |
-| scripts/ | own checks (schedule, floorplan, scan shift, four-state) and the layout picture |
+| flow/ | ORFS settings and hooks (floorplan, pins, macros, grid, scan, clock tree, routing, ECO, views); flow/narrow/ those of the narrow revision |
+| scripts/ | own checks (schedule, floorplan, scan shift, four-state, kept pins) and the layout picture |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, design review |
 | runs/ | run records, report excerpts and the layout picture |
