@@ -50,7 +50,9 @@ proc tree_key {net} {
 # =============================================================================
 
 # The chain side of a scan port: for scan_in the net after its buffers,
-# for scan_out the buffer nearest the chain
+# for scan_out the buffer nearest the chain. Only buffers that serve the
+# port alone are followed: a repair buffer on the last flop's output that
+# also drives logic must stay on that flop.
 proc port_side_net {block name direction} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -74,6 +76,13 @@ proc port_side_net {block name direction} {
     } else {
       set driver [net_driver $net]
       if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set loads [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        incr loads [$iterm isInputSignal]
+      }
+      if {$buffer ne "" && $loads != 1} {
         break
       }
       set buffer $driver
