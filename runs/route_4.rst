@@ -72,3 +72,32 @@ route-3, no longer appears among the routed block's misses.
    clk      slow    9911     250.8     377.2     402.8     152.0   (sinks, min, mean, max, skew in ps; SRAM pins early)
    clk      fast    9911     141.1     221.7     236.2      95.1
    cells 64701, cell area 8981 um2, tree buffers 1274, hold cells 2286
+
+Sign-off
+========
+
+``signoff run signoff/betanzos_dmc.toml -j 8 --record`` was stopped after
+17 minutes, once equivalence had failed. Up to then it gave the following.
+
+.. code-block:: text
+
+   PASS  placement, size, structure, grid, design, lvs, bench, parasitics,
+         electrical, corners, crossings, coverage
+   PASS  slack        63 of 63 items passed, 517 s
+   FAIL  equiv        3 of 6 items passed, 384 s
+         fail outputs: 1 of 1471 outputs differ from the synthesised netlist: rq7_rsp_data[25]
+         fail registers: 318 of 9971 registers' next states differ ...
+   ERROR power, ir    the workload test=workload fails on the final netlist: BENCH FAIL cycle 275
+                      channel 0 slot 0: rq0 read of 001152 has status 1, expected 0
+
+Setup and hold now pass in every mode and corner. The logic was broken by the
+scan order of the clock tree step: the walk from ``scan_out`` back to the chain
+went on through a repair buffer on the last flop's output that also drove
+logic (``wire13102`` on ``capture_data[41]``), and that buffer's input was then
+moved to the new last flop. Three chains had such a buffer, which corrupted
+bits 41 and 62 of channel 0's read capture and bit 86 of channel 1's. The walk
+now stops at any buffer that does not serve the port alone (commit 1e655e2), and
+a comparison of every pin but SI on the placed block before and after the scan
+order finds only the 15 chain-output buffers and two link buffers changed. The
+block is rebuilt from the clock tree in run route-5; route-4's layout is not
+used.
