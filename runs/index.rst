@@ -207,6 +207,24 @@ route where one was run.
      - 0 (placed)
      - not run
      - 55.3% placed
+   * - route-3
+     - RTL c7dd30e, flow 01eb19e
+     - routed, first ECO
+     - -63.4
+     - -3,360
+     - -0.4
+     - 0
+     - 0
+     - 9,013 um² cells
+   * - route-4
+     - RTL f6b812d, flow 702d43a
+     - ECO, sign-off stopped
+     - pass
+     - 0
+     - pass
+     - 0
+     - 0
+     - 8,981 um² cells
 
 Up to placement, Area is the utilization of the core less the keep-out by
 ``scripts/floorplan_check.py``, which is reported and not judged in the trial
@@ -285,6 +303,13 @@ following table.
    * - narrow-p1
      - Run narrow-p1: narrow revision through the clock tree
      - narrow floorplan, kept pins and chain order taken to the clock tree
+   * - route-3
+     - Run route-3: review fixes, hold changes and two ECOs
+     - hold cells 9,115 to 2,382; buffer write staged in the RTL; ECO rounds
+       without the incremental route after the first
+   * - route-4
+     - Run route-4: the staged buffer write, to GDS and sign-off
+     - setup and hold pass; scan order's chain-output walk fixed after equiv failed
 
 The picture ``betanzos_dmc_placed.png`` shows the placement of run rtl-ci5: cells in blue,
 macros in red, the keep-out hatched and signal pins in green.
