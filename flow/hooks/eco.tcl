@@ -69,13 +69,30 @@ set incremental [expr {$::env(DMC_ECO_ROUND) == 1}]
 if {$incremental} {
   global_route -start_incremental
 }
-repair_design -slew_margin 5
-repair_timing -setup -setup_margin $::env(DMC_ECO_SETUP_MARGIN) -skip_pin_swap
+# Without the incremental route, a resize or a new buffer in a later round
+# stopped OpenROAD in the global router's callback (narrow revision, signal
+# 11 in GlobalRouter::addDirtyNet). A later round therefore repairs only
+# what misses at zero margin, and a block that meets timing passes through.
+proc worst_slack_ps {kind} {
+  set path [lindex [find_timing_paths -path_delay $kind -sort_by_slack] 0]
+  return [get_property $path slack]
+}
+set setup_margin [expr {$incremental ? $::env(DMC_ECO_SETUP_MARGIN) : 0}]
+set hold_margin  [expr {$incremental ? $::env(DMC_ECO_HOLD_MARGIN) : 0}]
+set slew_misses  [sta::max_slew_violation_count]
+if {$incremental || $slew_misses > 0} {
+  repair_design -slew_margin 5
+}
+if {$incremental || [worst_slack_ps max] < 0} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+}
 
 # The HB delay cells are freed for hold repair only. Freed before the slew
 # repair, one of them became a repeater on 22 fF and gave 429 ps of slew.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $::env(DMC_ECO_HOLD_MARGIN)
+if {$incremental || [worst_slack_ps min] < 0} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators
