@@ -114,3 +114,12 @@ scheme = "other"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["capture"]
 reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets high through capture"
+
+# The error counter's saturation needs 65,535 corrected reads, about 894,000
+# cycles, which the gate-level runs of every bench run could not afford. It
+# runs as a bench of its own on the RTL, for coverage and mutants.
+[[extra_bench]]
+top = "betanzos_dmc_tb"
+files = ["model/dmc_reference_model.sv", "tb/dmc_tb_pkg.sv", "tb/dmc_tb_lpddr5x.sv", "tb/dmc_tb_phy.sv",
+         "tb/dmc_tb_requestor.sv", "tb/dmc_tb_responses.sv", "tb/betanzos_dmc_tb.sv"]
+plusargs = ["+test=saturation"]
