@@ -142,12 +142,17 @@ views-narrow: narrow
 
 # Full sign-off run of every check of both revisions, with their figures
 # in runs/signoff.csv
+# A failing own check or level does not stop the others: every result is
+# written, and the target fails at the end if any of them failed.
 signoff:
 	$(MAKE) -j1 -f flow/flow.mk eco
 	$(MAKE) narrow
-	$(MAKE) own-checks final-checks narrow-checks
-	signoff run $(CONFIG) -j $(JOBS) --record
-	signoff run $(NARROW_CONFIG) -j $(JOBS) --record
+	own=0; base=0; narrow=0; \
+	$(MAKE) -k own-checks final-checks narrow-checks || own=1; \
+	signoff run $(CONFIG) -j $(JOBS) --record || base=1; \
+	signoff run $(NARROW_CONFIG) -j $(JOBS) --record || narrow=1; \
+	echo "own checks $$own, betanzos_dmc $$base, betanzos_dmc_narrow $$narrow (0 passed)"; \
+	test $$own$$base$$narrow = 000
 
 clean:
 	rm -rf build/signoff build/flow build/narrow
