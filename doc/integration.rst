@@ -16,11 +16,10 @@ rectangular block. It is clocked by ``clk`` at 850 MHz from the PHY and by
 has the same height, and its east edge lies further west to make room for the
 safety island.
 
-The block is not signed off. In run eco-2, the last whole sign-off, every check
-passed except setup at SS, which missed by 121.2 ps on 74 endpoints inside the
-block. Every
-timing figure of this document rests on the SRAMs' typical-only timing views with
-a 10% derate and is therefore an estimate.
+Both revisions are signed off: the sign-off gave SIGNOFF PASS for the base on the
+layout of run route-5 and for the narrow revision on that of run narrow-r1. Every
+timing, power and drop figure of this document rests on the SRAMs' typical-only
+views with a 10% derate and is therefore an estimate.
 
 Outlines and pins
 =================
@@ -34,7 +33,7 @@ keep-out. The register port, ``reg_clk``, ``reg_rst_n`` and the error lines are
 on the east edge at mid-height, and the scan and test ports on the west edge above
 the keep-out. Every north and south pin lies west of 0.82 times the base width
 (186.96 um), so that these pins keep their coordinates in the narrow outline.
-The tables below were generated from the routed block of run route-3. Pins do
+The tables below were generated from the routed block of run route-5. Pins do
 not move after placement, so they also hold for the layout after the ECO.
 
 .. include:: generated/pins_betanzos_dmc.rst
@@ -43,22 +42,14 @@ Narrow outline
 --------------
 
 The narrow outline keeps the height of 152 um, the south-west origin and the
-keep-out of the base outline. Its floorplan is planned at 210.762 um wide, for 55%
-utilization of the core less the keep-out, and the width is final once the narrow
-revision is routed. Every north and south pin has the coordinates of the base
-outline. The east pins keep their order and layer and move with the east edge, so
-that only their x coordinate changes.
+keep-out of the base outline and is 210.762 um wide, for 55% utilization of the
+core less the keep-out. Every north, south and west pin has the coordinates of the
+base outline. The east pins keep their order and layer and move with the east
+edge, so that only their x coordinate changes. ``scripts/pin_compare.py`` checks
+this against the base's routed block (run narrow-r1). The tables below were
+generated from the narrow revision's routed block by the same script.
 
-The pin tables of the narrow revision are written by the same script from its
-routed database, once that exists:
-
-.. code-block:: text
-
-   python3 scripts/pin_table.py --odb build/narrow/results/asap7/betanzos_dmc/eco2/6_final.odb \
-     --name betanzos_dmc_narrow
-
-The script writes ``doc/generated/pins_betanzos_dmc_narrow.rst``, which is then
-included here in the same way as the base tables.
+.. include:: generated/pins_betanzos_dmc_narrow.rst
 
 Power
 =====
@@ -113,39 +104,44 @@ Pitch is between straps of one net and spacing is between a ``VDD`` and the next
 Static IR drop
 --------------
 
-The specification limits the block's own static drop to 3% of the supply on each
-rail (REQ-18), measured from its M8 pins with ideal supplies there. The top level's
-drop down to those pins adds to it, so the chip's budget for static drop must set
-aside 3% for the block and hold the top-level grid within the rest. The sign-off takes the power of the bench's workload at TT, with
-3 mW for each ``fakeram7_64x256`` and ``fakeregfile_128x64`` and 1 mW for each
-``fakeram7_64x21``. The measured drop is given in the following table.
+The static drop of REQ-18 is 3% of the supply on each rail for the chip, and the
+block's own drop and that of the top level's grid add. The sign-off feeds each
+rail at the block's M8 pins with ideal supplies, so its figure is the block's
+share. It takes the power of the bench's workload at TT, with 3 mW for each
+``fakeram7_64x256`` and ``fakeregfile_128x64`` and 1 mW for each
+``fakeram7_64x21``. The block's share is given in the following table. It
+leaves the top level's grid, from the bumps to the block's M8 pins, 0.54% of the
+supply (3.8 mV) at the block's current of about 116 mA.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 16 24 24
+   :widths: 24 12 20 20 24
 
    * - Revision
      - Rail
-     - Limit
-     - Drop
+     - Block's drop
+     - Left to the top
      - Run
    * - ``betanzos_dmc``
      - ``VDD``
-     - 3% (21 mV)
      - 2.46% (17.2 mV)
-     - eco-2, 81.2 mW
+     - 0.54%
+     - route-5, 81.2 mW
    * - ``betanzos_dmc``
      - ``VSS``
-     - 3% (21 mV)
      - 2.44% (17.1 mV)
-     - eco-2, 81.2 mW
+     - 0.56%
+     - route-5, 81.2 mW
    * - ``betanzos_dmc_narrow``
-     - ``VDD``, ``VSS``
-     - 3% (21 mV)
-     - open
-     - final narrow run
-
-The worst drop of run eco-2 lies at the channel 1 tag macros.
+     - ``VDD``
+     - 2.43% (17.0 mV)
+     - 0.57%
+     - narrow-r1, 81.5 mW
+   * - ``betanzos_dmc_narrow``
+     - ``VSS``
+     - 2.21% (15.5 mV)
+     - 0.79%
+     - narrow-r1, 81.5 mW
 
 Keep-out
 ========
@@ -200,65 +196,93 @@ and wires are derated by 5% each way.
 Insertion delay and skew
 ------------------------
 
-``clk`` has one tree balanced over the whole block, with the SRAM clock pins on
-the register tree, and ``reg_clk`` clocks only the register port side of the
-crossing. The insertion delay, skew and port skew are the sign-off's figures
-of clock latency, clock skew and port skew, the last over the registers behind
-the ports. The figures at the slow and fast corners are given in the following
-table. **The figures of both revisions are filled in from their final
-runs.** Today's figures come from two runs at SS. Run route-3 measured ``clk`` on
-its routed block before the ECO, where the skew includes the SRAM clock pins,
-which are clocked one tree level early on purpose, and the port skew is the worst
-port register's distance from the mean. The sign-off of run eco-2 recorded one set
-for the block without naming the clock, and it is entered under ``clk``, whose
-tree serves all but the register port side.
+``clk`` has one tree balanced over the whole block, and ``reg_clk`` clocks only
+the register port side of the crossing. The SRAM clock pins hang one tree level
+above the register leaves, so they are clocked earlier than the registers on
+purpose (Memory Controller Specification, section 10). The
+figures of the following table were measured with ``make stage-report`` on the
+layout after the ECO of each revision, at SS with maximum RC and at FF with
+minimum RC, over every clock pin of the clock (registers, clock gates and SRAMs).
+The register latency and skew that sign-off judges, which leave the early SRAM
+pins out, are given at the end of this section.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 11 9 15 11 13 19
+   :widths: 22 11 9 14 14 14 16
 
    * - Revision
      - Clock
      - Corner
-     - Insertion delay (ps)
-     - Skew (ps)
-     - Port skew (ps)
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
      - Run
    * - ``betanzos_dmc``
      - ``clk``
      - SS
-     - 416.4
-     - 187.4
-     - 50.4
-     - route-3 (today)
-   * - ``betanzos_dmc``
-     - ``clk``
-     - SS
-     - 361
-     - 41
-     - 22
-     - eco-2 (sign-off)
+     - 247.4
+     - 372.2
+     - 398.3
+     - route-5
    * - ``betanzos_dmc``
      - ``clk``
      - FF
-     - open
-     - open
-     - open
-     - final run
+     - 140.6
+     - 219.7
+     - 237.1
+     - route-5
    * - ``betanzos_dmc``
      - ``reg_clk``
-     - SS, FF
-     - open
-     - open
-     - open
-     - final run
+     - SS
+     - 69.0
+     - 69.6
+     - 70.1
+     - route-5
+   * - ``betanzos_dmc``
+     - ``reg_clk``
+     - FF
+     - 40.3
+     - 40.8
+     - 41.2
+     - route-5
    * - ``betanzos_dmc_narrow``
-     - ``clk``, ``reg_clk``
-     - SS, FF
-     - open
-     - open
-     - open
-     - final narrow run
+     - ``clk``
+     - SS
+     - 351.9
+     - 389.5
+     - 423.2
+     - narrow-r1
+   * - ``betanzos_dmc_narrow``
+     - ``clk``
+     - FF
+     - 203.6
+     - 227.4
+     - 242.5
+     - narrow-r1
+   * - ``betanzos_dmc_narrow``
+     - ``reg_clk``
+     - SS
+     - 64.4
+     - 66.0
+     - 67.3
+     - narrow-r1
+   * - ``betanzos_dmc_narrow``
+     - ``reg_clk``
+     - FF
+     - 37.6
+     - 39.4
+     - 40.7
+     - narrow-r1
+
+The registers behind the ports lie within the following distances of their
+edge's mean arrival at SS: north 14.2 ps, south 17.0 ps, west 16.9 ps and east
+7.4 ps for ``betanzos_dmc`` (run route-5), and north 20.7 ps, south 27.0 ps,
+west 20.3 ps and east 3.7 ps for ``betanzos_dmc_narrow`` (run narrow-r1).
+
+Sign-off measures the registers alone. Its clock latency (mean arrival at SS),
+register skew and port skew are 372.2 ps, 47.8 ps and 17.0 ps for
+``betanzos_dmc`` and 389.6 ps, 71.3 ps and 27.0 ps for ``betanzos_dmc_narrow``,
+and its clock slew at TT is 23.7 ps and 28.6 ps.
 
 The Liberty models hold the insertion delay in their clock arcs. A top level that
 balances its own registers against the block must use the model of the corner at
@@ -374,33 +398,30 @@ the scan path of every scan flop. In functional use both must be held at 0, and 
 shift and capture both resets must be held high.
 
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]`` and each
-within one clock domain. The chains are given in the following table, with the
-lengths of run rtl-ci5. The lengths of the final netlists are filled in from the
-scan shift simulation of the final runs.
+within one clock domain. The core chains are cut along the clock tree, and the
+narrow revision keeps the base's order, so both revisions have the chains of the
+following table, as the scan shift simulation traced them on the routed netlists
+of runs route-5 and narrow-r1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 22 22 24
+   :widths: 30 16 18 36
 
    * - Chains
      - Clock
-     - Flops (rtl-ci5)
-     - Flops (final)
+     - Flops
      - Inversion
-   * - 0 to 13
+   * - 0, 3, 6, 9, 12
      - ``clk``
-     - 658 each
-     - open
-     - none
-   * - 14
-     - ``clk``
-     - 659
-     - open
+     - 659 each
      - inverted
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - ``clk``
+     - 660 each
+     - none
    * - 15
      - ``reg_clk``
      - 70
-     - open
      - none
 
 Each scan flop's output is inverted, so a chain inverts when it holds an odd
@@ -544,30 +565,11 @@ delivered, although sign-off also checks TT. The README that ``make views`` writ
 beside the files marks the figures that rest on the SRAMs' typical-only views as
 estimates.
 
-Open figures
-============
+Estimates
+=========
 
-The figures that the final runs fill in are listed in the following table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - Revision
-     - Section
-   * - Width of the outline, pin and outline tables
-     - ``betanzos_dmc_narrow``
-     - 2.2
-   * - Static IR drop of both rails
-     - ``betanzos_dmc_narrow``
-     - 3.2
-   * - Insertion delay and skew at FF, and of ``reg_clk``
-     - ``betanzos_dmc``
-     - 5.2
-   * - Insertion delay and skew at SS and FF
-     - ``betanzos_dmc_narrow``
-     - 5.2
-   * - Scan chain lengths of the final netlist
-     - both
-     - 8
+Every figure of this document comes from a run named beside it. Timing, power
+and IR drop rest on the SRAMs' typical-only views, so they are estimates, and the
+views' README says so for the Liberty models. The device timing and the CA
+truth table that the command schedule assumes must be checked against the
+device's data sheet before a device is chosen (Design Review Record, DR-20).

@@ -1109,6 +1109,16 @@ pins are sinks of the register tree from the start, and the registers behind eac
 clock gate are balanced against the ungated registers by delay ahead of the
 gate.
 
+The static drop of REQ-18 is shared between the block and the top level. The
+sign-off feeds each rail at the block's M8 supply pins, so its figure is the
+block's own share: 2.46% (17.2 mV) on ``VDD`` for the base outline in run
+route-5, and 2.43% on ``VDD`` and 2.21% on ``VSS`` for the narrow outline in run
+narrow-r1, at the workload's power. That leaves the top level's grid, from the
+bumps to the block's M8 pins, 0.54% of the supply (3.8 mV) at the block's
+current. The block's share could be lowered by wider M7 and M8 straps. That was
+not tried for this release, because a change of the grid needs the block placed
+and routed again.
+
 Narrow revision
 ---------------
 

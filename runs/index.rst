@@ -225,6 +225,24 @@ route where one was run.
      - 0
      - 0
      - 8,981 um² cells
+   * - route-5
+     - RTL f6b812d, flow d1d99e1
+     - ECO, signed off (PASS)
+     - +5.8
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 8,984 um² cells
+   * - narrow-r1
+     - route-4 netlist, narrow outline
+     - ECO, signed off (PASS)
+     - +2.9
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 9,043 um² cells
 
 Up to placement, Area is the utilization of the core less the keep-out by
 ``scripts/floorplan_check.py``, which is reported and not judged in the trial
@@ -310,6 +328,14 @@ following table.
    * - route-4
      - Run route-4: the staged buffer write, to GDS and sign-off
      - setup and hold pass; scan order's chain-output walk fixed after equiv failed
+   * - route-5
+     - Run route-5: the block of record, rebuilt from the clock tree
+     - SIGNOFF PASS of ``betanzos_dmc``
+   * - narrow-r1
+     - Run narrow-r1: the narrow revision to GDS and its ECO
+     - SIGNOFF PASS of ``betanzos_dmc_narrow``; chain-end rule listed
 
 The picture ``betanzos_dmc_placed.png`` shows the placement of run rtl-ci5: cells in blue,
-macros in red, the keep-out hatched and signal pins in green.
+macros in red, the keep-out hatched and signal pins in green. ``betanzos_dmc_routed.png``
+and ``betanzos_dmc_narrow_routed.png`` show the layouts of runs route-5 and
+narrow-r1, with hold buffers in orange and clock buffers in dark blue.

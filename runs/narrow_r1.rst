@@ -76,3 +76,24 @@ data input back four gates and finds a flop of ``reg_clk``; in the base's
 netlist that flop lies further back, so the base passes. The flop takes the
 register port's qualified write, which the sign-off configuration lists as a
 qualified crossing, not a synchronizer. The miss stands in the pending list.
+
+Sign-off
+========
+
+``signoff run signoff/betanzos_dmc_narrow.toml -j 7 --record`` gave SIGNOFF PASS
+with 29 checks passed, among them ``frozen`` (ports, logic and pin order against
+the base's layout of run route-5), in 35 minutes at 7 threads; its verdict lines
+are in ``signoff_narrow_r1.txt`` and its figures in ``signoff.csv``. The main
+figures follow.
+
+.. code-block:: text
+
+   setup +2.9 ps at SS (func), +201.6 ps TT, +276.6 ps FF; shift and capture +4,511 ps
+   hold +1.6 ps worst
+   clock latency 389.6 ps, register skew 71.3 ps, port skew 27.0 ps, clock slew 28.6 ps
+   IR drop VDD 2.43% (17.0 mV), VSS 2.21%; power 81.5 mW (workload, TT)
+   65,321 placed cells, 9,043 um² of cells, 55.0% utilization by sign-off's measure
+   frozen: 1,339 cells added, 745 removed, 2,848 resized against the base's layout
+   0 router markers, 0 DRC markers, LVS by trace passed, equiv and rtl passed
+
+The kept-pin comparison passed against the base's layout of run route-5.

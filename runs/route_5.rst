@@ -66,3 +66,27 @@ The layout after the ECO gives the following figures.
 The first ECO round's own view was +6.13 ps, and its extraction +5.82 ps, so
 the estimate of the changed nets was 0.3 ps too good here. In run route-3,
 with long nets through the address compare, it was 70 ps too good.
+
+Sign-off
+========
+
+``signoff run signoff/betanzos_dmc.toml -j 7 --record`` gave SIGNOFF PASS with 28
+checks passed (frozen, antenna, rebuilt, levels and faults not applicable) in
+33 minutes at 7 threads, beside the narrow revision's run; its verdict lines are
+in ``signoff_route_5.txt`` and its figures in ``signoff.csv``. The main figures
+follow.
+
+.. code-block:: text
+
+   setup +5.8 ps at SS (func), +227.2 ps TT, +279.4 ps FF; shift and capture +4,553 ps
+   hold +2.1 ps worst
+   clock latency 372.2 ps, register skew 47.8 ps, port skew 17.0 ps, clock slew 23.7 ps
+   IR drop VDD 2.46% (17.2 mV), VSS 2.44%; power 81.2 mW (workload, TT)
+   57,450 synthesized cells, 52,945 without buffers and ties, 64,727 placed, 8,984 um² of cells
+   0 router markers, 0 DRC markers, LVS by trace passed, equiv and rtl passed
+   coverage 100% lines, 99.2% branches; mutants 30 of 30 and 20 of 20
+
+The own checks (``make own-checks final-checks``) passed on this layout: the
+schedule, the four-state simulation, the self-tests, the floorplan check on the
+placed and the routed block, and the scan shift through the routed netlist (16
+chains, 9,965 flops).

@@ -5,7 +5,8 @@ inline SEC-DED ECC for an automotive safety SoC. It serves eight requestors on o
 x32 device run as two x16 channels. Each channel runs a frame of eight 12-cycle
 bundles, one per requestor, and every read returns a fixed number of cycles after
 its bundle starts, hit or miss in the on-chip metadata cache that holds the check
-bytes. The block is hardened flat in ASAP7 at 850 MHz as `betanzos_dmc`.
+bytes. The block is hardened flat in ASAP7 at 850 MHz as `betanzos_dmc`, and the
+same netlist again in a narrower outline as `betanzos_dmc_narrow`.
 
 ![Routed betanzos_dmc: SRAMs red, cells grey-blue, hold buffers orange, clock buffers dark blue, keep-out hatched, pins green](runs/betanzos_dmc_routed.png)
 
@@ -15,40 +16,78 @@ review findings with the test of each in [doc/design_review.rst](doc/design_revi
 
 ## Status
 
-The design is not signed off. The RTL is frozen at `QUEUE_DEPTH` 2 in an
-outline of 228 um x 152 um. The flow runs from synthesis through placement,
-clock trees, routing and an ECO on the routed block to GDS, and `make views`
-writes the hand-off views. The last whole `signoff run` (runs/eco_2.rst,
-runs/signoff.csv) passed 27 checks and failed slack alone: setup misses at SS
-on 74 endpoints by up to 121 ps. The miss stands in `signoff/pending`.
+Both revisions are signed off: `signoff run` (version 1.6d) gave SIGNOFF PASS
+for `betanzos_dmc` (28 checks passed) and for `betanzos_dmc_narrow` (29 checks
+passed, its `[frozen]` comparison with the base among them), on the layouts of
+runs route-5 and narrow-r1, with the configuration of commit 25be7f3; the figures
+are in runs/signoff.csv. The RTL is frozen at `QUEUE_DEPTH` 2. The kept-pin
+comparison of the narrow revision passes, and every own check passes except the
+floorplan check's chain-end rule on the narrow revision, which is listed in
+`signoff/pending` (see Open items). Release 1.0 is declared below.
 
-The targets against the measured figures are given in the following table.
-Timing rests on the SRAMs' typical-only views with a 10% derate, so every slack
-is an estimate.
+The targets against the measured figures of both revisions are given in the
+following table. Timing rests on the SRAMs' typical-only views with a 10%
+derate, so every slack is an estimate.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | not met: -121.2 ps on 74 endpoints (TNS -1.61 ns) after the ECO, in the address compare of the channel select | runs/eco_2.rst |
-| Hold | met at SS and FF, 10 ps uncertainty | met: +2.5 ps worst over every mode and corner | runs/eco_2.rst |
-| Port skew, clock slew | port registers within the limit of the mean arrival | passed in every mode and corner | runs/route_2.rst, runs/eco_2.rst |
-| Cells | about 50,000 | 58,059 synthesized at `QUEUE_DEPTH` 2, 53,397 without buffers and ties (6.8% above) | runs/syn_mem.rst, runs/eco_2.rst |
-| SLVT share | at most 25% of cells | 8.1% of 72,166 routed cells | runs/route_2.rst |
-| Utilization | 50% at RTL freeze | 50.9% placed (55.2% routed) | runs/route_2.rst |
-| Throughput | 64 bytes every 12 cycles (5333 bytes a kilocycle) | 5333, every bundle of 33 frames busy on each channel | runs/route_2.rst, `test=workload` |
-| Read return | at most 4 cycles from the last DFI read beat | 4 in every run | runs/route_2.rst |
-| Port budgets | DFI 470 ps, requestor 645 ps, errors 590 ps, register 5 ns | constrained from the mean clock arrival; sdc and constrained checks passed | runs/route_2.rst |
-| Pins, keep-out, macros | sides, 0.82 W line, south-west keep-out empty | floorplan check passed on the placed and the routed block | runs/route_2.rst |
-| Signal layers | M1 to M7 | routed on M2 to M7, routing check passed | runs/route_2.rst |
-| Static IR drop | within 3% per rail | VDD 2.46%, VSS 2.44% (M8 pins at 10.8 um) | runs/eco_2.rst |
-| Power | none given | 81.2 mW in the workload at TT | runs/eco_2.rst |
-| DRC, LVS | no class of error beyond a stock block's | passed (LVS by connectivity trace, no deck for the kit) | runs/route_2.rst |
-| Equivalence | netlist equal to the RTL | equiv and rtl passed; 397 of 33,181 points rest on random cycles | runs/route_2.rst |
-| Coverage, mutants | 90% of lines and branches; mutants caught | coverage passed; one survivor (16-bit counter saturation) | runs/route_2.rst |
-| Scan | 16 chains, one domain each | 16 chains of 9,935 flops shift correctly on the routed netlist | `make final-checks` |
+| Target | Specification | `betanzos_dmc` | `betanzos_dmc_narrow` | Run |
+|---|---|---|---|---|
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | met, setup +5.8 ps at SS (+227.2 TT, +279.4 FF) | met, setup +2.9 ps at SS (+201.6 TT, +276.6 FF) | route-5, narrow-r1, sign-off |
+| Hold | met at SS and FF, 10 ps uncertainty | met, +2.1 ps worst | met, +1.6 ps worst | sign-off |
+| Scan modes | shift and capture at 100 MHz | setup +4,554 ps, hold met | setup +4,511 ps, hold met | sign-off |
+| Clock at the ports | port registers within 5% of the period of the mean arrival; clock slew at most 60 ps | port skew 17.0 ps, clock slew 23.7 ps | port skew 27.0 ps, clock slew 28.6 ps | sign-off |
+| Clock latency, skew (registers, SS) | given to the top level | 372.2 ps, 47.8 ps | 389.6 ps, 71.3 ps | sign-off |
+| Cells | about 50,000 | 57,450 synthesized, 52,945 without buffers and ties (5.9% above), 64,727 placed | same netlist, 65,321 placed | sign-off |
+| SLVT share | at most 25% of cells | 8.2% | 8.2% placed | floorplan check |
+| Outline and utilization | 228 um x 152 um at 50%; narrow at 55% | 34,656 um², 50.7% placed | 210.762 um x 152 um, 32,035.8 um², 55.3% placed | floorplan check, sign-off goals |
+| Throughput | 64 bytes every 12 cycles (5333 bytes a kilocycle) | 5333 | 5333 | sign-off bench |
+| Read return | at most 4 cycles from the last DFI read beat | 4 | 4 | sign-off bench |
+| Port budgets | DFI 470 ps, requestor 645 ps, errors 590 ps, register 5 ns | constrained from the mean clock arrival; sdc and constrained passed | same | sign-off |
+| Pins, keep-out, macros | sides, 0.82 W line, south-west keep-out empty | floorplan check passed, placed and routed | north and south pins at the base's coordinates, east order kept (`pin_compare.py` passed); chain-end rule fails | floorplan check, pin comparison |
+| Signal layers | M1 to M7 | routing passed, 0 markers | routing passed, 0 markers | sign-off |
+| Static IR drop | within 3% per rail | VDD 2.46% (17.2 mV), VSS 2.44% | VDD 2.43% (17.0 mV), VSS 2.21% | sign-off |
+| Power | none given | 81.2 mW in the workload at TT | 81.5 mW | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | passed (LVS by connectivity trace, no deck for the kit) | passed | sign-off |
+| Equivalence | netlist equal to the RTL | equiv and rtl passed | equiv, rtl and frozen (ports, logic, pin order) passed | sign-off |
+| Coverage, mutants | 90% of lines and branches; mutants caught | 100% lines, 99.2% branches; 30 of 30 and 20 of 20 mutants caught | same | sign-off |
+| Scan | 16 chains, one domain each | 16 chains of 9,965 flops shift correctly on the routed netlist | same | `make final-checks`, narrow-checks |
+
+The sign-off runs were made on the layouts built in this work area stage by
+stage (runs/route_5.rst, runs/narrow_r1.rst), and not by one `make signoff` from
+a clean checkout; the narrow revision's second ECO round was run by hand with the
+stage's own command after a crash that the flow now avoids. Timing, power and IR
+drop rest on the SRAMs' typical-only views and are estimates.
 
 Throughput holds whenever every requestor has a read and a write waiting, because
 frames carry one direction (design review DR-14); a requestor that only reads
 while others mix gets every second bundle.
+
+### Open items
+
+- The narrow revision's scan chain 6 ends on `u_csr.u_registers.parity_count[1]`,
+  which the floorplan check's chain-end rule forbids there (runs/narrow_r1.rst);
+  sign-off's crossings check passes it. It stands in `signoff/pending`.
+- The bank-group values, the WCK timing and the CA truth table were entered
+  without the standard's text at hand (design review DR-20), and the write frame's
+  slot 7 is ready exactly at its next activation (margin 0).
+- A PHY update hold stretches one refresh interval past tREFI, and the refresh
+  interval must be shortened above 85 C (DR-21).
+- The block's own IR drop takes 2.46% of the 3%, which leaves 0.54% to the top
+  level's grid; the grid was not widened.
+- The capture-mode reset entry (crossing scheme other) rests on its reason; no
+  test holds the resets through capture.
+- `make ci` took 40 min 15 s on a clean clone (commit f35b492) beside two flows;
+  it was not timed alone since the narrow revision joined it.
+
+## Release 1.0
+
+Release 1.0 is declared on both levels' SIGNOFF PASS (runs route-5 and narrow-r1,
+configuration of commit 25be7f3) and the passing kept-pin comparison, with the
+one own-check miss of the Open items listed. `signoff run --release` was started
+on both levels at that commit (outputs in `build/signoff/release_base` and
+`build/signoff/release_narrow`); its result is given here once the runs end.
+The hand-off views are written by `make views` and `make views-narrow`; those of
+this release were written from the same layouts (`make -f flow/flow.mk
+write-views` and its narrow counterpart).
 
 ## Tools
 
@@ -75,8 +114,10 @@ utilization from 50% to 55%. It is an ECO of the frozen design. `make narrow`
 places and routes the base's synthesized netlist again in `build/narrow`, with
 the base's north, south and west pins in place, its east pins in order on the
 new edge and its scan chain order. Its sign-off configuration is
-`signoff/betanzos_dmc_narrow.toml`. So far it has been run through the clock
-tree only (runs/narrow_p1.rst), and it is not signed off.
+`signoff/betanzos_dmc_narrow.toml`, with a `[frozen]` table that holds its ports,
+logic and pin order to the base's final block, and
+`scripts/pin_compare.py` checks the kept pins against the base's routed block
+(runs/narrow_r1.rst).
 
 ## Test command
 
