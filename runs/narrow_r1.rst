@@ -97,3 +97,6 @@ figures follow.
    0 router markers, 0 DRC markers, LVS by trace passed, equiv and rtl passed
 
 The kept-pin comparison passed against the base's layout of run route-5.
+
+``signoff run signoff/betanzos_dmc_narrow.toml -j 7 --release`` at commit
+b24035a then gave SIGNOFF PASS with 30 checks (``signoff_release_narrow.txt``).

@@ -90,3 +90,8 @@ The own checks (``make own-checks final-checks``) passed on this layout: the
 schedule, the four-state simulation, the self-tests, the floorplan check on the
 placed and the routed block, and the scan shift through the routed netlist (16
 chains, 9,965 flops).
+
+``signoff run signoff/betanzos_dmc.toml -j 7 --release`` at commit b24035a then
+gave SIGNOFF PASS with 29 checks, the record among them
+(``signoff_release_base.txt``). At the release the extra saturation bench does
+not count, and mutant 97 (``CE_COUNT`` saturation) survives within the bars.

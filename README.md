@@ -80,14 +80,17 @@ while others mix gets every second bundle.
 
 ## Release 1.0
 
-Release 1.0 is declared on both levels' SIGNOFF PASS (runs route-5 and narrow-r1,
-configuration of commit 25be7f3) and the passing kept-pin comparison, with the
-one own-check miss of the Open items listed. `signoff run --release` was started
-on both levels at that commit (outputs in `build/signoff/release_base` and
-`build/signoff/release_narrow`); its result is given here once the runs end.
-The hand-off views are written by `make views` and `make views-narrow`; those of
-this release were written from the same layouts (`make -f flow/flow.mk
-write-views` and its narrow counterpart).
+Release 1.0 is declared at commit b24035a. Both levels gave SIGNOFF PASS, and
+`signoff run --release` passed on both (`betanzos_dmc` 29 checks, the record
+among them; `betanzos_dmc_narrow` 30 checks with `frozen`;
+runs/signoff_release_base.txt and runs/signoff_release_narrow.txt). The kept-pin
+comparison passed. The floorplan check's chain-end rule on the narrow revision is
+the one own-check miss, listed under Open items. At the release the extra
+saturation bench does not count, so mutant 97 (`CE_COUNT` saturation) survives
+there, within the mutant bars. The hand-off views of the release were written
+from the signed-off layouts by the views recipe (`make -f flow/flow.mk
+write-views` and its narrow counterpart) into `build/views` and
+`build/views_narrow`.
 
 ## Tools
 
