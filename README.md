@@ -75,8 +75,10 @@ while others mix gets every second bundle.
   level's grid; the grid was not widened.
 - The capture-mode reset entry (crossing scheme other) rests on its reason; no
   test holds the resets through capture.
-- `make ci` took 40 min 15 s on a clean clone (commit f35b492) beside two flows;
-  it was not timed alone since the narrow revision joined it.
+- `make ci` passed on clean clones of commits f35b492 (40 min 15 s beside two
+  flows) and b24035a (45 min 8 s at the lowest priority beside both release
+  runs); it was not timed on an idle machine since the narrow revision joined
+  it, so whether it stays near 20 minutes is not known.
 
 ## Release 1.0
 
