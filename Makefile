@@ -94,15 +94,15 @@ FINAL_ODB = build/flow/results/asap7/betanzos_dmc/eco2/6_final.odb
 PLACED_ODB = build/flow/results/asap7/betanzos_dmc/base/3_place.odb
 
 final-checks:
-	python3 scripts/floorplan_check.py --odb $(PLACED_ODB) --config flow/config.mk --build build/owncheck/floorplan_placed
-	python3 scripts/floorplan_check.py --odb $(FINAL_ODB) --config flow/config.mk --build build/owncheck/floorplan_routed --routed
+	python3 scripts/floorplan_check.py --odb $(PLACED_ODB) --config flow/config.mk --crossings $(CONFIG) --build build/owncheck/floorplan_placed
+	python3 scripts/floorplan_check.py --odb $(FINAL_ODB) --config flow/config.mk --crossings $(CONFIG) --build build/owncheck/floorplan_routed --routed
 	python3 scripts/scan_shift_sim.py --odb $(FINAL_ODB) --chains build/flow/reports/asap7/betanzos_dmc/base/scan_chains_cts.txt \
 	  --build build/owncheck/scan_routed
 
 # Own checks of the narrow revision: its kept pins against the base's final
 # block, its floorplan targets and the scan shift through its routed netlist
 NARROW_RESULTS = build/narrow/results/asap7/betanzos_dmc
-NARROW_CONFIGS = --config flow/config.mk --config flow/narrow/config.mk
+NARROW_CONFIGS = --config flow/config.mk --config flow/narrow/config.mk --crossings $(NARROW_CONFIG)
 
 narrow-checks:
 	python3 scripts/pin_compare.py --base $(FINAL_ODB) --narrow $(NARROW_RESULTS)/eco2/6_final.odb
@@ -140,19 +140,88 @@ narrow:
 views-narrow: narrow
 	$(NARROW) views
 
-# Full sign-off run of every check of both revisions, with their figures
-# in runs/signoff.csv
-# A failing own check or level does not stop the others: every result is
-# written, and the target fails at the end if any of them failed.
+# =============================================================================
+# Sign-off of the release
+# =============================================================================
+
+# make signoff builds both revisions, writes their views, runs every own
+# check and both levels' sign-off, and fails at the end if any part failed.
+# The parts run side by side as far as their inputs allow: the narrow
+# revision takes the base's netlist, pins and chain order from the base's
+# clock tree, so it is placed and routed beside the base's routing and ECO;
+# the own checks run beside both flows; each level's sign-off starts once
+# its views are written, the narrow one also once the base's final block,
+# which its frozen check reads, exists. The thread counts are pinned (base
+# flow 8, narrow flow 6, each sign-off 7), so a run repeats exactly. Each
+# part writes its log and its result to build/status.
+RELEASE       = 1.0.1
+SIGNOFF_JOBS ?= 7
+SIGNOFF_FLAGS ?= --release --record
+BASE_CORES   ?= 8
+NARROW_CORES ?= 6
+STATUS        = build/status
+PARTS         = base-tree base-flow narrow-flow own-checks base-views narrow-views \
+                final-checks narrow-checks signoff-base signoff-narrow
+VIEWS_RUN     = make signoff of release $(RELEASE)
+
+# $(call part,NAME,COMMAND): the command with its log and result
+define part
+	@echo "$$(date +%T) start $(1)"
+	@start=$$(date +%s); ( $(2) ) > $(STATUS)/$(1).log 2>&1; rc=$$?; \
+	  echo "$$rc $$(( $$(date +%s) - start ))" > $(STATUS)/$(1).result; \
+	  echo "$$(date +%T) end   $(1): exit $$rc after $$(( $$(date +%s) - start )) s"; exit $$rc
+endef
+
+.PHONY: signoff signoff-parts $(addprefix part-,$(PARTS))
+
 signoff:
-	$(MAKE) -j1 -f flow/flow.mk eco
-	$(MAKE) narrow
-	own=0; base=0; narrow=0; \
-	$(MAKE) -k own-checks final-checks narrow-checks || own=1; \
-	signoff run $(CONFIG) -j $(JOBS) --record || base=1; \
-	signoff run $(NARROW_CONFIG) -j $(JOBS) --record || narrow=1; \
-	echo "own checks $$own, betanzos_dmc $$base, betanzos_dmc_narrow $$narrow (0 passed)"; \
-	test $$own$$base$$narrow = 000
+	rm -rf $(STATUS) && mkdir -p $(STATUS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j8 signoff-parts; \
+	failed=0; \
+	for part in $(PARTS); do \
+	  if [ -f $(STATUS)/$$part.result ]; then read rc seconds < $(STATUS)/$$part.result; \
+	  else rc="not run"; seconds=0; fi; \
+	  printf "%-14s %-8s %6d s\n" $$part "$$rc" $$seconds; \
+	  [ "$$rc" = 0 ] || failed=1; \
+	done; \
+	for part in signoff-base signoff-narrow; do \
+	  grep -h "^SIGNOFF " $(STATUS)/$$part.log 2>/dev/null || echo "$$part: no verdict"; \
+	done; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, $$([ $$failed = 0 ] && echo every part passed || echo a part failed)"; \
+	test $$failed = 0
+
+signoff-parts: $(addprefix part-,$(PARTS))
+
+part-base-tree:
+	$(call part,base-tree,$(MAKE) -j1 -f flow/flow.mk cts NUM_CORES=$(BASE_CORES))
+
+part-base-flow: part-base-tree
+	$(call part,base-flow,$(MAKE) -j1 -f flow/flow.mk eco NUM_CORES=$(BASE_CORES))
+
+part-narrow-flow: part-base-tree
+	$(call part,narrow-flow,$(NARROW) eco NUM_CORES=$(NARROW_CORES))
+
+part-own-checks: part-base-tree
+	$(call part,own-checks,$(MAKE) -k own-checks)
+
+part-base-views: part-base-flow
+	$(call part,base-views,$(MAKE) -j1 -f flow/flow.mk write-views NUM_CORES=$(BASE_CORES) VIEWS_RUN='$(VIEWS_RUN)')
+
+part-narrow-views: part-narrow-flow
+	$(call part,narrow-views,$(NARROW) write-views NUM_CORES=$(NARROW_CORES) VIEWS_RUN='$(VIEWS_RUN)')
+
+part-final-checks: part-base-flow
+	$(call part,final-checks,$(MAKE) -k final-checks)
+
+part-narrow-checks: part-base-flow part-narrow-flow
+	$(call part,narrow-checks,$(MAKE) -k narrow-checks)
+
+part-signoff-base: part-base-views
+	$(call part,signoff-base,signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+
+part-signoff-narrow: part-narrow-views part-base-flow
+	$(call part,signoff-narrow,signoff run $(NARROW_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 
 clean:
-	rm -rf build/signoff build/flow build/narrow
+	rm -rf build/signoff build/flow build/narrow build/views build/views_narrow build/status build/owncheck

@@ -116,11 +116,14 @@ FORCE:
 # The views of a finished layout: VIEWS_RESULTS holds its 6_final.odb, .gds
 # and .v, VIEWS_DIR receives the views and VIEWS_NAME is their file stem.
 # Another revision sets the three, and VIEWS_ORFS if its ORFS settings differ,
-# and runs write-views.
+# and runs write-views. The LEF, Liberty and SDC get a generator note
+# (scripts/view_header.py) that names VIEWS_RUN and the layout.
 VIEWS_RESULTS ?= $(ECO_RESULTS)
 VIEWS_DIR     ?= $(PROJECT_HOME)/build/views
 VIEWS_NAME    ?= betanzos_dmc
 VIEWS_ORFS    ?= $(ORFS) FLOW_VARIANT=$(notdir $(VIEWS_RESULTS))
+# The run that the generator note of each text view names
+VIEWS_RUN     ?= make views
 VIEWS_FILES    = $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),.gds .lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef) \
                  $(VIEWS_DIR)/README
 
@@ -135,6 +138,10 @@ define views_recipe
 	done
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/$(VIEWS_NAME).gds
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/$(VIEWS_NAME).v
+	for view in .lef _slow.lib _fast.lib .sdc; do \
+	  python3 $(PROJECT_HOME)/scripts/view_header.py $(VIEWS_DIR)/$(VIEWS_NAME)$$view \
+	    --layout $(patsubst $(PROJECT_HOME)/%,%,$(VIEWS_RESULTS))/6_final.odb --run '$(VIEWS_RUN)' || exit 1; \
+	done
 	python3 $(PROJECT_HOME)/scripts/sdc_standalone_check.py $(VIEWS_DIR)/$(VIEWS_NAME).sdc
 	ls -l $(VIEWS_FILES)
 endef
@@ -184,16 +191,24 @@ check-constraints:
 
 check-floorplan:
 	python3 $(PROJECT_HOME)/scripts/floorplan_check.py \
-	  --odb $(RESULTS)/3_place.odb $(addprefix --config ,$(CONFIG_FILES)) --build $(BUILD)/check
+	  --odb $(RESULTS)/3_place.odb $(addprefix --config ,$(CONFIG_FILES)) --crossings $(SIGNOFF_CONFIG) --build $(BUILD)/check
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
 
-# The floorplan check must fail on its bad inputs
-floorplan-check-selftest:
-	! python3 $(PROJECT_HOME)/scripts/floorplan_check.py \
+# The floorplan check must fail on its bad inputs, each on its own line:
+# the chain-end rule lists the chain that ends on a synchronizer and the one
+# whose qualified source is declared for another receiver, not the one that
+# ends on a declared qualified crossing
+FLOORPLAN_BAD = python3 $(PROJECT_HOME)/scripts/floorplan_check.py \
 	  --dump $(PROJECT_HOME)/tests/cases/floorplan_bad_dump.json \
-	  --config $(PROJECT_HOME)/tests/cases/floorplan_m8.mk
+	  --config $(PROJECT_HOME)/tests/cases/floorplan_m8.mk --crossings $(PROJECT_HOME)/signoff/betanzos_dmc.toml
+
+floorplan-check-selftest:
+	! $(FLOORPLAN_BAD) > /dev/null
+	$(FLOORPLAN_BAD) | grep > /dev/null "^FAIL routing layer .*M8"
+	$(FLOORPLAN_BAD) | grep > /dev/null "^FAIL keep-out cells .*u_read_return.rsp_valid_q"
+	$(FLOORPLAN_BAD) | grep > /dev/null "^FAIL scan chain ends .*: 1 (u_csr.u_crossing.u_request_sync.first from u_csr.u_crossing.request_level), 3 (u_csr.u_registers.parity_count\[0\] from u_csr.u_crossing.read_hold\[0\])$$"
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

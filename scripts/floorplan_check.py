@@ -114,7 +114,11 @@ def trace_chains(block):
     def is_register(inst):
         return re.match(r"^(SDF|DFF|DHL|DLL)", inst.getMaster().getName()) is not None
 
-    def receives_crossing(inst, domain):
+    def crossing_sources(inst, domain):
+        # Registers of other clock domains within four gates of the flop's
+        # data input; which of them a synchronizer takes is decided against
+        # the declared crossings when the dump is judged
+        sources = set()
         frontier = [inst.findITerm("D").getNet()]
         for _ in range(4):
             following = []
@@ -128,13 +132,13 @@ def trace_chains(block):
                 if is_register(source):
                     clock = source.findITerm("CLK")
                     if clock is not None and clock.getNet() is not None and clock_port(clock.getNet()) != domain:
-                        return True
+                        sources.add(source.getName())
                     continue
                 for pin in source.getITerms():
                     if pin.isInputSignal() and pin.getNet() is not None:
                         following.append(pin.getNet())
             frontier = following
-        return False
+        return sorted(sources)
 
     def through_buffers(net):
         # The net and every net behind buffers on it, as repair and port
@@ -157,7 +161,7 @@ def trace_chains(block):
     chained = set()
     chains = []
     for index in range(SCAN_CHAINS):
-        chain = {"index": index, "length": 0, "domains": [], "last": "", "last_receives_crossing": False,
+        chain = {"index": index, "length": 0, "domains": [], "last": "", "last_crossing_sources": [],
                  "ends_at_scan_out": False}
         bterm = block.findBTerm("scan_in[%d]" % index)
         net = bterm.getNet() if bterm is not None else None
@@ -182,7 +186,7 @@ def trace_chains(block):
             chain["length"] = len(members)
             chain["domains"] = domains
             chain["last"] = last.getName()
-            chain["last_receives_crossing"] = receives_crossing(last, domains[0])
+            chain["last_crossing_sources"] = crossing_sources(last, domains[0])
             ends = [b.getName() for n in through_buffers(last.findITerm("QN").getNet()) for b in n.getBTerms()]
             chain["ends_at_scan_out"] = ("scan_out[%d]" % index) in ends
         chains.append(chain)
@@ -416,7 +420,7 @@ def check_layers(report, data, settings):
     report.line(not above, "pin layers", "%d signal pins above M7" % len(above) + (" (%s)" % above[0] if above else ""))
 
 
-def check_scan(report, data):
+def check_scan(report, data, qualified):
     scan = data.get("chains")
     if not scan:
         report.line(False, "scan chains", "no scan data in the dump")
@@ -430,8 +434,50 @@ def check_scan(report, data):
     report.line(not mixed, "scan domains", "chains with more than one clock domain: %s" % (mixed or "none"))
     register_chains = [c["index"] for c in chains if c["domains"] == ["reg_clk"]]
     report.line(len(register_chains) >= 1, "scan reg_clk chain", "reg_clk chains: %s" % (register_chains or "none"))
-    crossing = [c["index"] for c in chains if c["last_receives_crossing"]]
-    report.line(not crossing, "scan chain ends", "chains ending on a synchronizer first stage: %s" % (crossing or "none"))
+    # A chain must not end on a synchronizer's first stage (specification,
+    # Scan). The last flop's data input is followed back four gates; a
+    # register of another clock domain found there makes the flop a
+    # synchronizer's first stage unless that register is the source of a
+    # declared qualified crossing into it. Such data are held while the
+    # receiving domain samples them, so the receiver is no synchronizer.
+    # Four gates take in a synchronizer's reset gate and a buffered input.
+    # The stitcher (flow/hooks/scan_procs.tcl) reads no declarations and so
+    # keeps both kinds of receiver off the chain ends; this check holds the
+    # chains to the specification's rule, and the same flop no longer passes
+    # or fails by the buffering that a revision's repair put in front of it.
+    ends = []
+    for chain in chains:
+        if "last_crossing_sources" not in chain:
+            report.line(False, "scan chain ends", "chain %d has no crossing sources in the dump" % chain["index"])
+            return
+        unqualified = [source for source in chain["last_crossing_sources"]
+                       if not qualified_source(source, chain["last"], qualified)]
+        if unqualified:
+            ends.append("%d (%s from %s)" % (chain["index"], chain["last"], unqualified[0]))
+    report.line(not ends, "scan chain ends", "chains ending on a synchronizer first stage: %s" % (", ".join(ends) or "none"))
+
+
+def register_match(name, prefix):
+    # A flop of a declared register: the name itself, one of its bits or a
+    # flop that synthesis named after it
+    name = name.replace("\\", "")
+    return name == prefix or any(name.startswith(prefix + mark) for mark in ("[", "$", ".", "_reg"))
+
+
+def qualified_source(source, receiver, qualified):
+    for crossing in qualified:
+        if any(register_match(source, prefix) for prefix in crossing["from"]):
+            if not crossing.get("to") or any(register_match(receiver, prefix) for prefix in crossing["to"]):
+                return True
+    return False
+
+
+def read_crossings(path):
+    # The qualified crossings of the sign-off configuration
+    import tomllib
+    with open(path, "rb") as source:
+        data = tomllib.load(source)
+    return [c for c in data.get("crossing", []) if c.get("scheme") == "qualified"]
 
 
 def check_slvt(report, data):
@@ -453,6 +499,7 @@ def main():
     parser.add_argument("--config", required=True, action="append",
                         help="flow/config.mk; a revision gives the base's file and then its own")
     parser.add_argument("--build", default="build/flow/check", help="folder for the dump")
+    parser.add_argument("--crossings", help="sign-off configuration whose [[crossing]] entries name the qualified crossings")
     parser.add_argument("--routed", action="store_true", help="routed database: utilization is not judged")
     parser.add_argument("--write-dump", help=argparse.SUPPRESS)
     parser.add_argument("--keepout", help=argparse.SUPPRESS)
@@ -470,6 +517,14 @@ def main():
             return 1
         settings.update(read_config(path))
     width, height = outline(settings)
+    if not args.crossings or not os.path.isfile(args.crossings):
+        report.line(False, "inputs", "crossing declarations missing: %s" % (args.crossings or "--crossings not given"))
+        return 1
+    try:
+        qualified = read_crossings(args.crossings)
+    except Exception as error:
+        report.line(False, "inputs", "crossing declarations %s unreadable: %s" % (args.crossings, error))
+        return 1
 
     # A revision states the keep-out and the pin line of the base outline;
     # the base derives them from its own outline.
@@ -508,7 +563,7 @@ def main():
     check_pins(report, data, keepout, east_limit)
     check_macros(report, data, keepout)
     check_layers(report, data, settings)
-    check_scan(report, data)
+    check_scan(report, data, qualified)
     check_slvt(report, data)
     print("FLOORPLAN CHECK %s (%d failed)" % ("PASS" if report.failed == 0 else "FAIL", report.failed))
     return 1 if report.failed else 0
