@@ -199,7 +199,15 @@ verification plan.
      - A PHY update hold of 300 cycles stretches a refresh interval to 3,564
        cycles (4.19 us), over tREFI; above 85 C the device needs refresh twice as
        often.
-     - minor
-     - Taken as a postponed refresh; the interval must be 13 or less above 85 C
-       (specification, section 3.6).
-     - not covered
+     - serious
+     - Open. At or below 85 C the hold is taken as a postponed refresh. With the
+       derated core timings above 85 C (tRCD, tRPpb, tRAS and tRRD each 1.875 ns
+       longer, tREFI halved) the command tables break tRRD, tRAS before a hit's
+       PRE and the bank-ready rule of write slot 7 by one cycle each, while
+       tRCD, tFAW, tRC and tRFCab hold. No register setting repairs the tables,
+       so the integrator must hold the device at or below 85 C (specification,
+       section 3.6). The derated values were entered without the data sheet, as
+       in DR-20. No RTL change was made; tables for the derated timing would
+       need their own review.
+     - ``make schedule`` (``schedule_check.py --derated``, expected to fail on
+       exactly those three rules), record runs/schedule_check_derated.txt

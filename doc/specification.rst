@@ -472,8 +472,50 @@ channel 1 exactly 6 cycles behind channel 0. A PHY used with this block must giv
 tphyupd_resp of at least 36 frames (3,456 cycles) and end each update within
 300 cycles. A hold of 300 cycles stretches one refresh interval to 3,564 cycles
 (4.19 us), which the device takes as one postponed refresh. The interval of 30
-frames assumes the device at or below 85 C; above it, with the refresh rate
-doubled, ``REFRESH.interval`` must be 13 or less.
+frames assumes the device at or below 85 C.
+
+Above 85 C the device must be refreshed twice as often, and its tRCD, tRPpb,
+tRAS and tRRD each grow by 1.875 ns, which gives 17, 17, 38 and 6 cycles and a
+tREFI of 1,660 cycles. These derated values were entered without the device's
+data sheet at hand, as were the values of DR-20. ``make schedule`` checks the
+command tables with them (``schedule_check.py --derated``) and expects the
+result in the following table, so a change of the tables or of the values is
+seen. The record is runs/schedule_check_derated.txt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Rule above 85 C
+     - Worst case
+     - Margin (cycles)
+   * - tRRD (6 cycles)
+     - read frame, every activation 5 cycles after the last
+     - -1, fails
+   * - tRAS before the PRE of a hit (38 cycles)
+     - read frame slots 5 and 6
+     - -1, fails
+   * - Bank ready before the next activation (tWR + tRPpb)
+     - slot 7, write then read
+     - -1, fails
+   * - tRCD (17 cycles)
+     - read frame slot 7, data
+     - 0
+   * - Banks ready for REF in cycle 72
+     - first maintenance frame
+     - 0
+   * - tFAW, tRC, tRFCab
+     - unchanged by the derating
+     - 2, 22, 73
+
+The tables therefore break three rules by one cycle each above 85 C, and no
+register setting repairs that, since the slots are fixed in the tables. The
+integrator must hold the device at or below 85 C while this block drives it,
+which covers both the core timings and the refresh rate. ``REFRESH.interval``
+alone is not enough. Tables rewritten for the derated timing would also need
+``REFRESH.interval`` at 13 or less, or 10 or less when a PHY update hold of 300
+cycles falls into an interval, and would need their own review before any RTL
+change (DR-21).
 
 DFI read and write timing
 -------------------------

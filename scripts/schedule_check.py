@@ -7,10 +7,11 @@ against the device timing rules, for every pair of consecutive frame types.
 A read bundle's code-word bank closes either by its RD (miss) or by its PRE
 (hit), so both are placed and both are checked.
 
-Usage: schedule_check.py [TABLE.json] [--margins] [--no-slot-rule]
+Usage: schedule_check.py [TABLE.json] [--margins] [--no-slot-rule] [--derated]
 
 --no-slot-rule drops the slot table rule of section 3.9 (requestors of
 adjacent slots differ in parity), with which the read window breaks tCCD_L.
+--derated checks the tables with the core timings of the device above 85 C.
 
 With no argument the tables of the specification (section 3.3) are checked.
 A JSON file replaces them, which is how the check is shown to fail.
@@ -39,9 +40,26 @@ T = {
     "tCCD_S": 2, "tCCD_L": 4, "tWTR_S": 6, "tWTR_L": 11,
     "tAAD": 8, "tRFC": 239, "tPPD": 2,
 }
-RD_TO_WR = T["RL"] + T["BLMAX"] - T["WL"] + 3
-WR_TO_RD_S = T["WL"] + T["BLMAX"] + T["tWTR_S"]
-WR_TO_RD_L = T["WL"] + T["BLMAX"] + T["tWTR_L"]
+
+# Above 85 C the device refreshes twice as often (tREFI halved) and its core
+# timings tRCD, tRPpb, tRAS and tRRD, and so tRC, grow by 1.875 ns each
+# (specification, section 3.6). In cycles at 1.176 ns, rounded up:
+# tRCD 19.875 ns, tRPpb 19.875 ns, tRAS 43.875 ns, tRRD 6.875 ns,
+# tREFI 1.953 us. tRFCab, tFAW and the column rules are not derated.
+DERATED = {"tRCD": 17, "tRP": 17, "tRAS": 38, "tRRD": 6}
+TREFI = {"normal": 3321, "derated": 1660}
+MAINTENANCE_FRAMES = 4
+PHY_UPDATE_HOLD = 300
+
+
+def derive():
+    global RD_TO_WR, WR_TO_RD_S, WR_TO_RD_L
+    RD_TO_WR = T["RL"] + T["BLMAX"] - T["WL"] + 3
+    WR_TO_RD_S = T["WL"] + T["BLMAX"] + T["tWTR_S"]
+    WR_TO_RD_L = T["WL"] + T["BLMAX"] + T["tWTR_L"]
+
+
+derive()
 
 # Commands of the maintenance period (section 3.10 and 3.6): CAS-WS_OFF in
 # cycle 71 and REF in cycle 72 of its first frame
@@ -99,9 +117,12 @@ def check(tables, parity_rule=True):
                 if not 1 <= act2 - act1 <= T["tAAD"]:
                     errors.append(f"{kind} slot {slot}: ACT-1 at {act1} is not 1 to tAAD before ACT-2 at {act2}")
             for act2, col in zip(bundle["act2"], bundle["col"]):
+                margin("tRCD", col - act2 - T["tRCD"], f"{kind} slot {slot}, ACT-2 at {act2}, column at {col}")
                 if col - act2 < T["tRCD"]:
                     errors.append(f"{kind} slot {slot}: column at {col} is under tRCD after ACT-2 at {act2}")
             if "pre" in bundle:
+                margin("tRAS (PRE of a hit)", bundle["pre"] - bundle["act2"][0] - T["tRAS"],
+                       f"{kind} slot {slot}, ACT-2 at {bundle['act2'][0]}, PRE at {bundle['pre']}")
                 if bundle["pre"] - bundle["act2"][0] < T["tRAS"]:
                     errors.append(f"{kind} slot {slot}: PRE at {bundle['pre']} is under tRAS after ACT-2 at {bundle['act2'][0]}")
                 if bundle["pre"] <= bundle["col"][0]:
@@ -139,9 +160,11 @@ def check(tables, parity_rule=True):
         # activation spacing
         acts = sorted(cycle for cycle, what in commands if what == "ACT-2")
         for earlier, later in zip(acts, acts[1:]):
+            margin("tRRD", later - earlier - T["tRRD"], f"{name}, ACT-2 at {earlier} and {later}")
             if later - earlier < T["tRRD"]:
                 errors.append(f"{name}: tRRD between {earlier} and {later}")
         for index in range(len(acts) - 4):
+            margin("tFAW", acts[index + 4] - acts[index] - T["tFAW"], f"{name}, ACT-2 at {acts[index]} to {acts[index + 4]}")
             if acts[index + 4] - acts[index] < T["tFAW"]:
                 errors.append(f"{name}: five activations from {acts[index]} to {acts[index + 4]} inside tFAW")
 
@@ -194,6 +217,7 @@ def check(tables, parity_rule=True):
             if next_act < ready:
                 errors.append(f"{name} slot {slot}: activation at {next_act} before the banks are ready at {ready}")
             last_act = max(tables[first][slot]["act2"])
+            margin("tRC", next_act - last_act - T["tRAS"] - T["tRP"], f"{name} slot {slot}, ACT-2 at {last_act} and {next_act}")
             if next_act - last_act < T["tRAS"] + T["tRP"]:
                 errors.append(f"{name} slot {slot}: tRC from {last_act} to {next_act}")
 
@@ -219,6 +243,8 @@ def check(tables, parity_rule=True):
     if FRAME + refresh_cycle < worst:
         errors.append(f"refresh at {refresh_cycle} of the first maintenance frame before banks are ready ({worst - FRAME})")
     first_act = min(min(tables[kind][slot]["act2"]) for kind in "RW" for slot in range(8))
+    margin("bank ready at REF", FRAME + refresh_cycle - worst, "first maintenance frame")
+    margin("tRFCab", 4 * FRAME + first_act - refresh_cycle - T["tRFC"], "maintenance period")
     if refresh_cycle + T["tRFC"] > 4 * FRAME + first_act:
         errors.append("tRFC does not end inside four maintenance frames")
     return errors
@@ -235,9 +261,26 @@ def dr14_bound():
     return max(by_rrd, by_faw)
 
 
+def refresh_bound(trefi):
+    """Largest REFRESH.interval (frames between maintenance periods) whose
+    refresh interval stays within tREFI, without and with a PHY update hold."""
+    plain = trefi // FRAME - MAINTENANCE_FRAMES
+    held = (trefi - PHY_UPDATE_HOLD) // FRAME - MAINTENANCE_FRAMES
+    return plain, held
+
+
 def main():
     args = [a for a in sys.argv[1:] if not a.startswith("--")]
     parity_rule = "--no-slot-rule" not in sys.argv
+    derated = "--derated" in sys.argv
+    if derated:
+        T.update(DERATED)
+        derive()
+        print("DERATED above 85 C: " + ", ".join(f"{k} {v}" for k, v in DERATED.items())
+              + f", tREFI {TREFI['derated']} cycles")
+    plain, held = refresh_bound(TREFI["derated" if derated else "normal"])
+    print(f"REFRESH.interval within tREFI: {plain} frames or less, {held} or less with a PHY update hold of "
+          f"{PHY_UPDATE_HOLD} cycles in the interval")
     if args:
         with open(args[0]) as handle:
             raw = json.load(handle)
