@@ -7,8 +7,8 @@ CONFIG := signoff/betanzos_dmc.toml
 NARROW_CONFIG := signoff/betanzos_dmc_narrow.toml
 JOBS   ?= 8
 
-PHONY_SCHEDULE = schedule-derated schedule-record
-.PHONY: $(PHONY_SCHEDULE) ci ci-function ci-flow bench mutants schedule floorplan-check-selftest scan-check fourstate-check sdc-check-selftest pin-compare-selftest own-checks final-checks narrow-checks model synth floorplan place ci-place cts grt route final gds views narrow views-narrow signoff clean ci-flow-base ci-flow-narrow
+PHONY_EXTRA = schedule-derated schedule-record views-commit
+.PHONY: $(PHONY_EXTRA) ci ci-function ci-flow bench mutants schedule floorplan-check-selftest scan-check fourstate-check sdc-check-selftest pin-compare-selftest own-checks final-checks narrow-checks model synth floorplan place ci-place cts grt route final gds views narrow views-narrow signoff clean ci-flow-base ci-flow-narrow
 
 # CI: own checks, then the bench and mutants beside the flow through placement
 ci: schedule floorplan-check-selftest fourstate-check pin-compare-selftest
@@ -46,13 +46,13 @@ mutants:
 # (tests/cases/schedule_cases.py writes the bad tables; each must fail on its rule)
 schedule:
 	python3 scripts/schedule_check.py --margins
-	python3 scripts/schedule_check.py tests/cases/schedule_bad_mwr.json | grep -q "two commands in cycle 107"
-	python3 scripts/schedule_check.py --no-slot-rule | grep -q "tCCD_L needs"
-	python3 scripts/schedule_check.py tests/cases/schedule_bad_tccd_s.json | grep -q "tCCD_S needs"
-	python3 scripts/schedule_check.py tests/cases/schedule_bad_rd_to_wr.json | grep -q "read to write needs"
-	python3 scripts/schedule_check.py tests/cases/schedule_bad_twtr.json | grep -q "tWTR_L needs"
-	python3 scripts/schedule_check.py tests/cases/schedule_bad_bank_ready.json | grep -q "before the banks are ready"
-	python3 scripts/schedule_check.py tests/cases/schedule_bad_cas.json | grep -q "CAS-WS_OFF at 71 meets"
+	python3 scripts/schedule_check.py tests/cases/schedule_bad_mwr.json | grep > /dev/null "two commands in cycle 107"
+	python3 scripts/schedule_check.py --no-slot-rule | grep > /dev/null "tCCD_L needs"
+	python3 scripts/schedule_check.py tests/cases/schedule_bad_tccd_s.json | grep > /dev/null "tCCD_S needs"
+	python3 scripts/schedule_check.py tests/cases/schedule_bad_rd_to_wr.json | grep > /dev/null "read to write needs"
+	python3 scripts/schedule_check.py tests/cases/schedule_bad_twtr.json | grep > /dev/null "tWTR_L needs"
+	python3 scripts/schedule_check.py tests/cases/schedule_bad_bank_ready.json | grep > /dev/null "before the banks are ready"
+	python3 scripts/schedule_check.py tests/cases/schedule_bad_cas.json | grep > /dev/null "CAS-WS_OFF at 71 meets"
 	$(MAKE) --no-print-directory schedule-derated
 
 # The tables against the device above 85 C (DR-21): a listed miss. The
@@ -108,6 +108,46 @@ pin-compare-selftest:
 	$(PIN_BAD) | grep -q "^FAIL east layers .*(err_corrected\[0\])"
 	$(PIN_BAD) | grep -q "^FAIL east tenth .*(rq7_rsp_valid)"
 
+# Liberty models against the routed block of each revision at SS and FF.
+# Other views are named with LIBERTY_VIEWS and LIBERTY_VIEWS_NARROW; every
+# run is made, and the target fails at the end if one failed.
+LIBERTY_CHECK         = python3 scripts/liberty_model_check.py
+LIBERTY_VIEWS        ?= build/views
+LIBERTY_VIEWS_NARROW ?= build/views_narrow
+LIBERTY_BUILD        ?= build/owncheck/liberty_model
+LIBERTY_BAD           = $(LIBERTY_BUILD)/selftest
+
+.PHONY: liberty-model-check liberty-model-check-selftest
+
+liberty-model-check:
+	@failed=0; \
+	for corner in slow fast; do \
+	  $(LIBERTY_CHECK) --views $(LIBERTY_VIEWS) --stem betanzos_dmc --corner $$corner \
+	    --build $(LIBERTY_BUILD)/betanzos_dmc_$$corner || failed=1; \
+	  $(LIBERTY_CHECK) --views $(LIBERTY_VIEWS_NARROW) --stem betanzos_dmc_narrow --corner $$corner \
+	    --build $(LIBERTY_BUILD)/betanzos_dmc_narrow_$$corner || failed=1; \
+	done; \
+	for run in betanzos_dmc_slow betanzos_dmc_narrow_slow betanzos_dmc_fast betanzos_dmc_narrow_fast; do \
+	  grep -h "^GROUP\|^TIME .* in all\|^LIBERTY" $(LIBERTY_BUILD)/$$run/report.txt || failed=1; \
+	done; \
+	test $$failed = 0
+
+# The base's SS model with the setup arc of rq0_req_valid scaled by 1.5,
+# and its early model with the clock-to-output arc of rq0_rsp_valid scaled
+# by 0.7, must each fail on that port
+liberty-model-check-selftest:
+	mkdir -p $(LIBERTY_BAD)
+	python3 tests/cases/liberty_damaged_arc.py $(LIBERTY_VIEWS)/betanzos_dmc_slow.lib $(LIBERTY_BAD)/damaged_slow.lib \
+	  --pin rq0_req_valid --related clk --timing-type setup_rising --factor 1.5
+	! $(LIBERTY_CHECK) --views $(LIBERTY_VIEWS) --stem betanzos_dmc --corner slow \
+	  --model $(LIBERTY_BAD)/damaged_slow.lib --build $(LIBERTY_BAD)/run > /dev/null
+	grep "^FAIL requestor slow rq0_req_valid setup: " $(LIBERTY_BAD)/run/report.txt
+	python3 tests/cases/liberty_damaged_arc.py $(LIBERTY_VIEWS)/betanzos_dmc_slow_early.lib \
+	  $(LIBERTY_BAD)/damaged_slow_early.lib --pin rq0_rsp_valid --related clk --timing-type rising_edge --factor 0.7
+	! $(LIBERTY_CHECK) --views $(LIBERTY_VIEWS) --stem betanzos_dmc --corner slow \
+	  --early $(LIBERTY_BAD)/damaged_slow_early.lib --build $(LIBERTY_BAD)/run_early > /dev/null
+	grep "^FAIL requestor slow rq0_rsp_valid hold: " $(LIBERTY_BAD)/run_early/report.txt
+
 own-checks: schedule floorplan-check-selftest fourstate-check sdc-check-selftest pin-compare-selftest scan-check
 
 # Own checks of the routed block: floorplan targets on the placed and the
@@ -162,28 +202,44 @@ narrow:
 views-narrow: narrow
 	$(NARROW) views
 
+# The views that a top level reads as text (abstract, timing models, SDC)
+# are committed in views/, one folder a revision; sign-off's rebuilt check
+# compares them with those that make signoff writes. GDS, netlist and SPEF
+# stay in build/.
+TEXT_VIEWS = .lef _slow.lib _fast.lib _slow_early.lib _fast_early.lib .sdc
+
+views-commit:
+	mkdir -p views/betanzos_dmc views/betanzos_dmc_narrow
+	for view in $(TEXT_VIEWS); do \
+	  cp build/views/betanzos_dmc$$view views/betanzos_dmc/ && \
+	  cp build/views_narrow/betanzos_dmc_narrow$$view views/betanzos_dmc_narrow/ || exit 1; \
+	done
+
 # =============================================================================
 # Sign-off of the release
 # =============================================================================
 
 # make signoff builds both revisions, writes their views, runs every own
-# check and both levels' sign-off, and fails at the end if any part failed.
+# check and both levels' sign-off with --record, and fails at the end if any
+# part failed. A release run compares with the record and may not write it:
+# once the record is committed, make signoff SIGNOFF_FLAGS=--release.
 # The parts run side by side as far as their inputs allow: the narrow
 # revision takes the base's netlist, pins and chain order from the base's
 # clock tree, so it is placed and routed beside the base's routing and ECO;
-# the own checks run beside both flows; each level's sign-off starts once
+# the own checks run beside both flows, the timing models' check once both
+# revisions' views exist; each level's sign-off starts once
 # its views are written, the narrow one also once the base's final block,
 # which its frozen check reads, exists. The thread counts are pinned (base
 # flow 8, narrow flow 6, each sign-off 7), so a run repeats exactly. Each
 # part writes its log and its result to build/status.
 RELEASE       = 1.0.1
 SIGNOFF_JOBS ?= 7
-SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_FLAGS ?= --record
 BASE_CORES   ?= 8
 NARROW_CORES ?= 6
 STATUS        = build/status
 PARTS         = base-tree base-flow narrow-flow own-checks base-views narrow-views \
-                final-checks narrow-checks signoff-base signoff-narrow
+                final-checks narrow-checks timing-models signoff-base signoff-narrow
 VIEWS_RUN     = make signoff of release $(RELEASE)
 
 # $(call part,NAME,COMMAND): the command with its log and result
@@ -238,6 +294,9 @@ part-final-checks: part-base-flow
 
 part-narrow-checks: part-base-flow part-narrow-flow
 	$(call part,narrow-checks,$(MAKE) -k narrow-checks)
+
+part-timing-models: part-base-views part-narrow-views
+	$(call part,timing-models,$(MAKE) -k liberty-model-check liberty-model-check-selftest)
 
 part-signoff-base: part-base-views
 	$(call part,signoff-base,signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))

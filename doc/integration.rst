@@ -509,9 +509,10 @@ is in section 4.4 (Read latency) of the same document.
 Hand-off views
 ==============
 
-``make views`` writes the views of the base revision from the layout after the ECO.
-``make views-narrow`` writes those of the narrow revision by the same recipe, with
-the file stem ``betanzos_dmc_narrow``. Both revisions carry the cell name
+``make signoff`` writes the views of both revisions from their layouts after the
+ECO, the base's into ``build/views`` and the narrow revision's, with the file
+stem ``betanzos_dmc_narrow``, into ``build/views_narrow``. ``make views`` and
+``make views-narrow`` write them alone. Both revisions carry the cell name
 ``betanzos_dmc``, so a top level reads the views of one revision and instantiates
 it unchanged. The files of the base revision are given in the following table.
 
@@ -538,6 +539,12 @@ it unchanged. The files of the base revision are given in the following table.
    * - ``betanzos_dmc_fast.lib``
      - timing model
      - FF, 0.77 V, 0 C, min RC
+   * - ``betanzos_dmc_slow_early.lib``
+     - early timing model, for ``read_liberty -min``
+     - SS
+   * - ``betanzos_dmc_fast_early.lib``
+     - early timing model, for ``read_liberty -min``
+     - FF
    * - ``betanzos_dmc_slow.spef``
      - parasitics
      - max RC
@@ -558,12 +565,155 @@ the mean arrival at SS (``-reference_pin``). It reads without any file of the fl
 or the sign-off, which ``make views`` checks with
 ``scripts/sdc_standalone_check.py``.
 
+A timing model holds one delay for each clock-to-output arc, that of the latest
+path from the clock port to the output, and a top level would also take it for
+hold. Each corner therefore has an early model, in which every clock-to-output
+arc is lowered by the spread between the latest and the earliest arrival at its
+output, measured on the routed block without derates as the model itself is.
+The two models of a corner are read together, the timing model with
+``read_liberty -max`` and the early one with ``read_liberty -min``. The early
+model keeps the load dependence of the late one, which is exact where both paths
+leave the block through the same output buffer, as every output does here.
+
+The views that a top level reads as text are committed in ``views/betanzos_dmc``
+and ``views/betanzos_dmc_narrow``: the abstract, the four timing models and the
+SDC. Each file begins with a note naming the recipe, the run and the layout that
+it was written from, and sign-off's rebuilt check compares each with the one that
+``make signoff`` has just written. The GDS, the netlist and the SPEF files stay
+build products, with the sizes given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - File
+     - ``betanzos_dmc``
+     - ``betanzos_dmc_narrow``
+   * - GDS
+     - 103.7 MB
+     - 106.3 MB
+   * - routed netlist
+     - 8.5 MB
+     - 8.5 MB
+   * - SPEF, each corner
+     - 125.3 MB
+     - 132.7 MB
+
+The sizes are those of run rel-1. The committed text views take about 12 MB for
+each revision, most of it the four timing models.
+
 Both SPEF files come from the flow's own extraction of the routed layout, one
 session for each corner. ASAP7 has a single set of extraction rules, so the max
 and min RC files carry the same values, as the sign-off's own extraction does. No TT views are
 delivered, although sign-off also checks TT. The README that ``make views`` writes
 beside the files marks the figures that rest on the SRAMs' typical-only views as
 estimates.
+
+Timing models against the layout
+================================
+
+``scripts/liberty_model_check.py`` times each revision's timing models at SS and
+at FF against its routed block. The model side is a wrapper with one instance of
+the model cell, read with the kit's cell libraries of the corner, the timing
+model as ``-max`` and the early model as ``-min``. The flat side is the routed
+netlist with the SPEF of the corner, the kit's and the SRAMs' libraries. Both
+read the hand-off SDC with clocks propagated. The worst setup and hold slack at
+every port, of the paths from an input or to an output, is compared between the
+two. The wrapper cannot take the commands that name pins or cells inside the
+block, so a port delay counted from a register's clock pin (``-reference_pin``)
+becomes the same delay counted from the clock port, with that pin's clock arrival
+on the flat block at the corner added, late for ``-max`` and early for ``-min``.
+The SRAM derates, which name lib cells inside the model, are dropped. Any other
+command that names an object inside the block stops the check. On the flat side
+the reset ports are timed to register checks only, because under their
+``set_max_delay`` OpenSTA also ends paths at gates that the case analysis of
+``test_mode`` blocks, and a model has no such endpoint.
+
+A difference of up to 15 ps either way is allowed. It covers what a model of this
+block cannot hold: its clock pin is a lumped load whose arcs were timed from an
+ideal edge, about 10 ps at SS, the same at each data pin, about 2 ps, the reading
+of clock-to-output tables between load points, about 1 ps, and 2 ps of margin.
+The models are written without the SDC's derates, so an input may in addition
+differ by what the derates take from its flat slack, measured by timing the flat
+block a second time without them. Clock latency is compared at both clock ports.
+``make liberty-model-check`` runs the four cases, and
+``make liberty-model-check-selftest`` damages the setup arc of ``rq0_req_valid``
+in the SS model (times 1.5) and the clock-to-output arc of ``rq0_rsp_valid`` in
+the early SS model (times 0.7), and each must fail on its port.
+
+The worst difference of each port group and corner is given in the following
+table, from the views of run rel-1 (``make liberty-model-check``). Each entry is
+the model's slack less the flat block's, setup then hold, in ps, at the port that
+comes nearest its allowance, which is given in parentheses. For the clocks it is
+the late and the early latency. Every run passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 20 20 20 20
+
+   * - Group
+     - Ports
+     - ``betanzos_dmc`` SS
+     - ``betanzos_dmc`` FF
+     - narrow SS
+     - narrow FF
+   * - requestor
+     - 2360
+     - -3.7 (15.0) / +28.3 (39.1)
+     - -5.7 (15.0) / +5.3 (15.0)
+     - -2.9 (15.0) / +29.6 (39.5)
+     - -5.0 (15.0) / +4.8 (15.0)
+   * - dfi
+     - 602
+     - -3.9 (15.0) / +29.5 (40.2)
+     - -5.8 (15.0) / +5.5 (15.0)
+     - -3.4 (15.0) / +31.7 (41.7)
+     - -5.1 (15.0) / +4.9 (15.0)
+   * - error
+     - 6
+     - -3.0 (15.0) / +1.1 (15.0)
+     - -5.2 (15.0) / +5.1 (15.0)
+     - -2.7 (15.0) / +0.9 (15.0)
+     - -5.0 (15.0) / +4.7 (15.0)
+   * - register
+     - 75
+     - -5.2 (15.0) / +3.0 (15.0)
+     - -3.0 (15.0) / +2.9 (15.0)
+     - -7.2 (15.0) / +5.0 (15.0)
+     - -3.5 (15.0) / +3.5 (15.0)
+   * - scan
+     - 32
+     - -4.0 (15.0) / +5.1 (15.0)
+     - -5.7 (15.0) / +5.5 (15.0)
+     - -7.0 (15.0) / +6.3 (15.0)
+     - -5.5 (15.0) / +5.1 (15.0)
+   * - test
+     - 2
+     - no path / no path
+     - no path / no path
+     - no path / no path
+     - no path / no path
+   * - resets
+     - 2
+     - +6.2 (21.4) / no path
+     - +3.3 (18.7) / no path
+     - +12.9 (26.2) / no path
+     - +3.4 (18.6) / no path
+   * - clocks
+     - 2
+     - -26.7 (35.3) / -2.3 (18.4)
+     - -4.2 (17.1) / +6.7 (22.0)
+     - -28.9 (36.6) / -1.0 (18.1)
+     - -3.9 (17.1) / +9.2 (25.1)
+
+Four DFI inputs (``dfi*_phyupd_type``) and ten register-port inputs
+(``csr_addr[1:0]``, ``csr_wdata[31:24]``) are read by no register and have no
+path on either side; the other ports of those groups were compared. The test
+ports are held at 0 by the SDC's case analysis, and the reset ports have no hold
+check, so those have no path either. Without the early models, the same check
+on views of the routed blocks before their ECO read the models up to 138 ps
+optimistic for hold at the requestor outputs (``rq6_req_ready`` at SS), since
+the timing model alone gives every output its latest path.
 
 Estimates
 =========

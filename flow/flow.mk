@@ -116,16 +116,19 @@ FORCE:
 # The views of a finished layout: VIEWS_RESULTS holds its 6_final.odb, .gds
 # and .v, VIEWS_DIR receives the views and VIEWS_NAME is their file stem.
 # Another revision sets the three, and VIEWS_ORFS if its ORFS settings differ,
-# and runs write-views. The LEF, Liberty and SDC get a generator note
-# (scripts/view_header.py) that names VIEWS_RUN and the layout.
+# and runs write-views. Each corner's early model (scripts/early_model.py)
+# holds the earliest clock-to-output paths for hold. The LEF, Liberty and
+# SDC get a generator note (scripts/view_header.py) that names VIEWS_RUN
+# and the layout.
 VIEWS_RESULTS ?= $(ECO_RESULTS)
 VIEWS_DIR     ?= $(PROJECT_HOME)/build/views
 VIEWS_NAME    ?= betanzos_dmc
 VIEWS_ORFS    ?= $(ORFS) FLOW_VARIANT=$(notdir $(VIEWS_RESULTS))
 # The run that the generator note of each text view names
 VIEWS_RUN     ?= make views
-VIEWS_FILES    = $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),.gds .lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef) \
-                 $(VIEWS_DIR)/README
+VIEWS_FILES    = $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),.gds .lef .v .sdc _slow.lib _fast.lib _slow_early.lib \
+                   _fast_early.lib _slow.spef _fast.spef _slow_spread.txt _fast_spread.txt) $(VIEWS_DIR)/README
+TEXT_VIEWS     = .lef _slow.lib _fast.lib _slow_early.lib _fast_early.lib .sdc
 
 # Each corner is extracted and modelled in an OpenROAD session of its own.
 define views_recipe
@@ -138,7 +141,11 @@ define views_recipe
 	done
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/$(VIEWS_NAME).gds
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/$(VIEWS_NAME).v
-	for view in .lef _slow.lib _fast.lib .sdc; do \
+	for corner in slow fast; do \
+	  python3 $(PROJECT_HOME)/scripts/early_model.py $(VIEWS_DIR)/$(VIEWS_NAME)_$$corner.lib \
+	    $(VIEWS_DIR)/$(VIEWS_NAME)_$${corner}_spread.txt $(VIEWS_DIR)/$(VIEWS_NAME)_$${corner}_early.lib || exit 1; \
+	done
+	for view in $(TEXT_VIEWS); do \
 	  python3 $(PROJECT_HOME)/scripts/view_header.py $(VIEWS_DIR)/$(VIEWS_NAME)$$view \
 	    --layout $(patsubst $(PROJECT_HOME)/%,%,$(VIEWS_RESULTS))/6_final.odb --run '$(VIEWS_RUN)' || exit 1; \
 	done

@@ -33,3 +33,28 @@ are the following:
 The dump has no east or west pins, one cell and no reg_clk chain, so those
 checks fail as well. The same script passes on the placed database of run
 rtl-ci5.
+
+Chain ends
+==========
+
+The chain-end rule was later held to the specification's wording: a chain may
+not end on a synchronizer's first stage, and a register of another clock domain
+within four gates of the last flop no longer counts when the sign-off
+configuration declares it as the source of a qualified crossing into that flop.
+The narrow revision's chain 6 had failed on ``u_csr.u_registers.parity_count[1]``,
+which takes ``u_csr.u_crossing.access_write`` within four gates in the narrow
+netlist and not in the base's. The dump gained three chains: one ending on a
+synchronizer's first stage, one ending on a flop that takes declared qualified
+sources, and one ending on a flop that takes ``read_hold``, which is declared
+for ``csr_rdata`` only. ``make -f flow/flow.mk floorplan-check-selftest`` now
+greps each expected line, and the check gave these:
+
+.. code-block:: text
+
+   FAIL scan chains            4 of 16 chains from scan_in to scan_out, 4 of 4 scan flops chained
+   FAIL scan chain ends        chains ending on a synchronizer first stage: 1 (u_csr.u_crossing.u_request_sync.first from u_csr.u_crossing.request_level), 3 (u_csr.u_registers.parity_count[0] from u_csr.u_crossing.read_hold[0])
+   FLOORPLAN CHECK FAIL (12 failed)
+
+On the placed and routed blocks of both revisions in run rel-1 the rule passes;
+the narrow revision's chain 6 still ends on ``parity_count[1]``, whose only
+source of another domain within four gates is ``access_write``.

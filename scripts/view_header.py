@@ -27,7 +27,8 @@ def main():
     start, end = COMMENTS[suffix]
     lines = [
         "Generated file: written by %s with the views recipe of flow/flow.mk" % args.run,
-        "(flow/hooks/views.tcl, each corner in an OpenROAD session of its own) from",
+        "(flow/hooks/views.tcl, each corner in an OpenROAD session of its own, and",
+        "scripts/early_model.py for the early timing models) from",
         "%s. Not edited by hand." % args.layout,
     ]
     with open(args.view) as source:

@@ -106,3 +106,29 @@ top = "betanzos_dmc_tb"
 files = ["model/dmc_reference_model.sv", "tb/dmc_tb_pkg.sv", "tb/dmc_tb_lpddr5x.sv", "tb/dmc_tb_phy.sv",
          "tb/dmc_tb_requestor.sv", "tb/dmc_tb_responses.sv", "tb/betanzos_dmc_tb.sv"]
 plusargs = ["+test=saturation"]
+
+# Hand-off views that a top level reads as text, committed from make signoff
+
+[[rebuilt]]
+committed = "views/betanzos_dmc/betanzos_dmc.lef"
+built     = "build/views/betanzos_dmc.lef"
+
+[[rebuilt]]
+committed = "views/betanzos_dmc/betanzos_dmc_slow.lib"
+built     = "build/views/betanzos_dmc_slow.lib"
+
+[[rebuilt]]
+committed = "views/betanzos_dmc/betanzos_dmc_fast.lib"
+built     = "build/views/betanzos_dmc_fast.lib"
+
+[[rebuilt]]
+committed = "views/betanzos_dmc/betanzos_dmc_slow_early.lib"
+built     = "build/views/betanzos_dmc_slow_early.lib"
+
+[[rebuilt]]
+committed = "views/betanzos_dmc/betanzos_dmc_fast_early.lib"
+built     = "build/views/betanzos_dmc_fast_early.lib"
+
+[[rebuilt]]
+committed = "views/betanzos_dmc/betanzos_dmc.sdc"
+built     = "build/views/betanzos_dmc.sdc"

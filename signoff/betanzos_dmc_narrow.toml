@@ -123,3 +123,29 @@ top = "betanzos_dmc_tb"
 files = ["model/dmc_reference_model.sv", "tb/dmc_tb_pkg.sv", "tb/dmc_tb_lpddr5x.sv", "tb/dmc_tb_phy.sv",
          "tb/dmc_tb_requestor.sv", "tb/dmc_tb_responses.sv", "tb/betanzos_dmc_tb.sv"]
 plusargs = ["+test=saturation"]
+
+# Hand-off views that a top level reads as text, committed from make signoff
+
+[[rebuilt]]
+committed = "views/betanzos_dmc_narrow/betanzos_dmc_narrow.lef"
+built     = "build/views_narrow/betanzos_dmc_narrow.lef"
+
+[[rebuilt]]
+committed = "views/betanzos_dmc_narrow/betanzos_dmc_narrow_slow.lib"
+built     = "build/views_narrow/betanzos_dmc_narrow_slow.lib"
+
+[[rebuilt]]
+committed = "views/betanzos_dmc_narrow/betanzos_dmc_narrow_fast.lib"
+built     = "build/views_narrow/betanzos_dmc_narrow_fast.lib"
+
+[[rebuilt]]
+committed = "views/betanzos_dmc_narrow/betanzos_dmc_narrow_slow_early.lib"
+built     = "build/views_narrow/betanzos_dmc_narrow_slow_early.lib"
+
+[[rebuilt]]
+committed = "views/betanzos_dmc_narrow/betanzos_dmc_narrow_fast_early.lib"
+built     = "build/views_narrow/betanzos_dmc_narrow_fast_early.lib"
+
+[[rebuilt]]
+committed = "views/betanzos_dmc_narrow/betanzos_dmc_narrow.sdc"
+built     = "build/views_narrow/betanzos_dmc_narrow.sdc"

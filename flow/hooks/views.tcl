@@ -121,6 +121,35 @@ if {$corner eq "slow"} {
 }
 
 # =============================================================================
+# Spread of the clock-to-output paths
+# =============================================================================
+
+# write_timing_model keeps one delay for each clock-to-output arc, that of
+# the latest path, and a top level would take it for hold too. The earliest
+# and latest arrival at every output, without derates as the model has
+# them, give early_model.py the early model that a top level reads with
+# read_liberty -min. The derates go only after the SDC is written.
+unset_timing_derate
+set spread [open $views/${stem}_${corner}_spread.txt w]
+puts $spread "# port clock edge rise_min rise_max fall_min fall_max (ps), from report_arrival"
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  sta::redirect_string_begin
+  report_arrival -digits 4 [sta::get_port_pin $port]
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> clock edge \
+            rise_min rise_max fall_min fall_max]} {
+      utl::error FLW 982 "Arrival line at $name not understood: $line"
+    }
+    puts $spread [list $name $clock $edge $rise_min $rise_max $fall_min $fall_max]
+  }
+}
+close $spread
+
+# =============================================================================
 # Notes for the integrator
 # =============================================================================
 
@@ -137,10 +166,15 @@ if {$corner eq "slow"} {
       $stem.sdc       "functional constraints, scan_en and test_mode at 0, in ps and fF" \
       ${stem}_slow.lib  "timing model at SS (0.63 V, 100 C), from ${stem}_slow.spef" \
       ${stem}_fast.lib  "timing model at FF (0.77 V, 0 C), from ${stem}_fast.spef" \
+      ${stem}_slow_early.lib "early timing model at SS, for read_liberty -min" \
+      ${stem}_fast_early.lib "early timing model at FF, for read_liberty -min" \
       ${stem}_slow.spef "parasitics for SS, max RC" \
       ${stem}_fast.spef "parasitics for FF, min RC"] {
     puts $notes [format "%-24s %s" $file $contents]
   }
+  puts $notes ""
+  puts $notes "Each timing model holds the latest path of every clock-to-output arc. Its early"
+  puts $notes "twin holds the earliest, and must be read with read_liberty -min for hold."
   puts $notes ""
   puts $notes "The timing models have no driving cell at any port, so the top level adds its"
   puts $notes "own drivers. The SDC keeps the BUFx4_ASAP7_75t_L drivers and 4 fF loads of the"

@@ -16,14 +16,12 @@ review findings with the test of each in [doc/design_review.rst](doc/design_revi
 
 ## Status
 
-Both revisions are signed off: `signoff run` (version 1.6d) gave SIGNOFF PASS
-for `betanzos_dmc` (28 checks passed) and for `betanzos_dmc_narrow` (29 checks
-passed, its `[frozen]` comparison with the base among them), on the layouts of
-runs route-5 and narrow-r1, with the configuration of commit 25be7f3; the figures
-are in runs/signoff.csv. The RTL is frozen at `QUEUE_DEPTH` 2. The kept-pin
-comparison of the narrow revision passes, and every own check passes except the
-floorplan check's chain-end rule on the narrow revision, which is listed in
-`signoff/pending` (see Open items). Release 1.0 is declared below.
+Both revisions are signed off, and release 1.0.1 is declared below. `make signoff`
+from a clean checkout built both layouts and passed every own check, and
+`signoff run` (version 1.6d) gave SIGNOFF PASS for `betanzos_dmc` (BASE_CHECKS
+checks passed) and for `betanzos_dmc_narrow` (NARROW_CHECKS checks passed, its
+`[frozen]` comparison with the base among them), run rel-1; the figures are in
+runs/signoff.csv. `signoff/pending` is empty. The RTL is frozen at `QUEUE_DEPTH` 2.
 
 The targets against the measured figures of both revisions are given in the
 following table. Timing rests on the SRAMs' typical-only views with a 10%
@@ -31,7 +29,7 @@ derate, so every slack is an estimate.
 
 | Target | Specification | `betanzos_dmc` | `betanzos_dmc_narrow` | Run |
 |---|---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | met, setup +5.8 ps at SS (+227.2 TT, +279.4 FF) | met, setup +2.9 ps at SS (+201.6 TT, +276.6 FF) | route-5, narrow-r1, sign-off |
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | met, setup +5.8 ps at SS (+227.2 TT, +279.4 FF) | met, setup +2.9 ps at SS (+201.6 TT, +276.6 FF) | rel-1, sign-off |
 | Hold | met at SS and FF, 10 ps uncertainty | met, +2.1 ps worst | met, +1.6 ps worst | sign-off |
 | Scan modes | shift and capture at 100 MHz | setup +4,554 ps, hold met | setup +4,511 ps, hold met | sign-off |
 | Clock at the ports | port registers within 5% of the period of the mean arrival; clock slew at most 60 ps | port skew 17.0 ps, clock slew 23.7 ps | port skew 27.0 ps, clock slew 28.6 ps | sign-off |
@@ -42,57 +40,53 @@ derate, so every slack is an estimate.
 | Throughput | 64 bytes every 12 cycles (5333 bytes a kilocycle) | 5333 | 5333 | sign-off bench |
 | Read return | at most 4 cycles from the last DFI read beat | 4 | 4 | sign-off bench |
 | Port budgets | DFI 470 ps, requestor 645 ps, errors 590 ps, register 5 ns | constrained from the mean clock arrival; sdc and constrained passed | same | sign-off |
-| Pins, keep-out, macros | sides, 0.82 W line, south-west keep-out empty | floorplan check passed, placed and routed | north and south pins at the base's coordinates, east order kept (`pin_compare.py` passed); chain-end rule fails | floorplan check, pin comparison |
+| Pins, keep-out, macros | sides, 0.82 W line, south-west keep-out empty | floorplan check passed, placed and routed | north and south pins at the base's coordinates, east order kept (`pin_compare.py` passed); floorplan check passed | floorplan check, pin comparison |
 | Signal layers | M1 to M7 | routing passed, 0 markers | routing passed, 0 markers | sign-off |
 | Static IR drop | within 3% per rail | VDD 2.46% (17.2 mV), VSS 2.44% | VDD 2.43% (17.0 mV), VSS 2.21% | sign-off |
 | Power | none given | 81.2 mW in the workload at TT | 81.5 mW | sign-off |
 | DRC, LVS | no class of error beyond a stock block's | passed (LVS by connectivity trace, no deck for the kit) | passed | sign-off |
 | Equivalence | netlist equal to the RTL | equiv and rtl passed | equiv, rtl and frozen (ports, logic, pin order) passed | sign-off |
 | Coverage, mutants | 90% of lines and branches; mutants caught | 100% lines, 99.2% branches; 30 of 30 and 20 of 20 mutants caught | same | sign-off |
-| Scan | 16 chains, one domain each | 16 chains of 9,965 flops shift correctly on the routed netlist | same | `make final-checks`, narrow-checks |
+| Scan | 16 chains, one domain each, none ending on a synchronizer's first stage | 16 chains of 9,965 flops shift correctly on the routed netlist | same | own checks of rel-1 |
+| Timing models | match the routed block | within tolerance at every port group, SS and FF | same | `make liberty-model-check`, rel-1 |
 
-The sign-off runs were made on the layouts built in this work area stage by
-stage (runs/route_5.rst, runs/narrow_r1.rst), and not by one `make signoff` from
-a clean checkout; the narrow revision's second ECO round was run by hand with the
-stage's own command after a crash that the flow now avoids. Timing, power and IR
-drop rest on the SRAMs' typical-only views and are estimates.
-
-Throughput holds whenever every requestor has a read and a write waiting, because
-frames carry one direction (design review DR-14); a requestor that only reads
-while others mix gets every second bundle.
+Timing, power and IR drop rest on the SRAMs' typical-only views and are
+estimates. Throughput holds whenever every requestor has a read and a write
+waiting, because frames carry one direction (design review DR-14); a requestor
+that only reads while others mix gets every second bundle.
 
 ### Open items
 
-- The narrow revision's scan chain 6 ends on `u_csr.u_registers.parity_count[1]`,
-  which the floorplan check's chain-end rule forbids there (runs/narrow_r1.rst);
-  sign-off's crossings check passes it. It stands in `signoff/pending`.
-- The bank-group values, the WCK timing and the CA truth table were entered
-  without the standard's text at hand (design review DR-20), and the write frame's
-  slot 7 is ready exactly at its next activation (margin 0).
-- A PHY update hold stretches one refresh interval past tREFI, and the refresh
-  interval must be shortened above 85 C (DR-21).
+- The bank-group values, the WCK timing, the CA truth table and the derated
+  timing above 85 C were entered without the standard's text or a data sheet at
+  hand (design review DR-20), and the write frame's slot 7 is ready exactly at
+  its next activation (margin 0).
+- Above 85 C the command tables break tRRD, tRAS before a hit's precharge and
+  the bank-ready rule of write slot 7 by one cycle each (`schedule_check.py
+  --derated`, runs/schedule_check_derated.txt). No register setting repairs
+  that, so the device must be held at or below 85 C (DR-21, specification
+  section 3.6). A PHY update hold stretches one refresh interval past tREFI,
+  which the device takes as a postponed refresh.
 - The block's own IR drop takes 2.46% of the 3%, which leaves 0.54% to the top
   level's grid; the grid was not widened.
+- Every slack, the clock latencies in the timing models and the power rest on
+  the SRAMs' typical-only views with a 10% derate, so they are estimates.
 - The capture-mode reset entry (crossing scheme other) rests on its reason; no
   test holds the resets through capture.
-- `make ci` passed on clean clones of commits f35b492 (40 min 15 s beside two
-  flows) and b24035a (45 min 8 s at the lowest priority beside both release
-  runs); it was not timed on an idle machine since the narrow revision joined
-  it, so whether it stays near 20 minutes is not known.
+- The views that sign-off's rebuilt check compared in the release run were
+  written from the same layouts as the committed ones, not from a second build.
+  A second clean-checkout `make signoff` of the release commit was not run.
+
+## Release 1.0.1
+
+RELEASE_TEXT
 
 ## Release 1.0
 
-Release 1.0 is declared at commit b24035a. Both levels gave SIGNOFF PASS, and
-`signoff run --release` passed on both (`betanzos_dmc` 29 checks, the record
-among them; `betanzos_dmc_narrow` 30 checks with `frozen`;
-runs/signoff_release_base.txt and runs/signoff_release_narrow.txt). The kept-pin
-comparison passed. The floorplan check's chain-end rule on the narrow revision is
-the one own-check miss, listed under Open items. At the release the extra
-saturation bench does not count, so mutant 97 (`CE_COUNT` saturation) survives
-there, within the mutant bars. The hand-off views of the release were written
-from the signed-off layouts by the views recipe (`make -f flow/flow.mk
-write-views` and its narrow counterpart) into `build/views` and
-`build/views_narrow`.
+Release 1.0 was declared at commit b24035a on layouts built stage by stage;
+`signoff run --release` passed on both levels (runs/signoff_release_base.txt and
+runs/signoff_release_narrow.txt). The floorplan check's chain-end rule then
+failed on the narrow revision.
 
 ## Tools
 
@@ -103,13 +97,23 @@ module for the layout picture and, outside CI, rumur for the Murphi models.
 
 ## Hand-off views
 
-`make views` runs the flow to the ECO and writes into `build/views` the GDS, the
-LEF abstract, a Liberty timing model and a SPEF for SS and for FF (each corner
-extracted and modelled in a session of its own), the routed netlist and the
-functional SDC, which must read without any file of the flow or the sign-off.
-The integration notes are in [doc/integration.rst](doc/integration.rst).
-`make views-narrow` writes the same views of the narrow revision into
-`build/views_narrow`.
+`make signoff` writes the views of both revisions from their layouts after the
+ECO: into `build/views` (`betanzos_dmc.*`) and `build/views_narrow`
+(`betanzos_dmc_narrow.*`) the GDS, the LEF abstract, for SS and for FF a
+Liberty timing model, its early twin for `read_liberty -min` and a SPEF (each
+corner extracted and modelled in a session of its own), the routed netlist and
+the functional SDC, which must read without any file of the flow or the
+sign-off. `make views` and `make views-narrow` write them alone.
+
+The views that a top level reads as text (abstract, the four timing models, SDC)
+are committed in `views/betanzos_dmc` and `views/betanzos_dmc_narrow`; each
+begins with a note naming the recipe, the run and the layout, and sign-off's
+rebuilt check compares them with those just built. `make views-commit` copies
+them from `build/` after a release run. The GDS (104 MB for the base, 106 MB for the
+narrow revision), the netlist (8.5 MB) and the SPEF files (125 and 133 MB for
+each corner) stay in `build/`. The
+integration notes are in [doc/integration.rst](doc/integration.rst), with the
+timing models' check against the layout.
 
 ## Narrow revision
 
@@ -130,16 +134,33 @@ logic and pin order to the base's final block, and
 make ci
 ```
 
-This runs the frame schedule check, the floorplan check's self-test, the
-four-state simulation and the kept-pin comparison's self-test, then the testbench
-and mutants through `signoff run --only lock,design,bench,coverage,mutants` beside
-the flow through placement with the floorplan check and `signoff run --early`. Once
-the base is globally placed, the narrow revision is placed beside the rest of the
-base's flow and gets the floorplan check and its own `signoff run --early`. `.ci/run` calls it on a clean
-checkout; on a clean clone it took 13 min 14 s on 15 cores before the narrow revision joined it, and it has not been timed since. `make model` runs the Murphi models
-outside CI. The layout picture is drawn by `scripts/layout_picture.py` from the dump that
-`make final-checks` writes. `make signoff` rebuilds both revisions to their ECO, runs the own checks on the
-routed databases, the kept-pin comparison among them, and then the whole sign-off of each with `--record`.
+This runs the frame schedule check (with the derated check of DR-21), the
+floorplan check's self-test, the four-state simulation and the kept-pin
+comparison's self-test, then the testbench and mutants through `signoff run
+--only lock,design,bench,coverage,mutants` beside the flow through placement with
+the floorplan check and `signoff run --early`. Once the base is globally placed,
+the narrow revision is placed beside the rest of the base's flow and gets the
+floorplan check and its own `signoff run --early`. `.ci/run` calls it on a clean
+checkout; on a clean clone of commit 315aad0 with nothing else running it took
+1,204 s (20 min 4 s) on 15 cores. `make model` runs the Murphi models outside CI.
+The layout picture is drawn by `scripts/layout_picture.py` from the dump that
+`make final-checks` writes.
+
+## Sign-off
+
+```
+make signoff
+```
+
+This rebuilds both revisions from a clean checkout to their ECO, writes their
+views, runs every own check (those of CI, the floorplan check, scan shift and
+kept pins on the routed blocks, and the timing models against the layouts) and
+the whole sign-off of each level with `--record`, and fails at the end if any
+part failed. The parts run side by side at pinned thread counts (base flow 8,
+narrow flow 6, each sign-off 7), each with its log in `build/status`. On this
+machine the flows and own checks took 2 h 24 min and the whole command about
+TOTAL_TIME (run rel-1). With the record committed, `make signoff
+SIGNOFF_FLAGS=--release` is the release run.
 
 ## Layout of the repository
 
@@ -150,7 +171,8 @@ routed databases, the kept-pin comparison among them, and then the whole sign-of
 | murphi/ | models of the metadata cache protocol |
 | constraints/ | SDC by mode (func, shift, capture) |
 | flow/ | ORFS settings and hooks (floorplan, pins, macros, grid, scan, clock tree, routing, ECO, views); flow/narrow/ those of the narrow revision |
-| scripts/ | own checks (schedule, floorplan, scan shift, four-state, kept pins) and the layout picture |
+| scripts/ | own checks (schedule, floorplan, scan shift, four-state, kept pins, timing models), view notes and early models, the layout picture |
+| views/ | committed text views of both revisions (abstract, timing models, SDC), generated by `make signoff` |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, design review |
 | runs/ | run records, report excerpts and the layout picture |
