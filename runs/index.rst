@@ -243,6 +243,15 @@ route where one was run.
      - 0
      - 0
      - 9,043 um² cells
+   * - rel-1
+     - commit 2936b99, both revisions
+     - ECO, signed off (PASS)
+     - +5.8, +2.9
+     - 0
+     - +2.1, +1.6
+     - 0
+     - 0
+     - 8,984 and 9,043 um² cells
 
 Up to placement, Area is the utilization of the core less the keep-out by
 ``scripts/floorplan_check.py``, which is reported and not judged in the trial
@@ -334,6 +343,10 @@ following table.
    * - narrow-r1
      - Run narrow-r1: the narrow revision to GDS and its ECO
      - SIGNOFF PASS of ``betanzos_dmc_narrow``; chain-end rule listed
+   * - rel-1
+     - Run rel-1: make signoff from a clean checkout, release 1.0.1
+     - both levels rebuilt and signed off in one command, parts side by side;
+       release run of release 1.0.1
 
 The picture ``betanzos_dmc_placed.png`` shows the placement of run rtl-ci5: cells in blue,
 macros in red, the keep-out hatched and signal pins in green. ``betanzos_dmc_routed.png``

@@ -18,8 +18,8 @@ review findings with the test of each in [doc/design_review.rst](doc/design_revi
 
 Both revisions are signed off, and release 1.0.1 is declared below. `make signoff`
 from a clean checkout built both layouts and passed every own check, and
-`signoff run` (version 1.6d) gave SIGNOFF PASS for `betanzos_dmc` (BASE_CHECKS
-checks passed) and for `betanzos_dmc_narrow` (NARROW_CHECKS checks passed, its
+`signoff run` (version 1.6d) gave SIGNOFF PASS for `betanzos_dmc` (28
+checks passed) and for `betanzos_dmc_narrow` (29 checks passed, its
 `[frozen]` comparison with the base among them), run rel-1; the figures are in
 runs/signoff.csv. `signoff/pending` is empty. The RTL is frozen at `QUEUE_DEPTH` 2.
 
@@ -79,7 +79,35 @@ that only reads while others mix gets every second bundle.
 
 ## Release 1.0.1
 
-RELEASE_TEXT
+Release 1.0.1 is built by `make signoff` from a clean checkout of commit 2936b99
+(run rel-1), whose flow inputs are those of the release. The release commit
+adds the early timing models, the committed text views with their `[[rebuilt]]`
+entries, the timing models' check and the record of rel-1 (runs/signoff.csv,
+written unchanged by rel-1's `--record` runs). Its release run is `make signoff
+SIGNOFF_FLAGS=--release` on that build, recorded in runs/rel_1.rst.
+
+Changes since release 1.0:
+
+- `make signoff` runs its parts side by side at pinned thread counts, writes the
+  views of both revisions and runs the timing models' check; the flows and own
+  checks took 2 h 24 min, the whole command about 2 h 56 min.
+- The floorplan check's chain-end rule holds chains to the specification: no
+  chain ends on a synchronizer's first stage, and a register that the sign-off
+  configuration declares as a qualified crossing's source no longer counts. The
+  narrow revision's chain 6, which ends on `parity_count[1]` behind the declared
+  `access_write`, passes; the bad dump still fails on a synchronizer's first
+  stage. `signoff/pending` is empty.
+- Each corner's timing model has an early twin for hold, and
+  `scripts/liberty_model_check.py` compares both revisions' models with their
+  routed blocks at SS and FF in every port group (integration notes, section
+  Timing models against the layout).
+- The text views of both revisions are committed in `views/` and compared by
+  sign-off's rebuilt check.
+- The command tables were checked with the device's derated timing above 85 C
+  (DR-21), and `.ci/run` was timed on an idle machine.
+
+The layouts, the RTL, the netlists and every sign-off figure are those of
+release 1.0.
 
 ## Release 1.0
 
@@ -159,7 +187,7 @@ the whole sign-off of each level with `--record`, and fails at the end if any
 part failed. The parts run side by side at pinned thread counts (base flow 8,
 narrow flow 6, each sign-off 7), each with its log in `build/status`. On this
 machine the flows and own checks took 2 h 24 min and the whole command about
-TOTAL_TIME (run rel-1). With the record committed, `make signoff
+2 h 56 min (run rel-1). With the record committed, `make signoff
 SIGNOFF_FLAGS=--release` is the release run.
 
 ## Layout of the repository
