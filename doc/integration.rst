@@ -723,3 +723,9 @@ and IR drop rest on the SRAMs' typical-only views, so they are estimates, and th
 views' README says so for the Liberty models. The device timing and the CA
 truth table that the command schedule assumes must be checked against the
 device's data sheet before a device is chosen (Design Review Record, DR-20).
+
+The command tables meet the device's timing at or below 85 C only. Above it the
+derated core timings break three table rules by one cycle each, which no
+register setting repairs, so the top level must hold the device at or below
+85 C while this block drives it (Betanzos-DMC Memory Controller Specification,
+section 3.6, and Design Review Record, DR-21).

@@ -117,4 +117,51 @@ The views were committed in ``views/``, and ``signoff run --only rebuilt`` passe
 Release
 =======
 
-The release run of the release commit is recorded here once it has ended.
+Commit 84ed67a adds the early models, the committed views, their
+``[[rebuilt]]`` entries, the timing models' check and this record to commit
+2936b99, and changes no input of a flow stage. ``make signoff
+SIGNOFF_FLAGS=--release`` of commit 84ed67a, on the same build, kept every stage
+by its input hashes and ran the other parts in 2,368 s:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Part
+     - Time
+     - Result
+   * - flows
+     - 1 s each
+     - every stage of both revisions kept
+   * - own checks
+     - 201 s
+     - passed
+   * - views
+     - 245 s, 255 s
+     - written, equal to the committed ones
+   * - own checks of the routed blocks
+     - 230 s, 233 s
+     - passed
+   * - timing models
+     - 376 s
+     - four runs passed, both self-tests failed as expected
+   * - sign-off, base
+     - 2,122 s
+     - SIGNOFF PASS, 30 checks passed
+   * - sign-off, narrow
+     - 1,892 s
+     - SIGNOFF PASS, 31 checks passed
+
+.. code-block:: text
+
+   SIGNOFF PASS betanzos_dmc: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS betanzos_dmc_narrow: 31 passed; not applicable: antenna, levels, faults
+   make signoff: 2368 s, every part passed
+
+``rebuilt`` passed 6 of 6 views and ``record`` 17 of 17 figures on each level.
+The figures equal those of the ``--record`` runs. The verdict lines are in
+runs/signoff_release_1_0_1_base.txt and runs/signoff_release_1_0_1_narrow.txt.
+
+Not run: ``make signoff`` of commit 84ed67a from a clean checkout. The views that
+``rebuilt`` compared were written from the same layouts as the committed ones,
+not from a second build.

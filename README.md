@@ -17,11 +17,13 @@ review findings with the test of each in [doc/design_review.rst](doc/design_revi
 ## Status
 
 Both revisions are signed off, and release 1.0.1 is declared below. `make signoff`
-from a clean checkout built both layouts and passed every own check, and
-`signoff run` (version 1.6d) gave SIGNOFF PASS for `betanzos_dmc` (28
-checks passed) and for `betanzos_dmc_narrow` (29 checks passed, its
-`[frozen]` comparison with the base among them), run rel-1; the figures are in
-runs/signoff.csv. `signoff/pending` is empty. The RTL is frozen at `QUEUE_DEPTH` 2.
+from a clean checkout built both layouts and passed every own check of that
+commit, and `signoff run` (version 1.6d) gave SIGNOFF PASS for `betanzos_dmc` (28
+checks passed) and for `betanzos_dmc_narrow` (29 checks passed, its `[frozen]`
+comparison with the base among them), run rel-1; the figures are in
+runs/signoff.csv. The release run on those layouts passed every own check, the
+timing models' check included, and both levels with the release bars.
+`signoff/pending` is empty. The RTL is frozen at `QUEUE_DEPTH` 2.
 
 The targets against the measured figures of both revisions are given in the
 following table. Timing rests on the SRAMs' typical-only views with a 10%
@@ -79,12 +81,19 @@ that only reads while others mix gets every second bundle.
 
 ## Release 1.0.1
 
-Release 1.0.1 is built by `make signoff` from a clean checkout of commit 2936b99
-(run rel-1), whose flow inputs are those of the release. The release commit
-adds the early timing models, the committed text views with their `[[rebuilt]]`
-entries, the timing models' check and the record of rel-1 (runs/signoff.csv,
-written unchanged by rel-1's `--record` runs). Its release run is `make signoff
-SIGNOFF_FLAGS=--release` on that build, recorded in runs/rel_1.rst.
+Release 1.0.1 is declared at commit 84ed67a. Its layouts were built by `make
+signoff` from a clean checkout of commit 2936b99 (run rel-1), whose flow inputs
+are those of the release. The release commit adds the early timing models, the
+committed text views with their `[[rebuilt]]` entries, the timing models' check
+and the record of rel-1 (runs/signoff.csv, written unchanged by rel-1's
+`--record` runs). On that build, `make signoff SIGNOFF_FLAGS=--release` of commit
+84ed67a kept every stage by its input hashes, wrote the views again, passed every
+own check, the timing models' check included, and gave SIGNOFF PASS with the
+release bars for `betanzos_dmc` (30 checks, `rebuilt` and `record` among them)
+and `betanzos_dmc_narrow` (31 checks, with `frozen`), in 2,368 s
+(runs/signoff_release_1_0_1_base.txt, runs/signoff_release_1_0_1_narrow.txt,
+runs/rel_1.rst). A `make signoff` of commit 84ed67a itself from a clean checkout
+has not been run.
 
 Changes since release 1.0:
 
