@@ -288,6 +288,14 @@ The Liberty models hold the insertion delay in their clock arcs. A top level tha
 balances its own registers against the block must use the model of the corner at
 hand, because the delay differs between SS and FF.
 
+The worst hold slack inside the block is +2.1 ps for ``betanzos_dmc`` and
++1.6 ps for ``betanzos_dmc_narrow``, on top of the 10 ps hold uncertainty (run
+rel-2). It was timed with every input, the clock ports included, driven by
+``BUFx4_ASAP7_75t_L``. A top level that drives the clock ports with a slower edge,
+or times the block flat with its own parasitics, moves the internal clock
+arrivals, and the block keeps no hold margin for that beyond the uncertainty.
+Flat timing of the block inside a top level has not been run.
+
 Port budgets
 ============
 

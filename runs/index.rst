@@ -252,6 +252,15 @@ route where one was run.
      - 0
      - 0
      - 8,984 and 9,043 um² cells
+   * - rel-2
+     - commit 84ed67a, both revisions
+     - ECO, signed off (PASS, release)
+     - +5.8, +2.9
+     - 0
+     - +2.1, +1.6
+     - 0
+     - 0
+     - 8,984 and 9,043 um² cells
 
 Up to placement, Area is the utilization of the core less the keep-out by
 ``scripts/floorplan_check.py``, which is reported and not judged in the trial
@@ -347,6 +356,10 @@ following table.
      - Run rel-1: make signoff from a clean checkout, release 1.0.1
      - both levels rebuilt and signed off in one command, parts side by side;
        release run of release 1.0.1
+   * - rel-2
+     - Run rel-2: release run of release 1.0.1 from a clean checkout of its commit
+     - both levels rebuilt from the release commit and signed off with the
+       release bars in one command, 2 h 50 min
 
 The picture ``betanzos_dmc_placed.png`` shows the placement of run rtl-ci5: cells in blue,
 macros in red, the keep-out hatched and signal pins in green. ``betanzos_dmc_routed.png``

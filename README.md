@@ -16,14 +16,14 @@ review findings with the test of each in [doc/design_review.rst](doc/design_revi
 
 ## Status
 
-Both revisions are signed off, and release 1.0.1 is declared below. `make signoff`
-from a clean checkout built both layouts and passed every own check of that
-commit, and `signoff run` (version 1.6d) gave SIGNOFF PASS for `betanzos_dmc` (28
-checks passed) and for `betanzos_dmc_narrow` (29 checks passed, its `[frozen]`
-comparison with the base among them), run rel-1; the figures are in
-runs/signoff.csv. The release run on those layouts passed every own check, the
-timing models' check included, and both levels with the release bars.
-`signoff/pending` is empty. The RTL is frozen at `QUEUE_DEPTH` 2.
+Both revisions are signed off, and release 1.0.1 is declared below. `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of the release commit built both
+layouts, passed every own check, the timing models' check included, and
+`signoff run --release` (version 1.6d) gave SIGNOFF PASS for `betanzos_dmc` (30
+checks passed, `rebuilt` and `record` among them) and for `betanzos_dmc_narrow`
+(31 checks passed, with its `[frozen]` comparison with the base), run rel-2. The
+figures are in runs/signoff.csv, written by the `--record` runs of run rel-1 and
+matched by rel-2. `signoff/pending` is empty. The RTL is frozen at `QUEUE_DEPTH` 2.
 
 The targets against the measured figures of both revisions are given in the
 following table. Timing rests on the SRAMs' typical-only views with a 10%
@@ -75,9 +75,12 @@ that only reads while others mix gets every second bundle.
   the SRAMs' typical-only views with a 10% derate, so they are estimates.
 - The capture-mode reset entry (crossing scheme other) rests on its reason; no
   test holds the resets through capture.
-- The views that sign-off's rebuilt check compared in the release run were
-  written from the same layouts as the committed ones, not from a second build.
-  A second clean-checkout `make signoff` of the release commit was not run.
+- The worst hold slack inside the block is +2.1 ps (+1.6 ps narrow) beyond the
+  10 ps uncertainty, timed with the clock ports driven by `BUFx4_ASAP7_75t_L`.
+  A top level that drives them with a slower edge, or times the block flat, can
+  take that margin; flat timing inside a top level has not been run.
+- Every build of the layouts ran on this machine at the same thread counts; no
+  build on a second machine was compared.
 
 ## Release 1.0.1
 
@@ -92,8 +95,12 @@ own check, the timing models' check included, and gave SIGNOFF PASS with the
 release bars for `betanzos_dmc` (30 checks, `rebuilt` and `record` among them)
 and `betanzos_dmc_narrow` (31 checks, with `frozen`), in 2,368 s
 (runs/signoff_release_1_0_1_base.txt, runs/signoff_release_1_0_1_narrow.txt,
-runs/rel_1.rst). A `make signoff` of commit 84ed67a itself from a clean checkout
-has not been run.
+runs/rel_1.rst). `make signoff SIGNOFF_FLAGS=--release` of commit 84ed67a on a
+fresh clone with an empty build folder (run rel-2) then rebuilt both layouts
+with the same ECO slacks, passed every part and gave SIGNOFF PASS with the
+release bars on both levels, `rebuilt` 6 of 6 and `record` 17 of 17 each, in
+10,227 s (runs/rel_2.rst, runs/signoff_rel_2_base.txt,
+runs/signoff_rel_2_narrow.txt).
 
 Changes since release 1.0:
 
@@ -195,8 +202,8 @@ kept pins on the routed blocks, and the timing models against the layouts) and
 the whole sign-off of each level with `--record`, and fails at the end if any
 part failed. The parts run side by side at pinned thread counts (base flow 8,
 narrow flow 6, each sign-off 7), each with its log in `build/status`. On this
-machine the flows and own checks took 2 h 24 min and the whole command about
-2 h 56 min (run rel-1). With the record committed, `make signoff
+machine, with nothing else running, the whole command took 2 h 50 min with the
+release bars (run rel-2). With the record committed, `make signoff
 SIGNOFF_FLAGS=--release` is the release run.
 
 ## Layout of the repository
