@@ -45,14 +45,14 @@ package dmc_reference_model;
   localparam int SLOTS              = 8;
   localparam int CHANNEL_OFFSET     = 6;
   localparam int MAINTENANCE_CYCLES = 384;
-  localparam int REFRESH_CYCLE      = 72;
-  localparam int UPDATE_FIRST       = 73;
+  localparam int REFRESH_CYCLE      = 84;
+  localparam int UPDATE_FIRST       = 85;
   localparam int UPDATE_LAST        = 377;
   localparam int UPDATE_HOLD_CYCLE  = 374;
   localparam int CODE_WORD_ROW      = 57344;
   localparam int SWEEP_CYCLES       = 64;
   localparam int FIRST_FRAME_DELAY  = 11;
-  localparam int CAS_OFF_CYCLE      = 71;
+  localparam int CAS_OFF_CYCLE      = 83;
   localparam int CAS_SYNC_CYCLE     = 90;
   localparam int CAS_SYNC_LEAD      = FRAME_CYCLES - CAS_SYNC_CYCLE;
 
@@ -88,7 +88,7 @@ package dmc_reference_model;
   localparam logic [31:0] REFRESH_RESET     = 32'd30;
   localparam int          RDLAT_RESET       = 24;
   localparam int          WRLAT_RESET       = 9;
-  localparam int          RESPONSE_BASE     = 70;
+  localparam int          RESPONSE_BASE     = 55;
 
   // Response status
   localparam logic [1:0] STATUS_OK            = 2'd0;
@@ -100,24 +100,18 @@ package dmc_reference_model;
   // Command tables
   // ===========================================================================
 
+  // Activations a(j) = 6j in both frame types, each ACT-1 two cycles earlier
   function automatic int activation(int index);
-    int table_cycles [16] = '{0, 5, 10, 15, 20, 25, 30, 35, 40, 45, 50, 55, 60, 65, 71, 77};
-    return table_cycles[index];
+    return 6 * index;
   endfunction
 
-  // ACT-1 of a(13), a(14) and a(15) moves to 63, 69 and 75 to clear the RDs
   function automatic int activation_first(int index);
-    case (index)
-      13:      return 63;
-      14:      return 69;
-      15:      return 75;
-      default: return activation(index) - 1;
-    endcase
+    return 6 * index - 2;
   endfunction
 
-  // Code-word PRE of a read hit; slots 6 and 7 fall into the next frame
+  // Code-word PRE of a read hit; slots 5 to 7 fall into the next frame
   function automatic int precharge_cycle(int slot);
-    int table_cycles [8] = '{67, 73, 79, 81, 83, 87, 97, 109};
+    int table_cycles [8] = '{50, 62, 68, 74, 86, 98, 110, 122};
     return table_cycles[slot];
   endfunction
 
@@ -127,20 +121,20 @@ package dmc_reference_model;
       POS_CW_ACT2:     return activation(2 * slot);
       POS_DATA_ACT1:   return activation_first(2 * slot + 1);
       POS_DATA_ACT2:   return activation(2 * slot + 1);
-      POS_CW_COLUMN:   return 64 + 4 * slot;
+      POS_CW_COLUMN:   return 49 + 8 * slot;
       POS_CW_PRE:      return precharge_cycle(slot);
-      default:         return 66 + 4 * slot;
+      default:         return 51 + 8 * slot;
     endcase
   endfunction
 
   function automatic int write_position(int slot, position_t position);
     case (position)
-      POS_DATA_ACT1:   return 12 * slot - 1;
+      POS_DATA_ACT1:   return 12 * slot - 2;
       POS_DATA_ACT2:   return 12 * slot;
-      POS_CW_ACT1:     return 12 * slot + 5;
+      POS_CW_ACT1:     return 12 * slot + 4;
       POS_CW_ACT2:     return 12 * slot + 6;
-      POS_DATA_COLUMN: return 12 * slot + 19;
-      default:         return 12 * slot + 25;
+      POS_DATA_COLUMN: return 12 * slot + 35;
+      default:         return 12 * slot + 29;
     endcase
   endfunction
 
@@ -149,20 +143,20 @@ package dmc_reference_model;
   endfunction
 
   function automatic int take_cycle(bit write, int slot);
-    return write ? 12 * slot - 4 : activation(2 * slot) - 4;
+    return 12 * slot - 4;
   endfunction
 
   function automatic int lookup_cycle(bit write, int slot);
-    return write ? 12 * slot + 1 : 61 + 4 * slot;
+    return write ? 12 * slot + 1 : 37 + 8 * slot;
   endfunction
 
   function automatic int response_cycle(int slot, int rdlat);
-    return RESPONSE_BASE + 4 * slot + rdlat;
+    return RESPONSE_BASE + 8 * slot + rdlat;
   endfunction
 
   // Last table cycle of a bundle, after which it must be complete
   function automatic int bundle_end(bit write, int slot);
-    return write ? 12 * slot + 25 : precharge_cycle(slot);
+    return write ? 12 * slot + 35 : (precharge_cycle(slot) > 51 + 8 * slot ? precharge_cycle(slot) : 51 + 8 * slot);
   endfunction
 
   // ===========================================================================

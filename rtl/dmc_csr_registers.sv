@@ -54,7 +54,7 @@ module dmc_csr_registers (
   localparam logic [5:0]  RDLAT_RESET        = 6'd24;
   localparam logic [5:0]  WRLAT_RESET        = 6'd9;
   localparam logic [4:0]  REFRESH_RESET      = 5'd30;
-  localparam logic [7:0]  READ_LATENCY_BASE  = 8'd70;
+  localparam logic [7:0]  READ_LATENCY_BASE  = 8'd55;
 
   logic             write;
   logic             write_slot_table;

@@ -40,7 +40,7 @@ module dmc_metadata_cache (
   // Lookup request
   // ===========================================================================
 
-  // A read bundle looks up in frame cycle 61 + 4s, a write bundle in 12s + 1.
+  // A read bundle looks up in frame cycle 37 + 8s, a write bundle in 12s + 1.
   // The request is registered in the cycle before.
   logic        request_now;
   logic [2:0]  request_slot;
@@ -50,7 +50,7 @@ module dmc_metadata_cache (
     request_slot = 3'd0;
     for (int s = 0; s < 8; s++) begin
       if (bundle_valid[s] && !(&bundle_addr[23 * s + 20 +: 3])) begin
-        if ((frame_cycle == 7'(60 + 4 * s) && !bundle_write[s])
+        if ((frame_cycle == 7'(36 + 8 * s) && !bundle_write[s])
             || (frame_cycle == 7'(12 * s) && bundle_write[s])) begin
           request_now  = tick;
           request_slot = 3'(s);

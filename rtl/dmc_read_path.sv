@@ -19,7 +19,7 @@ module dmc_read_path #(
   input  logic [8*23-1:0]  bundle_addr,
   input  logic [8*4-1:0]   bundle_tag,
 
-  // Lookup result in frame cycle 63 + 4s
+  // Lookup result in frame cycle 39 + 8s
   input  logic             lookup_miss,
   input  logic [31:0]      hit_bytes,
 
@@ -57,7 +57,7 @@ module dmc_read_path #(
   // Bundle records, one per slot
   // ===========================================================================
 
-  // Entry s is written in frame cycle 63 + 4s of every frame, and keeps the
+  // Entry s is written in frame cycle 39 + 8s of every frame, and keeps the
   // bundle for its DFI reads and response after the descriptor is reused.
   logic [7:0]  record_valid;
   logic [7:0]  record_write;
@@ -74,7 +74,7 @@ module dmc_read_path #(
     record_now  = 1'b0;
     record_slot = 3'd0;
     for (int s = 0; s < 8; s++) begin
-      if (frame_cycle == 7'(63 + 4 * s)) begin
+      if (frame_cycle == 7'(39 + 8 * s)) begin
         record_now  = tick;
         record_slot = 3'(s);
       end
@@ -106,14 +106,14 @@ module dmc_read_path #(
   // Return schedule
   // ===========================================================================
 
-  // return_cycle is the frame cycle minus RDLAT minus 64, so the code-word
-  // beats of slot s arrive at 4s and 4s + 1 and the data beats at 4s + 2
-  // and 4s + 3.
+  // return_cycle is the frame cycle minus RDLAT minus 49, so the code-word
+  // beats of slot s arrive at 8s and 8s + 1 and the data beats at 8s + 2
+  // and 8s + 3; return cycles 8s + 4 to 8s + 7 carry no beat.
   logic [7:0] lag;
   logic [6:0] return_cycle;
   logic [6:0] enable_cycle;
 
-  assign lag          = 8'(frame_cycle) + 8'd128 - 8'(active_rdlat);
+  assign lag          = 8'(frame_cycle) + 8'd143 - 8'(active_rdlat);
   assign return_cycle = (lag >= 8'd192) ? 7'(lag - 8'd192) :
                         (lag >= 8'd96)  ? 7'(lag - 8'd96)  : 7'(lag);
   assign enable_cycle = (return_cycle >= 7'd91) ? return_cycle - 7'd91 : return_cycle + 7'd5;
@@ -122,9 +122,9 @@ module dmc_read_path #(
   logic [2:0] expect_slot;
   logic [1:0] expect_phase;
 
-  assign expect_slot  = enable_cycle[4:2];
+  assign expect_slot  = enable_cycle[5:3];
   assign expect_phase = enable_cycle[1:0];
-  assign expect_beat  = enable_cycle < 7'd32
+  assign expect_beat  = enable_cycle < 7'd64 && !enable_cycle[2]
                         && record_valid[expect_slot] && !record_write[expect_slot]
                         && !record_error[expect_slot]
                         && (expect_phase[1] || record_miss[expect_slot]);
@@ -338,7 +338,7 @@ module dmc_read_path #(
   assign burst_status        = burst_uncorrectable ? STATUS_UNCORRECTABLE :
                                burst_corrected     ? STATUS_CORRECTED     : STATUS_OK;
 
-  // Response beats of slot s are loaded at return cycles 4s + 4 and 4s + 5
+  // Response beats of slot s are loaded at return cycles 8s + 4 and 8s + 5
   logic       response_now;
   logic       response_second;
   logic [2:0] response_slot;
@@ -349,7 +349,7 @@ module dmc_read_path #(
     response_slot   = 3'd0;
     for (int s = 0; s < 8; s++) begin
       for (int b = 0; b < 2; b++) begin
-        if (return_cycle == 7'(4 * s + 4 + b) && record_valid[s] && !(b == 1 && record_write[s])) begin
+        if (return_cycle == 7'(8 * s + 4 + b) && record_valid[s] && !(b == 1 && record_write[s])) begin
           response_now    = tick;
           response_second = 1'(b);
           response_slot   = 3'(s);

@@ -47,7 +47,7 @@ module dmc_scheduler #(
   output logic [8*4-1:0]   bundle_tag,
   output logic [8*3-1:0]   bundle_burst,
 
-  // Hit decision of the read lookup, registered in frame cycle 63 + 4s
+  // Hit decision of the read lookup, registered in frame cycle 39 + 8s
   input  logic             lookup_miss,
 
   // DFI command and control
@@ -98,9 +98,9 @@ module dmc_scheduler #(
 
   localparam logic [6:0] COMMIT_CYCLE    = 7'd90;
   localparam logic [6:0] CHOICE_CYCLE    = 7'd92;
-  localparam logic [6:0] REF_CYCLE       = 7'd72;
+  localparam logic [6:0] REF_CYCLE       = 7'd84;
   localparam logic [6:0] WCK_SYNC_CYCLE  = 7'd90;
-  localparam logic [6:0] WCK_STOP_CYCLE  = 7'd71;
+  localparam logic [6:0] WCK_STOP_CYCLE  = 7'd83;
 
   localparam logic [23:0] SLOT_TABLE_RESET = 24'hFAC688;
   localparam logic [5:0]  RDLAT_RESET      = 6'd24;
@@ -111,64 +111,57 @@ module dmc_scheduler #(
   // Command tables
   // ===========================================================================
 
-  // Activation cycles a(j) of a read frame
-  function automatic int read_activation(int j);
-    return (j < 14) ? 5 * j : (j == 14 ? 71 : 77);
-  endfunction
-
-  function automatic int read_activation_first(int j);
-    case (j)
-      13:      return 63;
-      14:      return 69;
-      15:      return 75;
-      default: return read_activation(j) - 1;
-    endcase
-  endfunction
+  // Every ACT-2 of both tables lies on the 6-cycle grid, in slot order, and
+  // each ACT-1 comes two cycles before its ACT-2. Slot s activates at 12s and
+  // 12s + 6: a read bundle its code-word bank first, a write bundle its data
+  // bank first.
 
   // Code-word bank precharge of a read hit, by slot
   function automatic int read_precharge(int s);
     case (s)
-      0:       return 67;
-      1:       return 73;
-      2:       return 79;
-      3:       return 81;
-      4:       return 83;
-      5:       return 87;
-      6:       return 97;
-      default: return 109;
+      0:       return 50;
+      1:       return 62;
+      2:       return 68;
+      3:       return 74;
+      4:       return 86;
+      5:       return 98;
+      6:       return 110;
+      default: return 122;
     endcase
   endfunction
 
-  // Read frame entries {command, slot} by frame cycle. Cycle 95 holds the
-  // next frame's first ACT-1, and cycles 1 and 13 the previous frame's
-  // precharges of slots 6 and 7.
+  // Read frame entries {command, slot} by frame cycle. Cycle 94 holds the
+  // next frame's first ACT-1, and cycles 1, 2, 3, 9, 11, 14 and 26 the
+  // previous frame's columns of slots 6 and 7 and precharges of slots 5 to 7.
   function automatic logic [96*7-1:0] read_table();
     logic [96*7-1:0] table_bits;
     table_bits = '0;
     for (int s = 0; s < 8; s++) begin
-      table_bits[7 * ((read_activation_first(2 * s) + 96) % 96) +: 7] = {CMD_ACT1_CODE, 3'(s)};
-      table_bits[7 * read_activation(2 * s) +: 7]                    = {CMD_ACT2_CODE, 3'(s)};
-      table_bits[7 * read_activation_first(2 * s + 1) +: 7]          = {CMD_ACT1_DATA, 3'(s)};
-      table_bits[7 * read_activation(2 * s + 1) +: 7]                = {CMD_ACT2_DATA, 3'(s)};
-      table_bits[7 * (64 + 4 * s) +: 7]                              = {CMD_RD_CODE, 3'(s)};
-      table_bits[7 * (66 + 4 * s) +: 7]                              = {CMD_RD_DATA, 3'(s)};
-      table_bits[7 * (read_precharge(s) % 96) +: 7]                  = {CMD_PRE_CODE, 3'(s)};
+      table_bits[7 * ((12 * s + 94) % 96) +: 7] = {CMD_ACT1_CODE, 3'(s)};
+      table_bits[7 * (12 * s) +: 7]             = {CMD_ACT2_CODE, 3'(s)};
+      table_bits[7 * (12 * s + 4) +: 7]         = {CMD_ACT1_DATA, 3'(s)};
+      table_bits[7 * (12 * s + 6) +: 7]         = {CMD_ACT2_DATA, 3'(s)};
+      table_bits[7 * ((49 + 8 * s) % 96) +: 7]  = {CMD_RD_CODE, 3'(s)};
+      table_bits[7 * ((51 + 8 * s) % 96) +: 7]  = {CMD_RD_DATA, 3'(s)};
+      table_bits[7 * (read_precharge(s) % 96) +: 7] = {CMD_PRE_CODE, 3'(s)};
     end
     return table_bits;
   endfunction
 
-  // Write frame entries. Cycles 1, 7 and 13 hold the previous frame's last
-  // columns and cycle 95 the next frame's first ACT-1.
+  // Write frame entries. Cycles 5, 11, 17 and 23 hold the previous frame's
+  // columns of slots 6 and 7, and cycle 94 the next frame's first ACT-1. The
+  // MWR comes before the WR, so that the check bytes are read out before the
+  // slot four places on encodes into the same store entry.
   function automatic logic [96*7-1:0] write_table();
     logic [96*7-1:0] table_bits;
     table_bits = '0;
     for (int s = 0; s < 8; s++) begin
-      table_bits[7 * ((12 * s + 95) % 96) +: 7] = {CMD_ACT1_DATA, 3'(s)};
+      table_bits[7 * ((12 * s + 94) % 96) +: 7] = {CMD_ACT1_DATA, 3'(s)};
       table_bits[7 * (12 * s) +: 7]             = {CMD_ACT2_DATA, 3'(s)};
-      table_bits[7 * (12 * s + 5) +: 7]         = {CMD_ACT1_CODE, 3'(s)};
+      table_bits[7 * (12 * s + 4) +: 7]         = {CMD_ACT1_CODE, 3'(s)};
       table_bits[7 * (12 * s + 6) +: 7]         = {CMD_ACT2_CODE, 3'(s)};
-      table_bits[7 * ((12 * s + 19) % 96) +: 7] = {CMD_WR, 3'(s)};
-      table_bits[7 * ((12 * s + 25) % 96) +: 7] = {CMD_MWR, 3'(s)};
+      table_bits[7 * ((12 * s + 29) % 96) +: 7] = {CMD_MWR, 3'(s)};
+      table_bits[7 * ((12 * s + 35) % 96) +: 7] = {CMD_WR, 3'(s)};
     end
     return table_bits;
   endfunction
@@ -236,11 +229,12 @@ module dmc_scheduler #(
   assign in_first_maintenance = type_current == FRAME_MAINTENANCE && maintenance_index == 2'd0;
   assign in_last_maintenance  = type_current == FRAME_MAINTENANCE && maintenance_index == 2'd3;
 
-  // A new interval is taken in the same absolute cycle by both channels
+  // A new interval is taken in every frame, in the same absolute cycle by
+  // both channels, so that a lower value applies from the next choice on
+  // and the next maintenance period does not wait for the old interval.
   logic interval_latch;
 
-  assign interval_latch = tick && type_current == FRAME_MAINTENANCE && maintenance_index == 2'd0
-                          && frame_cycle == LATCH_CYCLE;
+  assign interval_latch = tick && frame_cycle == LATCH_CYCLE;
 
   // Maintenance is chosen ahead of the idle frame for a pending commit, so
   // that both channels, whose queues differ, start it in the same frame and
@@ -346,8 +340,9 @@ module dmc_scheduler #(
   logic [2:0] take_requestor;
   logic       take_found;
 
-  // Read frame slot s takes in cycle a(2s) - 4, write frame slot s in 12s - 4.
-  // Idle and maintenance frames clear the descriptors at the write times.
+  // Slot s takes in cycle 12s - 4 of every frame type; slot 0 takes in the
+  // choice cycle of the frame before. Idle and maintenance frames clear the
+  // descriptors.
   always_comb begin
     take_found = 1'b0;
     take_slot  = 3'd0;
@@ -355,13 +350,6 @@ module dmc_scheduler #(
     if (frame_cycle == CHOICE_CYCLE) begin
       take_found = 1'b1;
       take_type  = type_choice;
-    end else if (type_current == FRAME_READ) begin
-      for (int s = 1; s < 8; s++) begin
-        if (frame_cycle == 7'(read_activation(2 * s) - 4)) begin
-          take_found = 1'b1;
-          take_slot  = 3'(s);
-        end
-      end
     end else begin
       for (int s = 1; s < 8; s++) begin
         if (frame_cycle == 7'(12 * s - 4)) begin
@@ -421,8 +409,8 @@ module dmc_scheduler #(
   // ===========================================================================
 
   // The table entries are looked up a cycle early. The descriptor is read
-  // only in the cycle before the command, because slot 7's code-word ACT-1
-  // in a read frame (69) comes two cycles after its take (67).
+  // only in the cycle before the command, because each slot's first ACT-1
+  // (12s - 2) comes two cycles after its take (12s - 4).
   logic [6:0]  plan_cycle;
   logic [6:0]  lookup_cycle;
   logic [6:0]  read_plan;
@@ -452,12 +440,14 @@ module dmc_scheduler #(
 
   // Frame that owns the planned command, seen from the planning cycle
   always_comb begin
-    if (plan_cycle == 7'd95 || plan_cycle == 7'd0)
-      owner_type = type_next;
-    else if (plan_cycle == 7'd1 || plan_cycle == 7'd7 || plan_cycle == 7'd13)
-      owner_type = type_previous;
-    else
-      owner_type = type_current;
+    case (plan_cycle)
+      7'd94, 7'd0:
+        owner_type = type_next;
+      7'd1, 7'd2, 7'd3, 7'd5, 7'd9, 7'd11, 7'd14, 7'd17, 7'd23, 7'd26:
+        owner_type = type_previous;
+      default:
+        owner_type = type_current;
+    endcase
   end
 
   always_comb begin
@@ -515,8 +505,8 @@ module dmc_scheduler #(
   assign bank_pins = {plan_bank[3], plan_bank[0], plan_bank[2], plan_bank[1]};
 
   // A read hit closes its code-word bank by PRE in place of the code-word RD.
-  // lookup_miss is the compare of slot s, registered in cycle 63 + 4s, which
-  // is the planning cycle of that slot's code-word RD.
+  // lookup_miss is the compare of slot s, registered in cycle 39 + 8s, and
+  // code_hit holds it for the code-word RD (49 + 8s) and the PRE.
   logic [7:0] code_hit;
 
   always_ff @(posedge clk) begin
@@ -524,7 +514,7 @@ module dmc_scheduler #(
       code_hit <= 8'd0;
     end else begin
       for (int s = 0; s < 8; s++) begin
-        if (tick && frame_cycle == 7'(63 + 4 * s))
+        if (tick && frame_cycle == 7'(39 + 8 * s))
           code_hit[s] <= !lookup_miss;
       end
     end
@@ -533,7 +523,7 @@ module dmc_scheduler #(
   logic skip_code_read;
   logic skip_precharge;
 
-  assign skip_code_read = plan_command == CMD_RD_CODE && !lookup_miss;
+  assign skip_code_read = plan_command == CMD_RD_CODE && code_hit[plan_slot];
   assign skip_precharge = plan_command == CMD_PRE_CODE && !code_hit[plan_slot];
   assign plan_ready     = plan_command != CMD_NONE && bundle_valid[plan_slot] && !address_error
                           && !skip_code_read && !skip_precharge;

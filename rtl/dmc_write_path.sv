@@ -45,14 +45,14 @@ module dmc_write_path (
   // Read port schedule
   // ===========================================================================
 
-  // The encoder reads are normally at 12s + 8 and 12s + 9. With wrlat 2 to 4
-  // or 14 to 16 another slot's WR data reads fall on those cycles, so the
+  // The encoder reads are normally at 12s + 8 and 12s + 9. With wrlat 10 to
+  // 12 or 22 to 24 another slot's WR data reads fall on those cycles, so the
   // encoder reads move to 12s + 11 and 12s + 12.
   logic       late_encode;
   logic [6:0] write_cycle;
 
-  assign late_encode = active_wrlat == 6'd2  || active_wrlat == 6'd3  || active_wrlat == 6'd4 ||
-                       active_wrlat == 6'd14 || active_wrlat == 6'd15 || active_wrlat == 6'd16;
+  assign late_encode = active_wrlat == 6'd10 || active_wrlat == 6'd11 || active_wrlat == 6'd12 ||
+                       active_wrlat == 6'd22 || active_wrlat == 6'd23 || active_wrlat == 6'd24;
   assign write_cycle = (frame_cycle >= 7'(active_wrlat)) ? frame_cycle - 7'(active_wrlat)
                                                          : frame_cycle + 7'd96 - 7'(active_wrlat);
 
@@ -80,12 +80,12 @@ module dmc_write_path (
           read_next_beat   = 1'(b);
           read_next_slot   = 3'(s);
         end
-        if (write_cycle == 7'((12 * s + 16 + b) % 96) && bundle_active[s]) begin
+        if (write_cycle == 7'((12 * s + 32 + b) % 96) && bundle_active[s]) begin
           read_next      = 1'b1;
           read_next_beat = 1'(b);
           read_next_slot = 3'(s);
         end
-        if (write_cycle == 7'((12 * s + 24 + b) % 96) && bundle_active[s]) begin
+        if (write_cycle == 7'((12 * s + 28 + b) % 96) && bundle_active[s]) begin
           mwr_next      = 1'b1;
           mwr_next_beat = 1'(b);
           mwr_next_slot = 3'(s);

@@ -10,7 +10,8 @@ A read bundle's code-word bank closes either by its RD (miss) or by its PRE
 Usage: schedule_check.py [TABLE.json] [--margins] [--no-slot-rule] [--derated]
 
 --no-slot-rule drops the slot table rule of section 3.9 (requestors of
-adjacent slots differ in parity), with which the read window breaks tCCD_L.
+adjacent slots differ in parity). The tables of section 3.3 meet tCCD_L
+without it; the table of release 1.0.1 did not.
 --derated checks the tables with the core timings of the device above 85 C.
 
 With no argument the tables of the specification (section 3.3) are checked.
@@ -62,31 +63,30 @@ def derive():
 derive()
 
 # Commands of the maintenance period (section 3.10 and 3.6): CAS-WS_OFF in
-# cycle 71 and REF in cycle 72 of its first frame
-MAINTENANCE_COMMANDS = {71: "CAS-WS_OFF", 72: "REF"}
+# cycle 83 and REF in cycle 84 of its first frame
+REFRESH_CYCLE = 84
+MAINTENANCE_COMMANDS = {REFRESH_CYCLE - 1: "CAS-WS_OFF", REFRESH_CYCLE: "REF"}
 
 
 def spec_tables():
-    read_act = [0, 5, 10, 15, 20, 25, 30, 35, 40, 45, 50, 55, 60, 65, 71, 77]
-    read_act1 = {13: 63, 14: 69, 15: 75}
-    read_pre = [67, 73, 79, 81, 83, 87, 97, 109]
+    # Release 1.1 tables (section 3.3): every ACT-2 on the 6-cycle grid, in
+    # slot order, each ACT-1 two cycles before its ACT-2. A read bundle opens
+    # its code-word bank first; a write bundle its data bank first.
+    read_pre = [50, 62, 68, 74, 86, 98, 110, 122]
     read = {}
     write = {}
     for slot in range(8):
-        first = 2 * slot
-        second = first + 1
         read[slot] = {
-            "act1": [read_act1.get(first, read_act[first] - 1),
-                     read_act1.get(second, read_act[second] - 1)],
-            "act2": [read_act[first], read_act[second]],
-            "col": [64 + 4 * slot, 66 + 4 * slot],
+            "act1": [12 * slot - 2, 12 * slot + 4],
+            "act2": [12 * slot, 12 * slot + 6],
+            "col": [49 + 8 * slot, 51 + 8 * slot],
             "pre": read_pre[slot],
             "banks": ["code", "data"],
         }
         write[slot] = {
-            "act1": [12 * slot - 1, 12 * slot + 5],
+            "act1": [12 * slot - 2, 12 * slot + 4],
             "act2": [12 * slot, 12 * slot + 6],
-            "col": [12 * slot + 19, 12 * slot + 25],
+            "col": [12 * slot + 35, 12 * slot + 29],
             "banks": ["data", "code"],
         }
     return {"R": read, "W": write}
@@ -223,7 +223,7 @@ def check(tables, parity_rule=True):
 
     # refresh in the maintenance period
     worst = max(bank_ready(kind, tables[kind][slot]) for kind in "RW" for slot in range(8))
-    refresh_cycle = 72
+    refresh_cycle = REFRESH_CYCLE
     # a maintenance period's commands share the bus with the last frame's
     # commands that fall into its first cycles
     for kind in "RW":

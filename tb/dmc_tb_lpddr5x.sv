@@ -473,7 +473,7 @@ module dmc_tb_lpddr5x #(
     response_t    response;
 
     cache_lookup(CHANNEL, set_index, line, 1'b0, lookup, hit,
-                 bundle.frame + 66 + 4 * bundle.slot + rdlat, bundle.frame + 69 + 4 * bundle.slot + rdlat,
+                 bundle.frame + 51 + 8 * bundle.slot + rdlat, bundle.frame + 54 + 8 * bundle.slot + rdlat,
                  expected, parity);
     check_parity(lookup, parity);
     if (trace) $display("BENCH TRACE cycle %0d: channel %0d read of %06h set %0d line %0h %s, model %0d",
@@ -772,7 +772,7 @@ module dmc_tb_lpddr5x #(
         end
         confirm_grid(CAS_OFF_CYCLE);
         if (!on_grid(CHANNEL, cycle - CAS_OFF_CYCLE))
-          fail(CHANNEL, -1, "CAS at an unexpected cycle: CAS-WS_OFF is not at cycle 71 of a frame");
+          fail(CHANNEL, -1, $sformatf("CAS at an unexpected cycle: CAS-WS_OFF is not at cycle %0d of a frame", CAS_OFF_CYCLE));
         if (wck_expected() != 3'b111)
           fail(CHANNEL, -1, "CAS-WS_OFF while WCK not at full rate");
         if (cycle <= last_read_column + DEVICE_RL + BURST_END || cycle <= last_write_column + DEVICE_WL + BURST_END)
@@ -788,7 +788,7 @@ module dmc_tb_lpddr5x #(
         end
         confirm_grid(REFRESH_CYCLE);
         if (!on_grid(CHANNEL, cycle - REFRESH_CYCLE))
-          fail(CHANNEL, -1, "REF is not at cycle 72 of a frame");
+          fail(CHANNEL, -1, $sformatf("REF is not at cycle %0d of a frame", REFRESH_CYCLE));
         if (wck_off != cycle - 1)
           fail(CHANNEL, -1, "REF without a CAS-WS_OFF in the cycle before");
         check_refresh();
@@ -980,7 +980,7 @@ module dmc_tb_lpddr5x #(
     end
   endtask
 
-  // Refresh schedule, seen at cycle 73 of each frame
+  // Refresh schedule, seen in the cycle after REFRESH_CYCLE of each frame
   task automatic frame_started(longint frame);
     longint key = frame_key(CHANNEL, frame);
     if (frame < maintenance_end) return;
