@@ -442,7 +442,7 @@ Requestor latency
 
 Every bundle returns its response a fixed number of cycles after it starts, hit or
 miss in the metadata cache. The first response beat of slot s comes
-70 + RDLAT − 8s cycles after the bundle starts, where RDLAT is ``TIMING.rdlat``
+55 + RDLAT − 4s cycles after the bundle starts, where RDLAT is ``TIMING.rdlat``
 (24 after reset, 12 to 40). A read returns a second beat in the next cycle, and a
 write responds with one beat at the same time. The bound of each slot is given in
 the following table, with the requestor that the reset value of ``SLOT_TABLE``
@@ -460,52 +460,52 @@ places in it.
      - ns at RDLAT 40
    * - 0
      - 0
-     - 94
-     - 110.5
-     - 110
-     - 129.4
+     - 79
+     - 92.9
+     - 95
+     - 111.7
    * - 1
      - 1
-     - 86
-     - 101.1
-     - 102
-     - 120.0
+     - 75
+     - 88.2
+     - 91
+     - 107.0
    * - 2
      - 2
-     - 78
-     - 91.7
-     - 94
-     - 110.5
+     - 71
+     - 83.5
+     - 87
+     - 102.3
    * - 3
      - 3
-     - 70
-     - 82.3
-     - 86
-     - 101.1
+     - 67
+     - 78.8
+     - 83
+     - 97.6
    * - 4
      - 4
-     - 62
-     - 72.9
-     - 78
-     - 91.7
+     - 63
+     - 74.1
+     - 79
+     - 92.9
    * - 5
      - 5
-     - 54
-     - 63.5
-     - 70
-     - 82.3
+     - 59
+     - 69.4
+     - 75
+     - 88.2
    * - 6
      - 6
-     - 46
-     - 54.1
-     - 62
-     - 72.9
+     - 55
+     - 64.7
+     - 71
+     - 83.5
    * - 7
      - 7
-     - 38
-     - 44.7
-     - 54
-     - 63.5
+     - 51
+     - 60.0
+     - 67
+     - 78.8
 
 ``SLOT_TABLE`` can move a requestor to another slot, and the bound is then that of
 the new slot. The wait before the bundle starts is bounded separately, by the frame
@@ -732,8 +732,12 @@ views' README says so for the Liberty models. The device timing and the CA
 truth table that the command schedule assumes must be checked against the
 device's data sheet before a device is chosen (Design Review Record, DR-20).
 
-The command tables meet the device's timing at or below 85 C only. Above it the
-derated core timings break three table rules by one cycle each, which no
-register setting repairs, so the top level must hold the device at or below
-85 C while this block drives it (Betanzos-DMC Memory Controller Specification,
+The command tables meet the device's timing at every temperature, the derated
+core timings above 85 C included. Above 85 C the device also needs refresh twice
+as often, and the block cannot see the device's temperature, since it issues no
+mode register read. Software must set ``REFRESH.interval`` to 13 or less (10 or
+less if PHY updates can hold the frames) before the device can pass 85 C, from a
+temperature that the top level takes from the PHY, a sensor beside the device or
+a thermal model, and the sustained rate then falls from 4,706 to 4,078 (or
+3,810) bytes per thousand cycles (Betanzos-DMC Memory Controller Specification,
 section 3.6, and Design Review Record, DR-21).

@@ -299,7 +299,7 @@ cycle of ``clk`` per event.
      - out
      - 2
      - bit k: a lookup on channel k found a tag with bad parity, in frame cycle
-       L + 3, where L is the lookup cycle (61 + 4s or 12s + 1)
+       L + 3, where L is the lookup cycle (37 + 8s or 12s + 1)
 
 Operation
 =========
@@ -341,11 +341,10 @@ Each channel runs frames of 96 cycles, each a read, write, idle or maintenance
 frame. Bundle s of a frame (slot s, 0 to 7) serves the requestor given by
 ``SLOT_TABLE`` for slot s. The type of each frame is chosen in its frame cycle −4
 by the rule of the specification (section 3.5), from the heads of the channel's
-queues in that cycle. A read frame's bundle s takes the head of its requestor's
-read queue in frame cycle a(2s) − 4, and a write frame's bundle s the head of the
-write queue in frame cycle 12s − 4; an empty queue leaves the bundle idle. After
-every ``REFRESH.interval`` frames that are not maintenance frames, four
-maintenance frames follow.
+queues in that cycle. Bundle s takes the head of its requestor's read queue (read
+frame) or write queue (write frame) in frame cycle 12s − 4; an empty queue leaves
+the bundle idle. After every ``REFRESH.interval`` frames that are not maintenance
+frames, four maintenance frames follow.
 
 A bundle's DFI commands are those of the command tables of the specification
 (section 3.3), with bank r or r+8 (r the requestor), row and column from the
@@ -356,12 +355,12 @@ specification (section 3.7).
 Responses
 ---------
 
-Every bundle with a request responds in frame cycle 70 + 4s + RDLAT of its frame
+Every bundle with a request responds in frame cycle 55 + 8s + RDLAT of its frame
 on the requestor's port. A read responds with two consecutive beats, bytes 0 to
 15 first, both with ``rqN_rsp_write`` 0 and the same tag and status. A write
 responds with one beat, with ``rqN_rsp_write`` 1 and ``rqN_rsp_data`` 0. There is
 no response ready: a requestor takes every beat. The fixed time is the same for a
-hit and a miss, so a read of slot s returns 70 + RDLAT − 8s cycles after its
+hit and a miss, so a read of slot s returns 55 + RDLAT − 4s cycles after its
 bundle starts.
 
 Read data is the data of the last write to the same address that the same port
@@ -410,13 +409,15 @@ Addresses not listed read 0 and ignore writes. Reset values are those after
      - ``REFRESH``
      - RW
      - 30
-     - [4:0] ``interval``, frames between maintenance periods (1 to 30)
+     - [4:0] ``interval``, frames between maintenance periods (1 to 30); 13 or
+       less while the device can be above 85 C, 10 or less if PHY updates can
+       hold the frames then
    * - 0x14
      - ``READ_LATENCY``
      - RO
-     - 94
+     - 79
      - [7:0] cycles from the start of a slot 0 bundle to its first response beat,
-       70 + ``rdlat`` of the active setting; slot s is 8s less
+       55 + ``rdlat`` of the active setting; slot s is 4s less
    * - 0x18
      - ``INJECT``
      - RW
@@ -460,8 +461,9 @@ range are held pending and committed by each channel as the specification
 (section 3.8) states; ``STATUS[3]`` is high until both channels have committed.
 A ``TIMING`` write with a field out of range is ignored. Reads of ``SLOT_TABLE``
 and ``TIMING`` return the last accepted value, and ``READ_LATENCY`` the value
-that channel 0 has committed. ``REFRESH`` takes effect at the next
-maintenance period. When a counter and a clearing write meet in one cycle, the
+that channel 0 has committed. ``REFRESH`` is not held pending: both channels take
+it in the same cycle of every frame, and it applies from the next frame choice
+(specification, section 3.6). When a counter and a clearing write meet in one cycle, the
 write wins.
 
 Where requests meet

@@ -264,7 +264,8 @@ tRPpb later. Column commands are at least tCCD_S apart, and tCCD_L apart inside
 one bank group. A write follows a read column by at least
 RL + BL/n_max − WL + 3 = 18 cycles, and a read follows a write column by at least
 WL + BL/n_max + tWTR_L = 24 cycles in the same bank group and
-WL + BL/n_max + tWTR_S = 19 cycles in another.
+WL + BL/n_max + tWTR_S = 19 cycles in another. The command tables of section
+3.3 also meet the longer core timings of the device above 85 C (section 3.6).
 
 Frames and frame types
 ----------------------
@@ -290,9 +291,14 @@ chosen for each frame by the rule of section 3.5.
 Command tables
 --------------
 
+Both frame types place their activations on one grid. Activation a(j), for
+j = 0 to 15, is at frame cycle 6j, so consecutive ACT-2 commands are 6 cycles
+apart inside every frame and across every frame boundary, which meets tRRD at
+its derated value. Each ACT-1 comes two cycles before its ACT-2. Slot s
+activates in cycles 12s and 12s + 6.
+
 The commands of slot s in a read frame are given in the following table, in
-frame cycles. Activation a(j) for j = 0 to 15 is 0, 5, 10, 15, 20, 25, 30, 35,
-40, 45, 50, 55, 60, 65, 71 and 77.
+frame cycles.
 
 .. list-table::
    :header-rows: 1
@@ -302,29 +308,28 @@ frame cycles. Activation a(j) for j = 0 to 15 is 0, 5, 10, 15, 20, 25, 30, 35,
      - Cycle
      - Bank
    * - ACT-1, ACT-2
-     - a(2s) − 1, a(2s)
+     - 12s − 2, 12s
      - code-word bank
    * - ACT-1, ACT-2
-     - a(2s+1) − 1, a(2s+1)
+     - 12s + 4, 12s + 6
      - data bank
    * - RD (code word)
-     - 64 + 4s, on a cache miss
+     - 49 + 8s, on a cache miss
      - code-word bank
    * - PRE
      - P(s), on a cache hit
      - code-word bank
    * - RD (data)
-     - 66 + 4s
+     - 51 + 8s
      - data bank
 
-The ACT-1 commands of a(13) (slot 6, data), a(14) (slot 7, code word) and a(15)
-(slot 7, data) move to 63, 69 and 75, because read commands take 64, 70 and 76.
 The code word is read before the data, so the data beat is always the last DFI
-read beat of a bundle (DR-03). On a hit the code-word bank has been opened long
-before the hit is known (cycle 63 + 4s), and it is closed by a precharge instead
-of the code-word RD. P(s) for slots 0 to 7 is 67, 73, 79, 81, 83, 87, 97 and 109,
-the first free command cycles after the hit that also meet tRAS; those of slots 6
-and 7 fall into the next frame.
+read beat of a bundle (DR-03). On a hit the code-word bank is closed by a
+precharge instead of the code-word RD. The hit is known in cycle 39 + 8s
+(section 5.2). P(s) for slots 0 to 7 is 50, 62, 68, 74, 86, 98, 110 and 122,
+the first cycles after the code-word RD's own cycle that are free of other
+commands and meet tRAS at its derated value. The precharges of slots 5 to 7 and
+the read columns of slots 6 and 7 fall into the next frame.
 
 The commands of slot s in a write frame are given in the following table.
 
@@ -336,20 +341,36 @@ The commands of slot s in a write frame are given in the following table.
      - Cycle
      - Bank
    * - ACT-1, ACT-2
-     - 12s − 1, 12s
+     - 12s − 2, 12s
      - data bank
    * - ACT-1, ACT-2
-     - 12s + 5, 12s + 6
+     - 12s + 4, 12s + 6
+     - code-word bank
+   * - MWR
+     - 12s + 29
      - code-word bank
    * - WR
-     - 12s + 19
+     - 12s + 35
      - data bank
-   * - MWR
-     - 12s + 25
-     - code-word bank
+
+The MWR comes before the WR, so that the check bytes of slot s leave the
+check-byte store (section 4.2) before slot s + 4 encodes into the same entry, at
+every WRLAT up to 24. The columns of slots 6 and 7 fall into the next frame.
 
 An idle bundle issues none of its commands. A bundle with an address error
 (section 4.5) is idle on the DFI but still responds.
+
+Release 1.0.1 placed the read activations 5 cycles apart and a read column
+every 2 cycles from cycle 64. Those tables break tRRD, tRAS before a hit's
+precharge and the bank readiness of write slot 7 by one cycle each at the
+derated values (DR-21). With activations 6 cycles apart, the sixteen activations
+fill the frame. A read window with a column every 2 cycles would then have to
+start after tRCD of slot 7's data bank (cycle 107) and also end early enough for
+the banks of slot 0 to be ready for the next frame, which cannot both hold. The
+read columns are therefore spread to one bundle every 8 cycles, which keeps
+every read lookup on the port schedule of section 5.2. The write columns follow
+the last read column by the read-to-write turnaround, and the refresh follows
+the write recovery of slot 7 (section 3.6).
 
 Proof of the tables
 -------------------
@@ -365,54 +386,101 @@ turnaround; the write-to-read turnaround by tWTR_L wherever a group can be
 shared and tWTR_S elsewhere; for each slot, that both banks are ready before the
 slot's next activation and that tRC holds; and that the maintenance period's
 CAS-WS_OFF and REF (section 3.10) meet no late command of the frame before and
-come after its last data. ``make schedule`` runs it and prints ``SCHEDULE PASS``
-with the tightest margins of the column and bank rules; it also runs it on a
-table with one rule broken for each of tCCD_S, tCCD_L (the read window without
-the slot table rule), the read-to-write turnaround, tWTR_L, bank readiness and the
-CAS-WS_OFF cycle, and on a table whose masked write shares a cycle with another
-command, and each of those fails on its rule. tPPD (2 cycles) is checked
+come after its last data. ``make schedule`` runs it with the values of section
+3.1 and with the derated values of section 3.6, and both must print ``SCHEDULE
+PASS`` with the tightest margins of the column and bank rules. It also runs it on
+a table with one rule broken for each of tCCD_S, tCCD_L (two read columns of one
+requestor parity 2 cycles apart), the read-to-write turnaround, tWTR_L, bank
+readiness and the CAS-WS_OFF cycle, and on a table whose masked write shares a
+cycle with another command, and each of those fails on its rule. The tables of
+release 1.0.1 must pass the values of section 3.1 and fail the derated values
+on exactly tRRD, tRAS before a hit's precharge and bank readiness. tPPD (2 cycles) is checked
 between the precharges of hits. A bank takes at most one column a frame, so
 same-bank column rules such as tCCDMW (16 cycles) hold by 96 cycles and are not
-checked. tRRD and tFAW are counted from ACT-2, as the device model counts them;
-the ACT-1 commands of a read frame at 59 and 63 are 4 cycles apart (DR-20). The tightest margins follow.
+checked. tRRD and tFAW are counted from ACT-2, as the device model counts them; the
+ACT-1 commands are also 6 cycles apart. The tightest margins at both sets of
+values, and those of release 1.0.1 at the normal values, are given in the
+following table (runs/schedule_check.txt and runs/schedule_check_derated.txt).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 33 12 12 12
 
    * - Rule
      - Worst case
-     - Margin (cycles)
+     - Normal
+     - Derated
+     - Release 1.0.1
    * - Bank ready before the next activation (tWR + tRPpb)
-     - slot 7, write then read
-     - 0
+     - write frame then read frame, every slot
+     - 3
+     - 2
+     - 0 (slot 7)
+   * - Banks ready for REF (cycle 84)
+     - write slot 7, first maintenance frame
+     - 3
+     - 2
+     - 1
    * - Read to write turnaround (18 cycles)
-     - read frame then write frame, RD at 94, WR at 115
+     - read frame then write frame, RD at 107, MWR at 125
+     - 0
+     - 0
      - 3
    * - Write to read turnaround (tWTR_L, 24 cycles)
-     - write frame then read frame, MWR at 109, RD at 160
+     - write frame then read frame, WR at 119, RD at 145
+     - 2
+     - 2
      - 27
    * - tCCD_S
-     - every pair of columns in the read window
+     - the two read columns of a bundle
+     - 0
+     - 0
      - 0
    * - tCCD_L
-     - read window, columns 6 cycles apart in one group
+     - write frame then write frame, WR at 119, MWR at 125
+     - 2
+     - 2
      - 2
    * - tPPD
-     - read frame, hit precharges at 79, 81 and 83
+     - hit precharges at 62 and 68
+     - 4
+     - 4
      - 0
    * - tRRD
-     - read frame, every activation 5 cycles after the last
+     - every activation
+     - 1
+     - 0
      - 0
    * - tFAW
-     - read frame, a(0) to a(4)
+     - a(0) to a(4)
+     - 6
+     - 6
      - 2
    * - tRCD
      - read frame slot 7, data
      - 1
-   * - tRAS before the PRE of a hit
-     - read frame slot 5
+     - 0
      - 1
+   * - tRAS before the PRE of a hit
+     - read frame slot 3
+     - 2
+     - 0
+     - 1
+   * - tRC
+     - read frame then read frame, slot 0
+     - 38
+     - 35
+     - 25
+   * - tRFCab
+     - maintenance period
+     - 61
+     - 61
+     - 73
+
+The bank readiness of write slot 7 at normal timing, with no margin in release
+1.0.1 (DR-20), now has 3 cycles. The read-to-write turnaround and tCCD_S have no
+margin at either set of values, and tRRD, tRCD and tRAS before a hit's
+precharge have none at the derated values.
 
 Under these rules a single table for every mix of read and write bundles is
 still impossible: it needs 32 activations a frame at least tRRD apart, 155
@@ -420,8 +488,8 @@ cycles against 96, which the script prints as the check of DR-14; bank-group
 mode adds rules and relaxes none.
 
 Every bank pair is used by at most one bundle a frame, and a bundle's banks are
-ready at most 71 cycles into the next frame (write frame, slot 7), so every bank
-is free within one frame of its bundle.
+ready at most 82 cycles into the next frame (write frame, slot 7, at the derated
+values), so every bank is free within one frame of its bundle.
 
 Frame type choice
 -----------------
@@ -439,8 +507,9 @@ order:
 
 A request is waiting when it is at the head of its queue. A read frame takes, for
 each slot, the head of the read queue of the slot's requestor, and a write frame
-the head of its write queue. The request is taken in cycle a(2s) − 4 of a read
-frame or 12s − 4 of a write frame; a bundle whose queue is empty then is idle.
+the head of its write queue. The request is taken in cycle 12s − 4 of either
+frame type (slot 0 in cycle 92 of the frame before), and a bundle whose queue is
+empty then is idle.
 With reads and writes waiting, each requestor therefore gets a read and a write
 bundle every two frames on each channel, and a head waits at most one frame for
 a frame of its type, plus maintenance and commit frames.
@@ -450,72 +519,83 @@ Refresh and PHY update
 
 After every ``REFRESH.interval`` frames that are not maintenance frames (30 by
 default), the channel runs a maintenance period of four frames (384 cycles).
-In its cycle 72, when the last bank of the previous frame is ready, the
+In its cycle 84, when the last bank of the previous frame is ready, the
 scheduler issues an all-bank refresh (REF). The next activation is at cycle
-383 at the earliest (ACT-1 of the next frame), after tRFCab. The refresh interval
+382 at the earliest (ACT-1 of the next frame), after tRFCab. The refresh interval
 is 34 frames, 3,264 cycles or 3.84 us, below tREFI. Refresh takes 4 of every 34
 frames (11.8%) of each channel. The rate of REQ-08 is that of read and write
 frames, as the bench figure ``bytes_per_kcycle`` measures it; over whole refresh
 intervals the block moves 30/34 of it, 4,706 bytes per thousand cycles.
 
 PHY update requests are served in maintenance periods. The DFI carries no
-command from cycle 73 to cycle 377 of the period, and WCK is stopped then
-(section 3.10). The CAS-WS_FS in cycle 378 comes after the hold check. When ``dfiN_phyupd_req`` is high between
-cycle 73 and the hold check (cycle 374 of channel 0, 368 of channel 1),
-``dfiN_phyupd_ack`` is asserted in the next cycle and stays high until the
-request falls. A request that rises after the hold check waits for the next
-maintenance period, because nothing would hold the frames for it. If a request of either channel is still high in channel 0's
+command from cycle 85 to cycle 377 of the period, and WCK is stopped then
+(section 3.10). The CAS-WS_FS in cycle 378 comes after the hold check. When
+``dfiN_phyupd_req`` is high between cycle 85 and the hold check (cycle 374 of
+channel 0, 368 of channel 1), ``dfiN_phyupd_ack`` is asserted in the next cycle
+and stays high until the request falls. A request that rises after the hold
+check waits for the next maintenance period, because nothing would hold the
+frames for it. If a request of either channel is still high in channel 0's
 maintenance cycle 374 (channel 1's cycle 368), both channels hold their frame
 counters until the cycle after both requests are low, and the channel whose
 request was late sets its sticky status bit ``phyupd_late``. Holding both keeps
 channel 1 exactly 6 cycles behind channel 0. A PHY used with this block must give
 tphyupd_resp of at least 36 frames (3,456 cycles) and end each update within
 300 cycles. A hold of 300 cycles stretches one refresh interval to 3,564 cycles
-(4.19 us), which the device takes as one postponed refresh. The interval of 30
-frames assumes the device at or below 85 C.
+(4.19 us), which the device takes as one postponed refresh at or below 85 C.
 
 Above 85 C the device must be refreshed twice as often, and its tRCD, tRPpb,
 tRAS and tRRD each grow by 1.875 ns, which gives 17, 17, 38 and 6 cycles and a
 tREFI of 1,660 cycles. These derated values were entered without the device's
-data sheet at hand, as were the values of DR-20. ``make schedule`` checks the
-command tables with them (``schedule_check.py --derated``) and expects the
-result in the following table, so a change of the tables or of the values is
-seen. The record is runs/schedule_check_derated.txt.
+data sheet at hand, as were the values of DR-20. The command tables meet them
+(section 3.4), so one set of tables serves every temperature and only the
+refresh rate changes. While the device can be above 85 C, ``REFRESH.interval``
+must be 13 or less, and 10 or less when a PHY update can hold the frames, so
+that every refresh interval stays within 1,660 cycles. The sustained rate at
+each setting is given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 36 24
+   :widths: 22 30 22 26
 
-   * - Rule above 85 C
-     - Worst case
-     - Margin (cycles)
-   * - tRRD (6 cycles)
-     - read frame, every activation 5 cycles after the last
-     - -1, fails
-   * - tRAS before the PRE of a hit (38 cycles)
-     - read frame slots 5 and 6
-     - -1, fails
-   * - Bank ready before the next activation (tWR + tRPpb)
-     - slot 7, write then read
-     - -1, fails
-   * - tRCD (17 cycles)
-     - read frame slot 7, data
-     - 0
-   * - Banks ready for REF in cycle 72
-     - first maintenance frame
-     - 0
-   * - tFAW, tRC, tRFCab
-     - unchanged by the derating
-     - 2, 22, 73
+   * - ``REFRESH.interval``
+     - Refresh interval
+     - Refresh share
+     - Bytes per thousand cycles
+   * - 30 (reset)
+     - 3,264 cycles (3.84 us)
+     - 11.8%
+     - 4,706
+   * - 13
+     - 1,632 cycles (1.92 us), 1,932 with a hold
+     - 23.5%
+     - 4,078
+   * - 10
+     - 1,344 cycles (1.58 us), 1,644 with a hold
+     - 28.6%
+     - 3,810
 
-The tables therefore break three rules by one cycle each above 85 C, and no
-register setting repairs that, since the slots are fixed in the tables. The
-integrator must hold the device at or below 85 C while this block drives it,
-which covers both the core timings and the refresh rate. ``REFRESH.interval``
-alone is not enough. Tables rewritten for the derated timing would also need
-``REFRESH.interval`` at 13 or less, or 10 or less when a PHY update hold of 300
-cycles falls into an interval, and would need their own review before any RTL
-change (DR-21).
+The scheduler takes ``REFRESH.interval`` in every frame, in the same absolute
+cycle in both channels (frame cycle 6 of channel 0), so a new value applies
+from the next frame choice. A maintenance period starts at the first choice at
+which the count of frames since the last period has reached the value in use.
+When the field is lowered from 30 to 13 while the count is 12 or less, the next
+refresh comes 17 frames after the last one, within the derated tREFI. When the
+count has already passed 13, maintenance starts with the next frame, and the
+refresh comes at most 2 frames and 84 cycles after the write reaches the core
+clock. The interval that ends then is longer than 1,660 cycles (up to 34 frames)
+but within the tREFI of the device at or below 85 C. A raised value lengthens
+the running interval in the same way. ``REFRESH.interval`` must therefore be
+lowered before the device passes 85 C and raised only after it is back below.
+
+The block issues no mode register read, so it never sees the device's
+temperature (MR4). The integrator must take it from outside the block: from the
+PHY, if the PHY reads MR4 in its own update or training sequences and reports
+it to the SoC, from a temperature sensor beside the device on the board or in
+the package, or from the SoC's own junction sensor with a thermal model that
+bounds the device's temperature above the SoC's. Software then lowers the field
+at a threshold below 85 C that covers the sensor's error and the time between
+readings, and raises it again with hysteresis. A system that cannot bound the
+device's temperature runs at 13 or 10 at all times, at the rates in the table.
 
 DFI read and write timing
 -------------------------
@@ -535,11 +615,12 @@ Commit of new settings
 A write to ``SLOT_TABLE`` or ``TIMING`` is held as pending. Each channel then
 runs idle frames, and takes the pending value in frame cycle 90 of an idle or
 maintenance frame, for use from the next frame. No bundle runs in that frame,
-and every bundle of the frames before has ended by its cycle 90. A read's data has returned and a write's data
-has left the DFI before that frame starts (the longest bundle ends at frame
-cycle 139 with RDLAT at its maximum of 40), so no bundle straddles two settings
-(DR-05, DR-06). Maintenance frames count as idle frames. A second write before the
-commit replaces the pending value.
+and every bundle of the frames before has ended by its cycle 90. A read's data
+has returned and a write's data has left the DFI by then (the longest bundle
+ends at frame cycle 152 of its own frame with RDLAT at its maximum of 40), so no
+bundle straddles two settings (DR-05, DR-06). Maintenance frames count as idle
+frames. A second write before the commit replaces the pending value.
+``REFRESH.interval`` is not held pending, and section 3.6 gives when it applies.
 
 Bank groups
 -----------
@@ -549,18 +630,18 @@ and r+8. Bank b is addressed on the device as bank group BG = {b[3], b[0]} and
 bank BA = b[2:1]. A requestor's two banks are therefore in two different bank
 groups, and two requestors of different parity share no bank group.
 
-The read window places a column every 2 cycles (section 3.3): the code word of
-slot s at 64 + 4s, its data at 66 + 4s. Every pair of columns less than tCCD_L
-apart is either the two banks of one bundle or a column of slot s and one of
-slot s+1. The first differ in b[3]. The second differ in b[0] because the slot
-table alternates requestor parity: a ``SLOT_TABLE`` write is accepted only if it
-is a permutation of 0 to 7 and the requestors of slots s and s+1 differ in their
-lowest bit for s = 0 to 6 (Interface Specification, section 4). The reset table
-(slot s serves requestor s) alternates. Every requestor can still take any slot;
-the rule ties the slots of the even requestors to one parity of slot. The
-write window places columns 6 cycles apart, so it needs no such rule. Without
-the rule a read window would need 6 cycles a bundle, 48 cycles for 16 columns,
-and the read latencies and the read return of section 4 would change.
+The only columns less than tCCD_L apart in the tables of section 3.3 are the two
+read columns of one bundle, 2 cycles apart, which differ in b[3]. Read columns
+of adjacent slots are 6 cycles apart, and so are all write columns. The tables
+therefore need no rule on the slot table for bank groups.
+
+A ``SLOT_TABLE`` write is still accepted only if it is a permutation of 0 to 7
+and the requestors of slots s and s+1 differ in their lowest bit for s = 0 to 6
+(Interface Specification, section 4). The rule was needed by the read window of
+release 1.0.1, in which a column came every 2 cycles. It is kept, so that the
+register accepts and refuses exactly the tables that it did in that release.
+The reset table (slot s serves requestor s) alternates, and every requestor can
+still take any slot.
 
 DFI command encoding
 --------------------
@@ -620,8 +701,8 @@ WCK is run always on (WCK_ON in the device's mode registers, set by the PHY's
 initialization together with bank-group mode, RL and WL). The scheduler
 synchronizes it with CAS-WS_FS (WS_FS = H, the other WS bits L) in frame cycle
 90 of the frame in which ``start`` is taken, and again in frame cycle 90 of the
-last frame of every maintenance period, 25 or more cycles before the first column
-of the next frame. It stops WCK with CAS-WS_OFF (WS_OFF = H) in cycle 71 of the
+last frame of every maintenance period, 35 or more cycles before the first column
+of the next frame. It stops WCK with CAS-WS_OFF (WS_OFF = H) in cycle 83 of the
 first maintenance frame, after the last data of the frames before and ahead of
 the refresh, so that a PHY update finds WCK stopped. The DFI 5.1 WCK controls
 follow the CAS commands, with the device's WCK timing in whole cycles of CK at
@@ -658,7 +739,7 @@ a CAS-WS_FS in cycle t and a CAS-WS_OFF in cycle u.
      - 2'b00 (static)
      - stopping
 
-The first column after a CAS-WS_FS comes 25 cycles or more after it, and WCK
+The first column after a CAS-WS_FS comes 35 cycles or more after it, and WCK
 runs at full rate from t + 7. All three are registered outputs like the rest of the DFI.
 
 Datapaths
@@ -702,8 +783,8 @@ Write path
 ----------
 
 A write bundle of slot s reads its burst from the write-data buffer in frame
-cycles 12s + 8 and 12s + 9 (12s + 11 and 12s + 12 when WRLAT is 2 to 4 or 14 to
-16, where the reads for the DFI take the buffer's read port in those cycles),
+cycles 12s + 8 and 12s + 9 (12s + 11 and 12s + 12 when WRLAT is 10 to 12 or 22 to
+24, where the reads for the DFI take the buffer's read port in those cycles),
 encodes both beats with the two encoders and holds
 the four check bytes. The metadata cache writes them into the hit line in cycle
 12s + 14. The data beats are read again from the buffer for the WR, and the MWR
@@ -716,7 +797,7 @@ Read path
 ---------
 
 The read path has the four stages of the following table. D is the cycle of the
-first data beat on the DFI, 66 + 4s + RDLAT in frame cycles.
+first data beat on the DFI, 51 + 8s + RDLAT in frame cycles.
 
 .. list-table::
    :header-rows: 1
@@ -750,16 +831,18 @@ therefore 4 cycles before the last response beat (REQ-09).
 Each channel has a check-byte queue of eight entries, one per slot, because up
 to eight read bundles are in flight between their lookups and R2 (DR-02 and the
 second review's case 1). Entry s is written with the four bytes of the hit way in
-cycle 63 + 4s (hit) or from the code-word beat in cycle 65 + 4s + RDLAT (miss),
+cycle 39 + 8s (hit) or from the code-word beat in cycle 50 + 8s + RDLAT (miss),
 and read in R2. The next write of entry s is at least 96 cycles later.
 
 Read latency
 ------------
 
-The first response beat of slot s is at frame cycle 70 + 4s + RDLAT, which is
-70 + RDLAT − 8s cycles after the bundle starts (94 − 8s at the default RDLAT).
+The first response beat of slot s is at frame cycle 55 + 8s + RDLAT, which is
+55 + RDLAT − 4s cycles after the bundle starts (79 − 4s at the default RDLAT).
 A write bundle responds at the same frame cycle with one beat. The register
-``READ_LATENCY`` reports 70 + RDLAT for slot 0.
+``READ_LATENCY`` reports 55 + RDLAT for slot 0. In release 1.0.1 the latency was
+70 + RDLAT − 8s, so slot 0 now returns 15 cycles earlier and slot 7 13 cycles
+later, and the longest latency of any slot is 15 cycles shorter.
 
 Response status
 ---------------
@@ -813,7 +896,7 @@ number modulo 4 in frame cycles of the channel:
    * - Cycle mod 4
      - Use
    * - 1
-     - lookup: both tags and both ways read at the set (cycle 61 + 4s in a read
+     - lookup: both tags and both ways read at the set (cycle 37 + 8s in a read
        frame, 12s + 1 in a write frame)
    * - 2
      - write update of the hit way (cycle 12s + 14 in a write frame)
@@ -823,8 +906,10 @@ number modulo 4 in frame cycles of the channel:
      - tag sweep after reset, and invalidation of a tag with bad parity
 
 The tag read, the two-way compare and the hit decision take the cycle after the
-macro read, so the hit is known in cycle 63 + 4s, in time to issue or drop the
-code-word RD at 64 + 4s.
+macro read, so the hit is known in cycle 39 + 8s, ten cycles before the
+code-word RD at 49 + 8s. The lookup is placed that early so that the lookup of
+slot 7 (cycle 93) stays inside its own frame, ahead of any lookup of the next
+frame.
 
 Protocol
 --------
@@ -857,12 +942,14 @@ while a tracker holds it, and a pending way is never hit. The rules are:
 * After reset the sweep invalidates all 64 sets of both ways (cycles mod 4 = 0
   and the other free slots), and the requestor ports stay not ready until it ends.
 
-A code-word line belongs to exactly one requestor, whose bundles on a channel are
-at least 36 cycles apart (a read frame followed by a write frame, slot 0). A fill
-is written by cycle 69 + 4s + RDLAT of its frame, before the next read lookup of
-the same slot (cycle 157 + 4s), for every RDLAT up to 40. Before a write lookup
-of the same slot in the next frame (cycle 97 + 12s) it is in time only for RDLAT
-up to 29 + 8s, and the pending rules above cover the rest. The Murphi models of section 5.4 check these rules.
+A code-word line belongs to exactly one requestor, whose lookups on a channel are
+at least 60 cycles apart (a read frame followed by a write frame, slot 0). A fill
+is written by cycle 54 + 8s + RDLAT of its frame, before the next read lookup of
+the same slot (cycle 133 + 8s) and before the write lookup of the same slot in
+the next frame (cycle 97 + 12s), for every RDLAT up to 40. The rules for a
+lookup that meets a line of its own requestor still pending are kept, although
+the tables no longer reach them with RDLAT in its range. The Murphi models of
+section 5.4 check these rules.
 
 Model checking
 --------------
