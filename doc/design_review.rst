@@ -166,7 +166,9 @@ verification plan.
        (specification, sections 3.1, 3.5 and 3.9); the tables' cycles, the
        throughput and the read latencies do not change. DR-14 checked again under
        these rules: 155 cycles of activations against 96, so frames of one
-       direction stay.
+       direction stay. The tables of release 1.1 (DR-21) place no two columns of
+       different bundles under tCCD_L apart, so they need no slot table rule;
+       the rule is kept so that the register accepts the same tables.
      - ``make schedule`` (each rule fails once on a bad table); the device
        model's bank-group rules in every bench run; ``make model-rules`` (each
        rule fails once on a broken scheduler); ``test=reconfig`` (refused tables)
@@ -184,11 +186,13 @@ verification plan.
      - The bank-group values, the WCK timing and the CA truth table were entered
        without the standard's text at hand, and the device model decodes the
        pins by the same table, so the bench cannot find an error in the table
-       itself. Close cases that depend on the standard: the write frame's slot 7
-       is ready exactly at its next activation (margin 0) and fails if the
-       device counts one cycle more for write recovery or rounds nWR up to 30;
-       tRRD and tFAW are counted from ACT-2 (ACT-1 commands at 59 and 63 are 4
-       cycles apart); hit precharges 2 cycles apart rest on tPPD of 2.
+       itself. Close cases that depend on the standard, in the tables of release
+       1.1: the read-to-write turnaround (RD at 107, MWR at 125) and tCCD_S
+       between the two reads of a bundle have no margin, and fail if the device
+       counts RL or BL/n_max one cycle longer; at the derated values tRRD, tRCD
+       and tRAS before a hit's precharge have no margin. The write frame's slot
+       7, ready exactly at its next activation in release 1.0.1, now has 3
+       cycles.
      - serious
      - Open. The values and the truth table must be checked against JESD209-5C
        and the device's data sheet before a device is chosen; a set of expected
@@ -198,16 +202,20 @@ verification plan.
    * - DR-21
      - A PHY update hold of 300 cycles stretches a refresh interval to 3,564
        cycles (4.19 us), over tREFI; above 85 C the device needs refresh twice as
-       often.
+       often. With the derated core timings above 85 C (tRCD, tRPpb, tRAS and
+       tRRD each 1.875 ns longer, tREFI halved) the tables of release 1.0.1 break
+       tRRD, tRAS before a hit's PRE and the bank-ready rule of write slot 7 by
+       one cycle each.
      - serious
-     - Open. At or below 85 C the hold is taken as a postponed refresh. With the
-       derated core timings above 85 C (tRCD, tRPpb, tRAS and tRRD each 1.875 ns
-       longer, tREFI halved) the command tables break tRRD, tRAS before a hit's
-       PRE and the bank-ready rule of write slot 7 by one cycle each, while
-       tRCD, tFAW, tRC and tRFCab hold. No register setting repairs the tables,
-       so the integrator must hold the device at or below 85 C (specification,
-       section 3.6). The derated values were entered without the data sheet, as
-       in DR-20. No RTL change was made; tables for the derated timing would
-       need their own review.
-     - ``make schedule`` (``schedule_check.py --derated``, expected to fail on
-       exactly those three rules), record runs/schedule_check_derated.txt
+     - Release 1.1: new command tables that meet the derated values and so the
+       normal ones (activations every 6 cycles, read columns one bundle every 8
+       cycles, write columns 10 cycles later, REF in cycle 84), with the same
+       throughput and a fixed latency of 55 + RDLAT − 4s; ``REFRESH.interval`` of
+       13 or less above 85 C (10 or less with PHY updates), taken in every frame
+       (specification, sections 3.3 to 3.6). At or below 85 C the hold is taken
+       as a postponed refresh. The derated values were entered without the data
+       sheet, as in DR-20.
+     - ``make schedule`` (both sets of values pass; the release 1.0.1 tables must
+       fail the derated ones on exactly those three rules), records
+       runs/schedule_check.txt and runs/schedule_check_derated.txt; the hot
+       bench runs

@@ -113,9 +113,8 @@ module dmc_read_path #(
   logic [6:0] return_cycle;
   logic [6:0] enable_cycle;
 
-  assign lag          = 8'(frame_cycle) + 8'd143 - 8'(active_rdlat);
-  assign return_cycle = (lag >= 8'd192) ? 7'(lag - 8'd192) :
-                        (lag >= 8'd96)  ? 7'(lag - 8'd96)  : 7'(lag);
+  assign lag          = 8'(frame_cycle) + 8'd47 - 8'(active_rdlat);
+  assign return_cycle = (lag >= 8'd96) ? 7'(lag - 8'd96) : 7'(lag);
   assign enable_cycle = (return_cycle >= 7'd91) ? return_cycle - 7'd91 : return_cycle + 7'd5;
 
   logic       expect_beat;

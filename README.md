@@ -57,18 +57,28 @@ estimates. Throughput holds whenever every requestor has a read and a write
 waiting, because frames carry one direction (design review DR-14); a requestor
 that only reads while others mix gets every second bundle.
 
+### Release 1.1 in progress
+
+The RTL at the head of this repository carries new command tables that meet
+the device's derated timing above 85 C (DR-21): `make schedule` passes with the
+normal and the derated values and expects no miss, and `REFRESH.interval` is
+taken in every frame. The read latency is now 55 + RDLAT − 4s cycles after the
+bundle starts. The layouts, the committed views, runs/signoff.csv and every
+layout figure above are still those of release 1.0.1 (commit 84ed67a), until
+both revisions are built again from this RTL.
+
 ### Open items
 
 - The bank-group values, the WCK timing, the CA truth table and the derated
   timing above 85 C were entered without the standard's text or a data sheet at
   hand (design review DR-20), and the write frame's slot 7 is ready exactly at
   its next activation (margin 0).
-- Above 85 C the command tables break tRRD, tRAS before a hit's precharge and
-  the bank-ready rule of write slot 7 by one cycle each (`schedule_check.py
-  --derated`, runs/schedule_check_derated.txt). No register setting repairs
-  that, so the device must be held at or below 85 C (DR-21, specification
-  section 3.6). A PHY update hold stretches one refresh interval past tREFI,
-  which the device takes as a postponed refresh.
+- The block cannot see the device's temperature, since it issues no mode
+  register read. Software must lower `REFRESH.interval` to 13 (10 with PHY
+  updates) before the device passes 85 C, from a temperature that the top level
+  provides (specification, section 3.6). At or below 85 C a PHY update hold
+  stretches one refresh interval past tREFI, which the device takes as a
+  postponed refresh.
 - The block's own IR drop takes 2.46% of the 3%, which leaves 0.54% to the top
   level's grid; the grid was not widened.
 - Every slack, the clock latencies in the timing models and the power rest on
