@@ -962,8 +962,10 @@ buffer and the port schedule. Both check that cached check bytes equal the DRAM'
 that no decode uses foreign check bytes, that no fill overwrites a newer write,
 and that no state deadlocks. The runs of ``make model`` recorded in
 ``murphi/README.rst`` explored 1,952,414 states (messages, two slots),
-426,500 (messages, three slots) and 19,153,962 (pipeline, slots 0 and 1 at their
-real frame cycles, RDLAT 12 to 40), with no error. The message model found two
+426,500 (messages, three slots) and 19,865,952 (pipeline, slots 0 and 1 at their
+real frame cycles of the tables of release 1.1, RDLAT 12 to 40), with no error.
+The pipeline model also asserts that no write lookup finds its own slot's fill
+pending, which the tables of release 1.0.1 allowed for RDLAT above 29 + 8s. The message model found two
 faults in the first rules, which the rules above now cover: a write update that
 met a way invalidated by a parity error in between (hence no second compare), and
 a cancelled fill that left the evicted line valid with stale bytes (hence the

@@ -148,10 +148,15 @@ end;
 function lookup_here(s : slot_t) : boolean;
 begin
   if kind = read_frame then
-    return cycle = 61 + 4 * slot_number(s);
+    return cycle = 37 + 8 * slot_number(s);
   else
     return cycle = 12 * slot_number(s) + 1;
   endif;
+end;
+
+function update_waiting() : boolean;
+begin
+  return exists t : slot_t do writes[t].active & writes[t].hit & !writes[t].updated endexists;
 end;
 
 function any_lookup_here() : boolean;
@@ -218,6 +223,7 @@ end;
 -- and is invalidated in the next cycle 0 mod 4.
 procedure check_parity();
 begin
+  assert !invalidate[0] & !invalidate[1] "lookup before the last parity invalidation";
   for w : way_t do
     if ways[w].valid & ways[w].parity_bad then
       invalidate[w] := true;
@@ -286,6 +292,9 @@ end;
 -- Lookups
 -- =============================================================================
 
+-- A slot's own fill lands before its next lookup for every RDLAT, so the
+-- pending-line branches below are not reached here. They follow the RTL and
+-- are covered by the message model.
 procedure read_lookup(s : slot_t; l : line_t);
 var
   victim_found : boolean;
@@ -293,6 +302,7 @@ var
 begin
   assert !reads[s].active "read bundle starts before the previous one ended";
   assert !trackers[s].busy "read lookup while the slot's own fill is pending";
+  assert !update_waiting() "read lookup while a write waits for its update";
   check_parity();
   reads[s].active := true;
   reads[s].previous := false;
@@ -336,6 +346,7 @@ end;
 procedure write_lookup(s : slot_t; l : line_t);
 begin
   assert !writes[s].active "write bundle starts before the previous one ended";
+  assert !trackers[s].busy "write lookup while the slot's own fill is pending";
   check_parity();
   writes[s].active := true;
   writes[s].previous := false;
@@ -374,20 +385,20 @@ begin
   t := read_time(s);
   n := slot_number(s);
 
-  if reads[s].hit & t = 63 + 4*n then
+  if reads[s].hit & t = 39 + 8*n then
     write_queue(s, reads[s].bytes);
   endif;
 
-  if !reads[s].hit & t = 64 + 4*n then
+  if !reads[s].hit & t = 49 + 8*n then
     reads[s].code := dram_code[reads[s].line];
   endif;
 
-  if t = 66 + 4*n then
+  if t = 51 + 8*n then
     reads[s].data := dram_data[reads[s].line];
   endif;
 
-  -- second code-word beat: check bytes and the whole line for the fill
-  if !reads[s].hit & t = 65 + 4*n + rdlat then
+  -- first code-word beat captured, second at the DFI
+  if !reads[s].hit & t = 50 + 8*n + rdlat then
     write_queue(s, reads[s].code);
     if reads[s].allocated then
       assert !fill.valid "fill buffer overrun";
@@ -398,7 +409,7 @@ begin
   endif;
 
   -- R2
-  if t = 67 + 4*n + rdlat then
+  if t = 52 + 8*n + rdlat then
     assert queue[s].valid "R2 finds no check bytes";
     assert queue[s].bytes = reads[s].data "read decodes with foreign check bytes";
     queue[s].valid := false;
@@ -419,12 +430,12 @@ begin
     update_port(s);
   endif;
 
-  if t = 12*n + 19 then
-    dram_data[writes[s].line] := writes[s].bytes;
+  if t = 12*n + 29 then
+    dram_code[writes[s].line] := writes[s].bytes;
   endif;
 
-  if t = 12*n + 25 then
-    dram_code[writes[s].line] := writes[s].bytes;
+  if t = 12*n + 35 then
+    dram_data[writes[s].line] := writes[s].bytes;
     clear_write(s);
   endif;
 end;
@@ -554,14 +565,10 @@ liveness "every bundle ends and every fill lands"
 -- Coverage
 -- =============================================================================
 
-cover "write lookup finds its line pending"
-  exists s : slot_t do
-    writes[s].active & trackers[s].busy & trackers[s].tag = writes[s].line
-  endexists;
-cover "cancelled fill in the fill buffer"
-  fill.valid & trackers[fill.slot].cancelled;
+cover "read bundle ends in the next frame"
+  exists s : slot_t do reads[s].active & reads[s].previous endexists;
 cover "write hit waits for its update"
-  exists s : slot_t do writes[s].active & writes[s].hit & !writes[s].updated endexists;
+  update_waiting();
 cover "both ways pending"
   pending[0] & pending[1];
 cover "parity invalidation waiting"
