@@ -326,9 +326,9 @@ frame cycles.
 The code word is read before the data, so the data beat is always the last DFI
 read beat of a bundle (DR-03). On a hit the code-word bank is closed by a
 precharge instead of the code-word RD. The hit is known in cycle 39 + 8s
-(section 5.2). P(s) for slots 0 to 7 is 50, 62, 68, 74, 86, 98, 110 and 122,
-the first cycles after the code-word RD's own cycle that are free of other
-commands and meet tRAS at its derated value. The precharges of slots 5 to 7 and
+(section 5.2). P(s) for slots 0 to 7 is 50, 62, 68, 74, 86, 98, 110 and 122.
+Each lies after the code-word RD's own cycle, in an even cycle that no other
+command takes, and meets tRAS at its derated value. The precharges of slots 5 to 7 and
 the read columns of slots 6 and 7 fall into the next frame.
 
 The commands of slot s in a write frame are given in the following table.
@@ -574,18 +574,29 @@ each setting is given in the following table.
      - 28.6%
      - 3,810
 
-The scheduler takes ``REFRESH.interval`` in every frame, in the same absolute
-cycle in both channels (frame cycle 6 of channel 0), so a new value applies
-from the next frame choice. A maintenance period starts at the first choice at
-which the count of frames since the last period has reached the value in use.
-When the field is lowered from 30 to 13 while the count is 12 or less, the next
-refresh comes 17 frames after the last one, within the derated tREFI. When the
-count has already passed 13, maintenance starts with the next frame, and the
+The scheduler takes ``REFRESH.interval`` in frame cycle 6 of channel 0 (cycle 0
+of channel 1), the same absolute cycle, in every frame. A value that reaches the
+core clock domain is used from the first frame choice after that cycle, which
+is at most one frame and 92 cycles later. A maintenance period starts at the
+first choice at which the count of frames since the last period has reached the
+value in use. When the field is lowered from 30 to 13 and the new value is in
+use before the count reaches 13, the next refresh comes 17 frames after the last
+one (1,632 cycles, 1,932 with a hold), and when it is lowered to 10 before the
+count reaches 10, 14 frames after (1,344 cycles, 1,644 with a hold). Otherwise
+maintenance starts with the first frame after the value is in use, and the
 refresh comes at most 2 frames and 84 cycles after the write reaches the core
-clock. The interval that ends then is longer than 1,660 cycles (up to 34 frames)
-but within the tREFI of the device at or below 85 C. A raised value lengthens
-the running interval in the same way. ``REFRESH.interval`` must therefore be
-lowered before the device passes 85 C and raised only after it is back below.
+clock. The interval that ends then can be up to 34 frames long, longer than
+1,660 cycles but within the tREFI of the device at or below 85 C. A raised value
+lengthens the running interval in the same way. ``REFRESH.interval`` must
+therefore be lowered before the device passes 85 C and raised only after it is
+back below. A reset of the core clock domain returns the field to 30, so after
+such a reset software writes it again before ``start``.
+
+The default of 30 leaves room for a hold now and then: each hold of 300
+cycles makes its interval 243 cycles longer than tREFI, which the device takes
+as a postponed refresh, and the device allows only a bounded number of
+refreshes to be postponed. A PHY that can hold the frames in consecutive
+maintenance periods needs ``REFRESH.interval`` of 27 or less at or below 85 C.
 
 The block issues no mode register read, so it never sees the device's
 temperature (MR4). The integrator must take it from outside the block: from the
@@ -612,9 +623,16 @@ is low gives the bundle an uncorrectable status.
 Commit of new settings
 ----------------------
 
-A write to ``SLOT_TABLE`` or ``TIMING`` is held as pending. Each channel then
-runs idle frames, and takes the pending value in frame cycle 90 of an idle or
-maintenance frame, for use from the next frame. No bundle runs in that frame,
+A write to ``SLOT_TABLE`` or ``TIMING`` is held as pending. In frame cycle 84 of
+channel 0 (cycle 78 of channel 1) the register file opens a commit round for
+both channels in the same cycle: it copies the pending values, which the round
+keeps until both channels have committed them. A write during a round waits for
+the next round. Each channel then runs idle frames, and takes the round's values
+in frame cycle 90 of an idle or maintenance frame, for use from the next frame.
+Without the common round, a write that reached the core between the two
+channels' cycles 90 was committed by one channel while the other ran a busy
+frame with the old values, and the two channels answered one requestor in the
+same cycle. No bundle runs in that frame,
 and every bundle of the frames before has ended by its cycle 90. A read's data
 has returned and a write's data has left the DFI by then (the longest bundle
 ends at frame cycle 152 of its own frame with RDLAT at its maximum of 40), so no

@@ -262,6 +262,7 @@ module betanzos_dmc #(
   logic [5:0]       cfg_wrlat;
   logic [1:0]       cfg_pending;
   logic [1:0]       cfg_commit;
+  logic [1:0]       cfg_stage;
   logic [4:0]       cfg_refresh_interval;
   logic [1:0]       inject_parity;
   logic [1:0]       inject_done;
@@ -353,6 +354,7 @@ module betanzos_dmc #(
     .cfg_wrlat            (cfg_wrlat),
     .cfg_pending          (cfg_pending[0]),
     .cfg_commit           (cfg_commit[0]),
+    .cfg_stage            (cfg_stage[0]),
     .active_rdlat         (ch0_active_rdlat),
     .cfg_refresh_interval (cfg_refresh_interval),
     .inject_parity        (inject_parity[0]),
@@ -413,6 +415,7 @@ module betanzos_dmc #(
     .cfg_wrlat            (cfg_wrlat),
     .cfg_pending          (cfg_pending[1]),
     .cfg_commit           (cfg_commit[1]),
+    .cfg_stage            (cfg_stage[1]),
     .active_rdlat         (ch1_active_rdlat),
     .cfg_refresh_interval (cfg_refresh_interval),
     .inject_parity        (inject_parity[1]),
@@ -519,6 +522,7 @@ module betanzos_dmc #(
     .cfg_wrlat            (cfg_wrlat),
     .cfg_pending          (cfg_pending),
     .cfg_commit           (cfg_commit),
+    .cfg_stage            (cfg_stage[0]),
     .active_rdlat         (ch0_active_rdlat),
     .cfg_refresh_interval (cfg_refresh_interval),
     .inject_parity        (inject_parity),

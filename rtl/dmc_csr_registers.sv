@@ -17,6 +17,7 @@ module dmc_csr_registers (
   output logic [5:0]       cfg_wrlat,
   output logic [1:0]       cfg_pending,
   input  logic [1:0]       cfg_commit,
+  input  logic             cfg_stage,
   input  logic [5:0]       active_rdlat,
   output logic [4:0]       cfg_refresh_interval,
   output logic [1:0]       inject_parity,
@@ -98,8 +99,8 @@ module dmc_csr_registers (
       slot_used[access_wdata[3*s +: 3]] = 1'b1;
   end
 
-  // Adjacent slots serve requestors of opposite parity, so that columns of
-  // neighbouring bundles in the read window fall in different bank groups.
+  // Adjacent slots serve requestors of opposite parity. The command tables
+  // no longer need it; the rule keeps the tables that the register accepts.
   always_comb begin
     slot_parity_alternates = 1'b1;
     for (int s = 0; s < 7; s++)
@@ -116,22 +117,26 @@ module dmc_csr_registers (
   // Settings and commit
   // ---------------------------------------------------------------------------
 
+  logic [23:0] accepted_slot_table;
+  logic [5:0]  accepted_rdlat;
+  logic [5:0]  accepted_wrlat;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg_slot_table       <= SLOT_TABLE_RESET;
-      cfg_rdlat            <= RDLAT_RESET;
-      cfg_wrlat            <= WRLAT_RESET;
+      accepted_slot_table  <= SLOT_TABLE_RESET;
+      accepted_rdlat       <= RDLAT_RESET;
+      accepted_wrlat       <= WRLAT_RESET;
       cfg_refresh_interval <= REFRESH_RESET;
       refused              <= 1'b0;
     end else begin
       if (write_slot_table && slot_table_valid)
-        cfg_slot_table <= access_wdata[23:0];
+        accepted_slot_table <= access_wdata[23:0];
       if (write_slot_table)
         refused <= !slot_table_valid;
 
       if (write_timing && timing_valid) begin
-        cfg_rdlat <= access_wdata[5:0];
-        cfg_wrlat <= access_wdata[13:8];
+        accepted_rdlat <= access_wdata[5:0];
+        accepted_wrlat <= access_wdata[13:8];
       end
 
       // An interval outside 1 to 30 is ignored, as a TIMING field out of
@@ -141,16 +146,36 @@ module dmc_csr_registers (
     end
   end
 
-  // A write in the cycle of a commit leaves the channel pending, so that the
-  // new value is taken at a later frame start.
-  for (genvar c = 0; c < 2; c++) begin : g_pending
-    always_ff @(posedge clk) begin
-      if (rst)
-        cfg_pending[c] <= 1'b0;
-      else if ((write_slot_table && slot_table_valid) || (write_timing && timing_valid))
-        cfg_pending[c] <= 1'b1;
-      else if (cfg_commit[c])
-        cfg_pending[c] <= 1'b0;
+  // Commit rounds. Both channels take one staged copy of the accepted
+  // settings, opened in the same absolute cycle for both; the copy holds
+  // until both have committed it. A write during a round waits for the next
+  // one, and a write in the cycle that opens a round is left for the next.
+  logic settings_written;
+  logic round_open;
+
+  assign round_open = cfg_stage && settings_written && cfg_pending == 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settings_written <= 1'b0;
+      cfg_pending      <= 2'b00;
+      cfg_slot_table   <= SLOT_TABLE_RESET;
+      cfg_rdlat        <= RDLAT_RESET;
+      cfg_wrlat        <= WRLAT_RESET;
+    end else begin
+      if ((write_slot_table && slot_table_valid) || (write_timing && timing_valid))
+        settings_written <= 1'b1;
+      else if (round_open)
+        settings_written <= 1'b0;
+
+      if (round_open) begin
+        cfg_pending    <= 2'b11;
+        cfg_slot_table <= accepted_slot_table;
+        cfg_rdlat      <= accepted_rdlat;
+        cfg_wrlat      <= accepted_wrlat;
+      end else begin
+        cfg_pending <= cfg_pending & ~cfg_commit;
+      end
     end
   end
 
@@ -209,10 +234,10 @@ module dmc_csr_registers (
   always_comb begin
     case (access_index)
       ID_INDEX:           access_rdata = ID_VALUE;
-      STATUS_INDEX:       access_rdata = {25'd0, refused, phyupd_late_sticky, |cfg_pending,
-                                          &sweep_done, running};
-      SLOT_TABLE_INDEX:   access_rdata = {8'd0, cfg_slot_table};
-      TIMING_INDEX:       access_rdata = {18'd0, cfg_wrlat, 2'd0, cfg_rdlat};
+      STATUS_INDEX:       access_rdata = {25'd0, refused, phyupd_late_sticky,
+                                          settings_written || |cfg_pending, &sweep_done, running};
+      SLOT_TABLE_INDEX:   access_rdata = {8'd0, accepted_slot_table};
+      TIMING_INDEX:       access_rdata = {18'd0, accepted_wrlat, 2'd0, accepted_rdlat};
       REFRESH_INDEX:      access_rdata = {27'd0, cfg_refresh_interval};
       READ_LATENCY_INDEX: access_rdata = {24'd0, READ_LATENCY_BASE + 8'(active_rdlat)};
       INJECT_INDEX:       access_rdata = {30'd0, inject_parity};

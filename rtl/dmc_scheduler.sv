@@ -14,6 +14,7 @@ module dmc_scheduler #(
   input  logic [5:0]       cfg_wrlat,
   input  logic             cfg_pending,
   output logic             cfg_commit,
+  output logic             cfg_stage,
   input  logic [4:0]       cfg_refresh_interval,
   output logic [23:0]      active_slot_table,
   output logic [5:0]       active_rdlat,
@@ -95,6 +96,7 @@ module dmc_scheduler #(
   localparam logic [6:0] START_CYCLE = 7'(89 - 6 * CHANNEL);
   localparam logic [6:0] CHECK_CYCLE = 7'(86 - 6 * CHANNEL);
   localparam logic [6:0] LATCH_CYCLE = 7'(6 - 6 * CHANNEL);
+  localparam logic [6:0] STAGE_CYCLE = 7'(84 - 6 * CHANNEL);
 
   localparam logic [6:0] COMMIT_CYCLE    = 7'd90;
   localparam logic [6:0] CHOICE_CYCLE    = 7'd92;
@@ -309,8 +311,13 @@ module dmc_scheduler #(
   // ===========================================================================
 
   // The commit is taken at frame cycle 90, before the take of slot 0 at 92
-  // reads the slot table for the new frame.
+  // reads the slot table for the new frame. The register file opens a commit
+  // round for both channels in the same absolute cycle (STAGE_CYCLE), so
+  // that a write landing between the two channels' cycles 90 cannot be
+  // committed by one channel a frame before the other.
   logic commit_now;
+
+  assign cfg_stage = tick && frame_cycle == STAGE_CYCLE;
 
   assign commit_now = tick && frame_cycle == COMMIT_CYCLE && cfg_pending && !previous_busy;
 
