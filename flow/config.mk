@@ -108,6 +108,7 @@ export PLACE_DENSITY         = 0.62
 # Repair and legalization
 # =============================================================================
 
+export PRE_RESIZE_TCL        = $(HOOKS)/spare_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/detail_place.tcl
 
 # Slew is repaired to 80% of the limit at placement and global route,

@@ -24,7 +24,7 @@ with open(dump_path) as source:
 # Layers and colours
 STYLE = [("die", "#000000", 1), ("cells", "#8aa4c0", 0), ("hold", "#e09030", 0),
          ("tree", "#203080", 0), ("macros", "#c04040", 0), ("keepout", "#d0a000", 5),
-         ("pins", "#00a000", 0)]
+         ("pins", "#00a000", 0), ("spares", "#e000e0", 0)]
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("top")
@@ -43,6 +43,8 @@ for inst in data["insts"]:
         kind = "macros"
     elif inst["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
         continue
+    elif name.startswith("spare_"):
+        kind = "spares"
     elif name.startswith("hold"):
         kind = "hold"
     elif name.startswith(("clkbuf", "delaybuf", "dmc_sram_clkbuf")):
