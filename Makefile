@@ -179,6 +179,11 @@ model:
 model-rules:
 	scripts/model_rules_check.sh build/model_rules
 
+# Device model above 85 C against the tables of release 1.0.1, which it must reject (outside CI)
+.PHONY: hot-old-tables
+hot-old-tables:
+	scripts/hot_old_tables_check.sh 84ed67a build/hot_old_tables
+
 # Implementation stages
 synth floorplan place ci-place cts grt route final gds eco:
 	$(MAKE) -j1 -f flow/flow.mk $@

@@ -72,6 +72,8 @@
       "+test=reconfig",
       "+test=queues",
       "+test=maintenance",
+      "+test=hot +hot",
+      "+test=hot_change",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -13,12 +13,12 @@ bench="model/dmc_reference_model.sv tb/dmc_tb_pkg.sv $(ls tb/dmc_tb_*.sv | grep 
 failed=0
 
 # Copies the RTL, breaks the scheduler with one sed script, builds the bench
-# on the copy and runs one test, which must end with the rule's message. The
+# on the copy and runs one test line, which must end with the rule's message. The
 # runs are short, so the model is compiled without optimization, which builds
 # it in a seventh of the time. A broken schedule also breaks the command
 # tables, so the failure limit is raised until the rule's violation stops the run.
 check() {
-  local rule=$1 test=$2 message=$3 edit=$4
+  local rule=$1 run=$2 message=$3 edit=$4
   local work="$build/${rule//[^A-Za-z0-9]/_}"
   rm -rf "$work"
   mkdir -p "$work"
@@ -40,7 +40,7 @@ check() {
     return
   fi
 
-  timeout 120 "$work/obj/betanzos_dmc_tb" +test="$test" +failure_limit=1000 +period_ns=1.176 > "$work/run.log" 2>&1
+  timeout 120 "$work/obj/betanzos_dmc_tb" $run +failure_limit=1000 +period_ns=1.176 > "$work/run.log" 2>&1
   rm -rf "$work/obj"
   seen=$(grep "BENCH FAIL" "$work/run.log" | grep -m 1 -F -- "$message")
   if [ -n "$seen" ]; then
@@ -52,37 +52,51 @@ check() {
   fi
 }
 
-# Rules, their test, the expected message and the break
-check "tCCD_L"        workload    "under tCCD_L" \
-  "s/SLOT_TABLE_RESET = 24'hFAC688/SLOT_TABLE_RESET = 24'hDEC688/"
-check "tCCD_S"        workload    "under tCCD_S" \
-  "s/(12 \* s + 19) % 96/(s == 0 ? 26 : 12 * s + 19) % 96/"
-check "read-to-write" workload    "under the read-to-write turnaround" \
-  "s/7 \* (66 + 4 \* s) +: 7\]/7 * ((s == 7 ? 103 : 66 + 4 * s) % 96) +: 7]/"
-check "tWTR"          workload    "under tWTR" \
-  "s/7 \* (66 + 4 \* s) +: 7\]/7 * (s == 0 ? 22 : 66 + 4 * s) +: 7]/"
-check "tRRD"          workload    "under tRRD" \
-  "s/(j < 14) ? 5 \* j/(j < 14) ? 4 * j/"
-check "tFAW"          workload    "within tFAW" \
-  "s/(j < 14) ? 5 \* j/(j == 4) ? 17 : (j < 14) ? 5 * j/"
-check "tRCD"          workload    "under tRCD" \
-  "s/(12 \* s + 25) % 96/(s == 0 ? 21 : 12 * s + 25) % 96/"
-check "tRAS"          cache       "under tRAS" \
-  "s/return 87;/return 85;/"
-check "bank ready"    workload    "before precharge and tRPpb end" \
-  "s/return 67;/return 89;/"
-check "tPPD"          queues      "under tPPD" \
-  "s/return 109;/return 98;/"
-check "CA pattern"    workload    "illegal CA pattern" \
+# Rules, their run, the expected message and the break
+check "tCCD_L"        "+test=workload"    "under tCCD_L" \
+  "s/7 \* ((51 + 8 \* s) % 96) +: 7\]/7 * ((s == 0 ? 63 : 51 + 8 * s) % 96) +: 7]/"
+check "tCCD_S"        "+test=workload"    "under tCCD_S" \
+  "s/7 \* ((49 + 8 \* s) % 96) +: 7\]/7 * ((s == 1 ? 56 : 49 + 8 * s) % 96) +: 7]/;
+   s/7 \* ((51 + 8 \* s) % 96) +: 7\]/7 * ((s == 1 ? 57 : 51 + 8 * s) % 96) +: 7]/"
+check "read-to-write" "+test=workload"    "under the read-to-write turnaround" \
+  "s/(12 \* s + 29) % 96/(s == 0 ? 27 : 12 * s + 29) % 96/"
+check "tWTR"          "+test=workload"    "under tWTR" \
+  "s/7 \* ((51 + 8 \* s) % 96) +: 7\]/7 * ((s == 0 ? 41 : 51 + 8 * s) % 96) +: 7]/"
+check "tRRD"          "+test=workload"    "under tRRD" \
+  "/CMD_ACT1_DATA/s/(12 \* s + 4)/(s == 3 ? 38 : 12 * s + 4)/;
+   /CMD_ACT2_DATA/s/(12 \* s + 6)/(s == 3 ? 40 : 12 * s + 6)/"
+check "tFAW"          "+test=workload"    "within tFAW" \
+  "/CMD_ACT1_DATA/s/(12 \* s + 4)/(s == 1 ? 13 : s == 2 ? 27 : s == 3 ? 36 : 12 * s + 4)/;
+   /CMD_ACT2_DATA/s/(12 \* s + 6)/(s == 1 ? 20 : s == 3 ? 37 : 12 * s + 6)/;
+   /CMD_ACT2_CODE/s/(12 \* s)/(s == 2 ? 25 : s == 3 ? 35 : 12 * s)/"
+check "tRCD"          "+test=workload"    "under tRCD" \
+  "s/(12 \* s + 29) % 96/(s == 0 ? 21 : 12 * s + 29) % 96/"
+check "tRAS"          "+test=cache"       "under tRAS" \
+  "s/3:       return 74;/3:       return 71;/"
+check "bank ready"    "+test=workload"    "before precharge and tRPpb end" \
+  "s/1:       return 62;/1:       return 93;/"
+check "tPPD"          "+test=cache"       "under tPPD" \
+  "s/2:       return 68;/2:       return 63;/"
+check "CA pattern"    "+test=workload"    "illegal CA pattern" \
   "s/ca_rise = {2'b00, plan_row\[15:14\], 3'b111};/ca_rise = {2'b00, plan_row[15:14], 3'b101};/"
-check "AP = 0"        workload    "with AP = 0" \
+check "AP = 0"        "+test=workload"    "with AP = 0" \
   "0,/{1'b1, plan_column/s//{1'b0, plan_column/"
-check "WCK column"    workload    "WCK not at full rate" \
+check "WCK column"    "+test=workload"    "WCK not at full rate" \
   "s/(!running || in_last_maintenance) && plan_cycle == WCK_SYNC_CYCLE/in_last_maintenance \&\& plan_cycle == WCK_SYNC_CYCLE/"
-check "WCK sequence"  workload    "WCK sequence" \
+check "WCK sequence"  "+test=workload"    "WCK sequence" \
   "s/wck_count_next >= 3'd3/wck_count_next >= 3'd4/"
-check "CAS cycle"     maintenance "CAS at an unexpected cycle" \
-  "s/WCK_STOP_CYCLE  = 7'd71/WCK_STOP_CYCLE  = 7'd70/"
+check "CAS cycle"     "+test=maintenance" "CAS at an unexpected cycle" \
+  "s/WCK_STOP_CYCLE  = 7'd83/WCK_STOP_CYCLE  = 7'd82/"
+check "interval"      "+test=hot_change"  "no maintenance after" \
+  "s/assign interval_latch = tick && frame_cycle == LATCH_CYCLE;/assign interval_latch = tick \&\& type_current == FRAME_MAINTENANCE \&\& maintenance_index == 2'd0 \&\& frame_cycle == LATCH_CYCLE;/"
+
+# Rules above 85 C, broken where the normal values still hold
+check "tRRD hot"      "+test=hot +hot"    "under tRRD (6)" \
+  "/CMD_ACT2_DATA/s/(12 \* s + 6)/(s == 3 ? 41 : 12 * s + 6)/"
+check "tRAS hot"      "+test=hot +hot"    "under tRAS (38)" \
+  "s/4:       return 86;/4:       return 85;/"
+check "tREFI hot"     "+test=hot +hot"    "derated tREFI" \
+  "s/refresh_count >= {1'b0, refresh_interval}/refresh_count > {1'b0, refresh_interval}/"
 
 if [ $failed -ne 0 ]; then
   echo "MODEL RULES FAIL"

@@ -107,6 +107,17 @@ files = ["model/dmc_reference_model.sv", "tb/dmc_tb_pkg.sv", "tb/dmc_tb_lpddr5x.
          "tb/dmc_tb_requestor.sv", "tb/dmc_tb_responses.sv", "tb/betanzos_dmc_tb.sv"]
 plusargs = ["+test=saturation"]
 
+# Code that no setting of the registers reaches
+[[coverage.exclude]]
+module = "dmc_metadata_cache"
+text   = ["if (compare_valid && compare_write && pending_match)"]
+reason = "a write lookup of slot s comes at frame cycle 97 + 12s of the frame after its line's read, and the fill of that read is written by cycle 94 + 8s at RDLAT 40, the largest that TIMING accepts, so no write lookup meets its own pending fill (Memory Controller Specification, section 5.3); the Murphi pipeline model asserts the same"
+
+[[coverage.exclude]]
+module = "dmc_scheduler"
+text   = ["end else if (refresh_count != 6'd63) begin"]
+reason = "REFRESH.interval accepts 1 to 30, and maintenance is chosen at the first frame choice at which refresh_count has reached the interval, so the count never passes 30 and its hold at 63 is never used"
+
 # Hand-off views that a top level reads as text, committed from make signoff
 
 [[rebuilt]]

@@ -223,6 +223,7 @@ module betanzos_dmc_tb;
   // ===========================================================================
 
   longint hold_begin = 0;
+  longint hold_longest = 0;
 
   always @(posedge clk) begin
     if (!in_reset && maintenance_start[0] >= 0 && !hold_active &&
@@ -238,8 +239,42 @@ module betanzos_dmc_tb;
         hold_shift[channel] = cycle - hold_begin;
         hold_extension[channel] = cycle - hold_begin;
       end
+      if (cycle - hold_begin > hold_longest) hold_longest = cycle - hold_begin;
       note($sformatf("PHY update hold ends after %0d cycles", cycle - hold_begin));
     end
+  end
+
+  // ===========================================================================
+  // Settings of the two channels
+  // ===========================================================================
+
+  function automatic bit same_setting(setting_t first, setting_t second);
+    return first.slot_table == second.slot_table && first.rdlat == second.rdlat && first.wrlat == second.wrlat;
+  endfunction
+
+  // Frame f of channel 1 starts 6 cycles after frame f of channel 0. If both
+  // are busy with different settings, the two channels can answer one
+  // requestor in the same cycle.
+  longint   agree_frame;
+  longint   agree_partner;
+  setting_t agree_own;
+  setting_t agree_other;
+
+  always @(posedge clk) begin
+    for (int channel = 0; channel < 2; channel++)
+      while (busy_frames[channel].size() > 0 && !pending_valid[channel]) begin
+        agree_frame = busy_frames[channel].pop_front();
+        agree_partner = channel == 0 ? agree_frame + CHANNEL_OFFSET : agree_frame - CHANNEL_OFFSET;
+        agree_own = setting_of(channel, agree_frame);
+        frame_setting[frame_key(channel, agree_frame)] = agree_own;
+        if (frame_setting.exists(frame_key(1 - channel, agree_partner))) begin
+          agree_other = frame_setting[frame_key(1 - channel, agree_partner)];
+          settings_agree: assert (same_setting(agree_own, agree_other))
+            else $error("BENCH FAIL cycle %0d: busy frames at %0d (channel %0d) and %0d (channel %0d) run slot table %06h rdlat %0d wrlat %0d and slot table %06h rdlat %0d wrlat %0d",
+                        cycle, agree_frame, channel, agree_partner, 1 - channel, agree_own.slot_table,
+                        agree_own.rdlat, agree_own.wrlat, agree_other.slot_table, agree_other.rdlat, agree_other.wrlat);
+        end
+      end
   end
 
   // ===========================================================================
@@ -358,6 +393,7 @@ module betanzos_dmc_tb;
     csr_access(1'b1, address, data, value, start, finish);
     for (int channel = 0; channel < 2; channel++)
       if (opens[channel]) pending_sure[channel] = finish + 4;
+    if (address == REG_REFRESH) refresh_acknowledged(finish);
     case (address)
       REG_INJECT:
         for (int channel = 0; channel < 2; channel++)
@@ -595,6 +631,21 @@ module betanzos_dmc_tb;
     wait_drained();
     if (drop_data_beat[1] != 0) fail(1, -1, "the PHY model found no data beat to drop");
 
+    // A code-word beat dropped on a miss that allocates: the fill is not
+    // written, so the next read of the line misses again and decodes clean
+    drop_code_beat = '{2 + 1, 5 + 1};
+    drop_code_index = '{1, 0};
+    single(2, 1'b0, address[2][0][3]);
+    single(5, 1'b0, address[5][1][3]);
+    wait_drained();
+    if (drop_code_beat[0] != 0 || drop_code_beat[1] != 0) fail(-1, -1, "the PHY model found no code-word beat to drop");
+    single(2, 1'b0, address[2][0][3]);
+    single(5, 1'b0, address[5][1][3]);
+    wait_drained();
+    single(2, 1'b0, address[2][0][3]);
+    single(5, 1'b0, address[5][1][3]);
+    wait_drained();
+
     csr_check(REG_CE_COUNT);
     csr_check(REG_UE_COUNT);
     csr_check(REG_LAST_ERROR0);
@@ -657,6 +708,23 @@ module betanzos_dmc_tb;
   // ===========================================================================
   // cache: adjacent hits with errors, both ways pending, write to a pending line
   // ===========================================================================
+
+  // A read miss of requestor reader with an armed tag error, then a write of
+  // requestor writer to the same set in the next frame on that channel. A
+  // write frame first makes the read frame come before the write frame.
+  task automatic spoiled_tag_in_write_frame(int channel, int reader, int read_row, int read_column,
+                                            int writer, int write_row, int write_column);
+    logic [23:0] line = address_of(reader, channel, 0, read_row, read_column);
+    single(writer, 1'b1, address_of(writer, channel, 1, write_row, write_column), random_burst());
+    wait_drained();
+    csr_write_register(REG_INJECT, 32'(1 << channel));
+    single(reader, 1'b0, line);
+    single(writer, 1'b1, address_of(writer, channel, 0, write_row, write_column), random_burst());
+    wait_drained();
+    single(reader, 1'b0, line);
+    wait_drained();
+    csr_check(REG_PARITY_COUNT);
+  endtask
 
   task automatic run_cache();
     logic [23:0] line [8];
@@ -735,7 +803,8 @@ module betanzos_dmc_tb;
     wait_drained();
     csr_check(REG_PARITY_COUNT);
 
-    // With RDLAT 40 a write of slot 0 or 1 looks up the line while its fill is pending
+    // At RDLAT 40 each slot writes the line that it read in the frame before,
+    // whose fill lands 3 + 4s cycles before the write lookup
     csr_write_register(REG_TIMING, timing_value(40, 9));
     wait_commit();
     csr_check(REG_READ_LATENCY);
@@ -751,7 +820,18 @@ module betanzos_dmc_tb;
       wait_drained();
     end
 
-    // Murphi case 2: line P in the LRU way is evicted by Q, whose fill is then cancelled
+    // Lines with bad tag parity that land during a write frame, after the
+    // write lookup of slot 0 and of slot 3 in the set that slot writes, on
+    // both channels. Slots 3 and 5 stay idle. The lookup port is read in no
+    // other cycle of a write frame, so err_parity must wait for the next read
+    // of the line.
+    spoiled_tag_in_write_frame(0, 2, 702, 17, 0, 700, 16);
+    spoiled_tag_in_write_frame(1, 2, 718, 33, 0, 716, 32);
+    spoiled_tag_in_write_frame(0, 6, 721, 41, 3, 724, 40);
+    spoiled_tag_in_write_frame(1, 6, 705, 25, 3, 708, 24);
+
+    // Murphi case 2 without its cancel: line P in the LRU way is evicted by Q,
+    // and the write to Q in the next frame finds Q's fill already written
     begin
       logic [23:0] line_p = address_of(0, 1, 0, 800, 8);
       logic [23:0] line_r = address_of(0, 1, 0, 808, 8);
@@ -886,7 +966,7 @@ module betanzos_dmc_tb;
     csr_read_register(REG_REFRESH, value);
     if (value != 32'd26 && value != 32'd17) fail(-1, -1, $sformatf("REFRESH reads %0d after a cut write, expected 26 or 17", value));
     model_refresh = value;
-    refresh_write(int'(value));
+    refresh_settled(int'(value));
     wait_cycles(400);
     csr_read_register(REG_REFRESH, again);
     if (again != value) fail(-1, -1, $sformatf("REFRESH changes from %0d to %0d with no access", value, again));
@@ -915,12 +995,49 @@ module betanzos_dmc_tb;
   // reconfig: slot table and latencies rewritten in traffic
   // ===========================================================================
 
+  // Clock edges up to a moment; reg_clk and clk edges never coincide
+  function automatic longint clock_edges_by(realtime moment);
+    return longint'($floor((moment - period_ns / 2.0) / period_ns)) + 1;
+  endfunction
+
+  function automatic int frame_offset(longint when);
+    return int'(((when - grid[0]) % FRAME_CYCLES + FRAME_CYCLES) % FRAME_CYCLES);
+  endfunction
+
+  // One register write whose access starts in cycle offset of a frame of
+  // channel 0 that was idle on both channels. A read and a write of every
+  // requestor on both channels reach the queues during that frame, so the
+  // frame after it is busy unless the commit makes it idle.
+  task automatic split_commit_step(int offset, logic [7:0] address, logic [31:0] value, int row);
+    int edges = 0;
+    wait_drained();
+    while (edges == 0) begin
+      @(posedge reg_clk);
+      for (int ahead = 1; ahead <= 12 && edges == 0; ahead++) begin
+        longint start = cycle + clock_edges_by($realtime + ahead * reg_period_ns) - clock_edges_by($realtime);
+        longint frame = start - offset;
+        if (frame_offset(start) == offset && cycle >= frame - 3 && cycle <= frame + 60) edges = ahead;
+      end
+    end
+
+    for (int requestor = 0; requestor < 8; requestor++)
+      for (int channel = 0; channel < 2; channel++) begin
+        logic [23:0] target = address_of(requestor, channel, requestor % 2, row, requestor + 8 * channel);
+        single(requestor, 1'b0, target);
+        single(requestor, 1'b1, target ^ 24'h2, random_burst());
+      end
+    repeat (edges - 1) @(posedge reg_clk);
+    note($sformatf("split commit: register %02h written from frame cycle %0d", address, offset));
+    csr_write_register(address, value);
+    wait_commit();
+  endtask
+
   task automatic run_reconfig();
     int reverse [8] = '{7, 6, 5, 4, 3, 2, 1, 0};
     int rotate [8] = '{3, 4, 5, 6, 7, 0, 1, 2};
     int swapped [8] = '{6, 7, 4, 5, 2, 3, 0, 1};
     int same_parity [2][8] = '{'{0, 2, 1, 3, 4, 5, 6, 7}, '{1, 3, 0, 2, 5, 7, 4, 6}};
-    watchdog_cycles = 12000;
+    watchdog_cycles = 120000;
     start_up(8, 8);
     set_traffic(TRAFFIC_WORKLOAD);
     wait_cycles(600);
@@ -983,6 +1100,15 @@ module betanzos_dmc_tb;
     wait_commit();
     csr_check(REG_STATUS, 32'h4F);
     wait_cycles(400);
+
+    // Every write latency, each with another read latency, in random traffic
+    set_traffic(TRAFFIC_RANDOM);
+    for (int wrlat = 2; wrlat <= 24; wrlat++) begin
+      csr_write_register(REG_TIMING, timing_value(12 + (11 * wrlat) % 29, wrlat));
+      wait_commit();
+      wait_cycles(250);
+      csr_check(REG_READ_LATENCY);
+    end
     csr_write_register(REG_TIMING, TIMING_RESET);
     wait_commit();
     wait_cycles(300);
@@ -990,6 +1116,24 @@ module betanzos_dmc_tb;
     wait_drained();
     csr_check(REG_READ_LATENCY);
     csr_check(REG_SLOT_TABLE);
+
+    // Split commit: the access starts in every cycle from 20 before to 8
+    // after channel 0's round cycle 84, so the write reaches the core before
+    // the round opens, between the two channels' commit points (90 and 96 in
+    // channel 0's frame) and after both. The settings_agree assertion checks
+    // every pair of busy frames.
+    set_traffic(TRAFFIC_OFF);
+    traffic_stop = -1;
+    for (int offset = 64; offset <= 92; offset++) begin
+      split_commit_step(offset, REG_SLOT_TABLE, slot_table_of(offset % 2 ? reverse : swapped), 3000 + offset);
+      split_commit_step(offset, REG_TIMING, offset % 2 ? timing_value(30, 11) : timing_value(20, 7), 3100 + offset);
+    end
+    csr_write_register(REG_TIMING, TIMING_RESET);
+    wait_commit();
+    wait_drained();
+    csr_check(REG_READ_LATENCY);
+    csr_check(REG_SLOT_TABLE);
+    csr_check(REG_STATUS, 32'h4F);
   endtask
 
   // ===========================================================================
@@ -1108,6 +1252,92 @@ module betanzos_dmc_tb;
     csr_check(REG_REFRESH);
     if (phyupd_acks[0] != 2 || phyupd_acks[1] != 1)
       fail(-1, -1, $sformatf("PHY update acknowledges %0d and %0d, expected 2 and 1", phyupd_acks[0], phyupd_acks[1]));
+  endtask
+
+  // ===========================================================================
+  // hot: device above 85 C at REFRESH.interval 13, then 10 with an update hold
+  // ===========================================================================
+
+  task automatic wait_maintenance(int limit);
+    longint start = maintenance_start[0];
+    int     waited = 0;
+    while (maintenance_start[0] == start && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (maintenance_start[0] == start) fail(0, -1, $sformatf("no maintenance period within %0d cycles", limit));
+  endtask
+
+  task automatic run_hot();
+    watchdog_cycles = 9500;
+    start_up(8, 8);
+    if (device_hot_from != 0) fail(-1, -1, "test=hot runs with +hot");
+    csr_write_register(REG_REFRESH, 13);
+    csr_check(REG_REFRESH);
+
+    // Every bundle busy up to the first refresh, then random kinds and gaps
+    pool_rows = 2;
+    set_traffic(TRAFFIC_WORKLOAD);
+    wait_maintenance(1700);
+    set_traffic(TRAFFIC_RANDOM);
+    wait_maintenance(1700);
+
+    // Reads alone, then writes alone, so that frames of one kind follow each other
+    set_traffic(TRAFFIC_READS);
+    wait_cycles(800);
+    set_traffic(TRAFFIC_WRITES);
+    wait_maintenance(1000);
+
+    // Interval 10, and an update raised in traffic. Acknowledged in cycle 86
+    // of the next period, it falls 587 cycles later, which holds both channels
+    // for 300 cycles, the most a PHY may take. The REF after it comes 1,644
+    // cycles after the last.
+    set_traffic(TRAFFIC_RANDOM);
+    csr_write_register(REG_REFRESH, 10);
+    phyupd_length[0] = 587;
+    phyupd_raise[0] = maintenance_start[0] + MAINTENANCE_CYCLES + 100;
+    wait_maintenance(1400);
+    wait_update(0, 1);
+    wait_maintenance(1700);
+    traffic_stop = cycle;
+    wait_drained();
+    if (hold_longest != 300) fail(-1, -1, $sformatf("update hold of %0d cycles, 300 planned", hold_longest));
+    csr_check(REG_REFRESH);
+    csr_check(REG_STATUS, 32'h7F);
+  endtask
+
+  // ===========================================================================
+  // hot_change: REFRESH.interval lowered from 30 to 13 within an interval
+  // ===========================================================================
+
+  task automatic run_hot_change();
+    watchdog_cycles = 9000;
+    start_up(8, 8);
+    pool_rows = 2;
+    set_traffic(TRAFFIC_RANDOM);
+
+    // Written past a count of 13: maintenance starts with the next frame choice
+    while (refresh_frames[0] < 15) @(posedge clk);
+    csr_write_register(REG_REFRESH, 13);
+    wait_maintenance(400);
+    if (interval_frames[0] <= 13)
+      fail(0, -1, $sformatf("maintenance after %0d frames, the write was meant to land past 13", interval_frames[0]));
+
+    // A whole interval at 30, so that the next period starts with 30 in use
+    csr_write_register(REG_REFRESH, 30);
+    wait_maintenance(3500);
+
+    // Written at a count of 5 as the device turns hot: 13 frames, and the
+    // REF within tREFI above 85 C of the last one
+    while (refresh_frames[0] < 5) @(posedge clk);
+    device_hot_from = cycle;
+    csr_write_register(REG_REFRESH, 13);
+    wait_maintenance(1500);
+    if (interval_frames[0] != 13) fail(0, -1, $sformatf("maintenance after %0d frames, 13 expected", interval_frames[0]));
+    wait_cycles(300);
+    traffic_stop = cycle;
+    wait_drained();
+    csr_check(REG_REFRESH);
   endtask
 
   // ===========================================================================
@@ -1282,6 +1512,8 @@ module betanzos_dmc_tb;
       "reconfig":    run_reconfig();
       "queues":      run_queues();
       "maintenance": run_maintenance();
+      "hot":         run_hot();
+      "hot_change":  run_hot_change();
       "random":      run_random();
       "saturation":  run_saturation();
       default: begin

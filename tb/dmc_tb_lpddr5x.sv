@@ -40,6 +40,7 @@ module dmc_tb_lpddr5x #(
   longint last_refresh;
   int     refreshes;
   longint device_start;
+  bit     refresh_late;
 
   bit     act1_waiting;
   int     act1_bank;
@@ -85,6 +86,15 @@ module dmc_tb_lpddr5x #(
   } capture_t;
 
   capture_t captures [$];
+
+  // Data beats that came before their bundle matched a request
+  typedef struct {
+    capture_t     entry;
+    logic [127:0] data;
+    logic [15:0]  mask;
+  } early_beat_t;
+
+  early_beat_t early_beats [$];
 
   // ===========================================================================
   // Frame tracking
@@ -143,6 +153,7 @@ module dmc_tb_lpddr5x #(
     wck_reported = 1'b0;
     act1_waiting = 1'b0;
     captures.delete();
+    early_beats.delete();
     bundles.delete();
     maintenance_frame.delete();
     maintenance_end = -1;
@@ -152,9 +163,31 @@ module dmc_tb_lpddr5x #(
     overdue_reported = 1'b0;
     refreshes = 0;
     device_start = -1;
+    refresh_late = 1'b0;
   endtask
 
   initial clear_device();
+
+  // ===========================================================================
+  // Device temperature
+  // ===========================================================================
+
+  // Core timings and tREFI above 85 C
+  localparam int T_RCD_HOT  = 17;
+  localparam int T_RPPB_HOT = 17;
+  localparam int T_RAS_HOT  = 38;
+  localparam int T_RRD_HOT  = 6;
+  localparam int T_REFI_HOT = 1660;
+
+  initial if ($test$plusargs("hot")) device_hot_from = 0;
+
+  function automatic bit hot();
+    return device_hot_from >= 0 && cycle >= device_hot_from;
+  endfunction
+
+  function automatic int derated(int normal, int above_85);
+    return hot() ? above_85 : normal;
+  endfunction
 
   // ===========================================================================
   // Timing rules
@@ -173,22 +206,24 @@ module dmc_tb_lpddr5x #(
   endtask
 
   task automatic check_activation(int bank);
+    int rc = derated(T_RC, T_RAS_HOT + T_RPPB_HOT);
+    int rrd = derated(T_RRD, T_RRD_HOT);
     if (bank_open[bank])
       violation($sformatf("ACT-2 to bank %0d, which is open", bank));
     if (cycle < bank_ready[bank])
       violation($sformatf("ACT-2 to bank %0d at %0d, before precharge and tRPpb end at %0d",
                           bank, cycle, bank_ready[bank]));
-    if (cycle - bank_activated[bank] < T_RC)
-      violation($sformatf("ACT-2 to bank %0d only %0d cycles after its last, under tRC",
-                          bank, cycle - bank_activated[bank]));
+    if (cycle - bank_activated[bank] < rc)
+      violation($sformatf("ACT-2 to bank %0d only %0d cycles after its last, under tRC (%0d)",
+                          bank, cycle - bank_activated[bank], rc));
 
     // tFAW is below 4 tRRD, so it can only break together with tRRD and is checked first
     if (act2_history.size() >= 4 && cycle - act2_history[act2_history.size() - 4] < T_FAW)
       violation($sformatf("fifth ACT-2 within tFAW, first at %0d",
                           act2_history[act2_history.size() - 4]));
-    if (cycle - last_act2 < T_RRD)
-      violation($sformatf("ACT-2 to bank %0d only %0d cycles after the last ACT-2, under tRRD",
-                          bank, cycle - last_act2));
+    if (cycle - last_act2 < rrd)
+      violation($sformatf("ACT-2 to bank %0d only %0d cycles after the last ACT-2, under tRRD (%0d)",
+                          bank, cycle - last_act2, rrd));
     act2_history.push_back(cycle);
     if (act2_history.size() > 4) void'(act2_history.pop_front());
     last_act2 = cycle;
@@ -198,14 +233,16 @@ module dmc_tb_lpddr5x #(
 
   task automatic check_column(int bank, bit write);
     int     group = bank_group(bank);
+    int     rcd = derated(T_RCD, T_RCD_HOT);
+    int     ras = derated(T_RAS, T_RAS_HOT);
     longint precharge;
     if (!bank_open[bank]) begin
       violation($sformatf("column command to bank %0d, which is not open", bank));
       return;
     end
-    if (cycle - bank_activated[bank] < T_RCD)
-      violation($sformatf("column to bank %0d %0d cycles after ACT-2, under tRCD",
-                          bank, cycle - bank_activated[bank]));
+    if (cycle - bank_activated[bank] < rcd)
+      violation($sformatf("column to bank %0d %0d cycles after ACT-2, under tRCD (%0d)",
+                          bank, cycle - bank_activated[bank], rcd));
     if (cycle - last_group_column[group] < T_CCD_L)
       violation($sformatf("column to bank group %0d %0d cycles after the last in the group, under tCCD_L",
                           group, cycle - last_group_column[group]));
@@ -236,12 +273,13 @@ module dmc_tb_lpddr5x #(
                           cycle - wck_sync, wck_sync, WCK_FIRST_COLUMN));
     last_column = cycle;
     last_group_column[group] = cycle;
-    if (precharge < bank_activated[bank] + T_RAS) precharge = bank_activated[bank] + T_RAS;
-    bank_ready[bank] = precharge + T_RPPB;
+    if (precharge < bank_activated[bank] + ras) precharge = bank_activated[bank] + ras;
+    bank_ready[bank] = precharge + derated(T_RPPB, T_RPPB_HOT);
     bank_open[bank] = 1'b0;
   endtask
 
   task automatic check_precharge(int bank);
+    int ras = derated(T_RAS, T_RAS_HOT);
     if (cycle - last_precharge < T_PPD)
       violation($sformatf("PRE to bank %0d %0d cycles after the last PRE, under tPPD", bank, cycle - last_precharge));
     last_precharge = cycle;
@@ -249,11 +287,11 @@ module dmc_tb_lpddr5x #(
       fail(CHANNEL, -1, $sformatf("PRE to bank %0d, which is not open", bank));
       return;
     end
-    if (cycle < bank_activated[bank] + T_RAS)
-      violation($sformatf("PRE to bank %0d %0d cycles after ACT-2, under tRAS", bank, cycle - bank_activated[bank]));
+    if (cycle < bank_activated[bank] + ras)
+      violation($sformatf("PRE to bank %0d %0d cycles after ACT-2, under tRAS (%0d)", bank, cycle - bank_activated[bank], ras));
     if (bank_row[bank] < CODE_WORD_ROW) fail(CHANNEL, -1, $sformatf("PRE to bank %0d, open on a data row", bank));
     bank_open[bank] = 1'b0;
-    bank_ready[bank] = cycle + T_RPPB;
+    bank_ready[bank] = cycle + derated(T_RPPB, T_RPPB_HOT);
   endtask
 
   task automatic check_refresh();
@@ -264,6 +302,21 @@ module dmc_tb_lpddr5x #(
     if (device_start >= 0 && (cycle - device_start) / T_REFI > refreshes + 8)
       violation($sformatf("%0d REF in %0d cycles, more than 8 behind tREFI", refreshes, cycle - device_start));
     last_refresh = cycle;
+    refresh_late = 1'b0;
+  endtask
+
+  // Above 85 C no REF is postponed. The first gap counts from the last REF,
+  // even one issued while cool, or from the first frame when there was none.
+  task automatic check_refresh_due();
+    longint since = device_start;
+    string  origin = "first frame";
+    if (refreshes > 0) begin
+      since = last_refresh;
+      origin = "REF";
+    end
+    if (!hot() || device_start < 0 || refresh_late || cycle <= since + T_REFI_HOT) return;
+    violation($sformatf("no REF within the derated tREFI of %0d cycles after the %s at %0d", T_REFI_HOT, origin, since));
+    refresh_late = 1'b1;
   endtask
 
   // ===========================================================================
@@ -553,12 +606,9 @@ module dmc_tb_lpddr5x #(
   // ===========================================================================
 
   task automatic capture_beat();
-    capture_t     entry;
-    bundle_t      bundle;
-    int           wrlat;
-    logic [255:0] expected_data;
-    logic [31:0]  check_bytes;
-    int           offset;
+    capture_t    entry;
+    int          wrlat;
+    early_beat_t early;
     if (captures.size() == 0) begin
       fail(CHANNEL, -1, "dfi_wrdata_en without a write command");
       return;
@@ -569,15 +619,41 @@ module dmc_tb_lpddr5x #(
       fail(CHANNEL, -1, $sformatf("write data beat %0d %0d cycles after its command, WRLAT is %0d",
                                   entry.beat, wrlat + entry.beat, setting_of(CHANNEL, entry.frame).wrlat));
     if (!bundles.exists(entry.bundle)) return;
-    bundle = bundles[entry.bundle];
+
+    // At WRLAT 2 to 5 the MWR's beats come before the WR matches the bundle's request
+    if (bundles[entry.bundle].request_id < 0) begin
+      early.entry = entry;
+      early.data = dfi_wrdata;
+      early.mask = dfi_wrdata_mask;
+      early_beats.push_back(early);
+      return;
+    end
+    store_beat(entry, dfi_wrdata, dfi_wrdata_mask);
+  endtask
+
+  // Beats kept for a bundle that has just matched its request
+  task automatic store_early_beats(longint key);
+    early_beat_t kept [$];
+    foreach (early_beats[i]) begin
+      if (early_beats[i].entry.bundle == key) store_beat(early_beats[i].entry, early_beats[i].data, early_beats[i].mask);
+      else if (cycle <= early_beats[i].entry.command_cycle + 40) kept.push_back(early_beats[i]);
+    end
+    early_beats = kept;
+  endtask
+
+  task automatic store_beat(capture_t entry, logic [127:0] data, logic [15:0] mask);
+    bundle_t      bundle = bundles[entry.bundle];
+    logic [255:0] expected_data;
+    logic [31:0]  check_bytes;
+    int           offset;
     if (bundle.request_id < 0) return;
     expected_data = requests[bundle.request_id].data;
     if (!entry.code_word) begin
-      if (dfi_wrdata !== expected_data[128*entry.beat +: 128])
+      if (data !== expected_data[128*entry.beat +: 128])
         fail(CHANNEL, bundle.slot, $sformatf("write data beat %0d of %06h is %032h, expected %032h", entry.beat,
-                                             requests[bundle.request_id].address, dfi_wrdata,
+                                             requests[bundle.request_id].address, data,
                                              expected_data[128*entry.beat +: 128]));
-      memory_write_beat(CHANNEL, bundle.data_bank, bundle.data_row, bundle.data_column, entry.beat, dfi_wrdata, '0);
+      memory_write_beat(CHANNEL, bundle.data_bank, bundle.data_row, bundle.data_column, entry.beat, data, '0);
       return;
     end
     offset = 4 * check_offset(bundle.data_column);
@@ -585,20 +661,20 @@ module dmc_tb_lpddr5x #(
     for (int i = 0; i < 16; i++) begin
       int  line_byte = 16 * entry.beat + i;
       bit  open = line_byte >= offset && line_byte < offset + 4;
-      if (dfi_wrdata_mask[i] !== !open)
-        fail(CHANNEL, bundle.slot, $sformatf("MWR mask of line byte %0d is %b", line_byte, dfi_wrdata_mask[i]));
-      else if (open && dfi_wrdata[8*i +: 8] !== check_bytes[8*(line_byte - offset) +: 8])
+      if (mask[i] !== !open)
+        fail(CHANNEL, bundle.slot, $sformatf("MWR mask of line byte %0d is %b", line_byte, mask[i]));
+      else if (open && data[8*i +: 8] !== check_bytes[8*(line_byte - offset) +: 8])
         fail(CHANNEL, bundle.slot, $sformatf("MWR check byte %0d of %06h is %02h, the code gives %02h",
                                              line_byte - offset, requests[bundle.request_id].address,
-                                             dfi_wrdata[8*i +: 8], check_bytes[8*(line_byte - offset) +: 8]));
+                                             data[8*i +: 8], check_bytes[8*(line_byte - offset) +: 8]));
     end
-    memory_write_beat(CHANNEL, bundle.cw_bank, bundle.cw_row, bundle.cw_column, entry.beat, dfi_wrdata, dfi_wrdata_mask);
+    memory_write_beat(CHANNEL, bundle.cw_bank, bundle.cw_row, bundle.cw_column, entry.beat, data, mask);
     begin
       longint line = line_key(CHANNEL, bundle.cw_bank, bundle.cw_row, bundle.cw_column);
       if (shadow.exists(line)) begin
         logic [255:0] cached = shadow[line];
         for (int i = 0; i < 16; i++)
-          if (!dfi_wrdata_mask[i]) cached[128*entry.beat + 8*i +: 8] = dfi_wrdata[8*i +: 8];
+          if (!mask[i]) cached[128*entry.beat + 8*i +: 8] = data[8*i +: 8];
         shadow[line] = cached;
       end
     end
@@ -636,9 +712,9 @@ module dmc_tb_lpddr5x #(
 
   task automatic push_read_beats(longint key, bit code_word, int bank, int row, int column);
     logic [255:0] burst = memory_read(CHANNEL, bank, row, column);
+    longint       line = line_key(CHANNEL, bank, row, column);
     read_beat_t   beat;
     if (code_word) begin
-      longint line = line_key(CHANNEL, bank, row, column);
       bundles[key].cw_line = burst;
       shadow[line] = burst;
     end
@@ -648,6 +724,7 @@ module dmc_tb_lpddr5x #(
       beat.beat = index;
       beat.request_id = -1;
       beat.code_word = code_word;
+      beat.line = line;
       beat.data = burst[128*index +: 128];
       read_beats[CHANNEL].push_back(beat);
     end
@@ -736,11 +813,18 @@ module dmc_tb_lpddr5x #(
           push_read_beats(key, code_word, bank, bank_row[bank], column);
           if (!code_word) begin
             serve_read(key);
+
+            // The bundle's code-word RD, if any, came 2 cycles before its data RD
             foreach (read_beats[CHANNEL][i])
-              if (read_beats[CHANNEL][i].command_cycle == cycle) read_beats[CHANNEL][i].request_id = bundles[key].request_id;
+              if (read_beats[CHANNEL][i].command_cycle == cycle ||
+                  (read_beats[CHANNEL][i].code_word && read_beats[CHANNEL][i].command_cycle == cycle - 2))
+                read_beats[CHANNEL][i].request_id = bundles[key].request_id;
           end
         end else begin
-          if (decoded.command == CA_WR) serve_write(key);
+          if (decoded.command == CA_WR) begin
+            serve_write(key);
+            store_early_beats(key);
+          end
           for (int beat = 0; beat < 2; beat++)
             captures.push_back('{command_cycle: cycle, frame: bundles[key].frame, beat: beat,
                                  bundle: key, code_word: code_word});
@@ -915,6 +999,7 @@ module dmc_tb_lpddr5x #(
       if (busy != 0) fail(CHANNEL, -1, $sformatf("bundles in the maintenance frame at %0d", frame));
       return;
     end
+    if (busy != 0) busy_frames[CHANNEL].push_back(frame);
 
     if (figure_from >= 0 && frame >= figure_from && frame + FRAME_CYCLES <= figure_to) begin
       figure_frames[CHANNEL]++;
@@ -980,15 +1065,27 @@ module dmc_tb_lpddr5x #(
     end
   endtask
 
-  // Refresh schedule, seen in the cycle after REFRESH_CYCLE of each frame
+  // Both channels take REFRESH.interval in one absolute cycle of every frame
+  localparam int INTERVAL_CYCLE = 6 - CHANNEL_OFFSET * CHANNEL;
+
+  function automatic string interval_text(int lowest, int highest);
+    return lowest == highest ? $sformatf("%0d", lowest) : $sformatf("%0d or %0d", lowest, highest);
+  endfunction
+
+  // Refresh schedule, seen in the cycle after REFRESH_CYCLE of each frame. The
+  // frame before chose this one with the count of frames since the last
+  // maintenance period and the interval taken in its own INTERVAL_CYCLE.
   task automatic frame_started(longint frame);
-    longint key = frame_key(CHANNEL, frame);
+    int lowest;
+    int highest;
     if (frame < maintenance_end) return;
+    refresh_applied(frame - FRAME_CYCLES + INTERVAL_CYCLE, lowest, highest);
     if (last_refresh == frame + REFRESH_CYCLE) begin
-      if (!refresh_allowed(CHANNEL, refresh_frames[CHANNEL]))
-        fail(CHANNEL, -1, $sformatf("maintenance after %0d frames, REFRESH.interval is %0d",
-                                    refresh_frames[CHANNEL], refresh_interval[CHANNEL]));
-      refresh_taken(CHANNEL);
+      if (refresh_frames[CHANNEL] < lowest)
+        fail(CHANNEL, -1, $sformatf("maintenance after %0d frames, REFRESH.interval is %s",
+                                    refresh_frames[CHANNEL], interval_text(lowest, highest)));
+      interval_frames[CHANNEL] = refresh_frames[CHANNEL];
+      hold_extension[CHANNEL] = 0;
       maintenance_start[CHANNEL] = frame;
       maintenance_end = frame + MAINTENANCE_CYCLES;
       for (int index = 0; index < 4; index++)
@@ -999,12 +1096,12 @@ module dmc_tb_lpddr5x #(
     end
     if (wck_off == frame + CAS_OFF_CYCLE)
       fail(CHANNEL, -1, $sformatf("CAS at an unexpected cycle: CAS-WS_OFF at %0d without a maintenance period", wck_off));
-    refresh_frames[CHANNEL]++;
-    if (refresh_frames[CHANNEL] > refresh_limit(CHANNEL) && !overdue_reported) begin
-      fail(CHANNEL, -1, $sformatf("no maintenance after %0d frames, REFRESH.interval is %0d",
-                                  refresh_frames[CHANNEL] - 1, refresh_interval[CHANNEL]));
+    if (refresh_frames[CHANNEL] >= highest && !overdue_reported) begin
+      fail(CHANNEL, -1, $sformatf("no maintenance after %0d frames, REFRESH.interval is %s",
+                                  refresh_frames[CHANNEL], interval_text(lowest, highest)));
       overdue_reported = 1'b1;
     end
+    refresh_frames[CHANNEL]++;
   endtask
 
   // ===========================================================================
@@ -1022,6 +1119,7 @@ module dmc_tb_lpddr5x #(
       if (dfi_cs) fail(CHANNEL, -1, "command while dfi_reset_n is low");
     end else if (!reset_settling()) begin
       was_reset = 1'b0;
+      check_refresh_due();
       if (dfi_cs) begin
         command();
       end else begin
@@ -1047,7 +1145,8 @@ module dmc_tb_lpddr5x #(
           hold_shift[CHANNEL] = 0;
           grid_tentative = 1'b1;
         end
-        while (next_frame + REFRESH_CYCLE + 1 <= cycle) begin
+        // A hold can outlast a frame, so the frames after the period wait for its shift
+        while (next_frame + REFRESH_CYCLE + 1 <= cycle && !(hold_active && next_frame >= maintenance_end)) begin
           frame_started(next_frame);
           frames_to_check.push_back(next_frame);
           next_frame += FRAME_CYCLES;

@@ -121,6 +121,15 @@ module dmc_tb_phy #(
             drop_data_beat[CHANNEL] = 0;
           end
         end
+
+        // A missing code-word beat spoils the read and the fill of its line
+        if (beat.code_word && beat.request_id >= 0 && beat.beat == drop_code_index[CHANNEL] &&
+            drop_code_beat[CHANNEL] == requests[beat.request_id].requestor + 1) begin
+          pipe_drop[slot] = 1'b1;
+          requests[beat.request_id].beat_dropped = 1'b1;
+          line_fill_spoiled[beat.line] = 1'b1;
+          drop_code_beat[CHANNEL] = 0;
+        end
       end
     end
     if (read_beats[CHANNEL].size() > 0) begin

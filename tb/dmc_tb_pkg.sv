@@ -224,6 +224,10 @@ package dmc_tb_pkg;
   bit [7:0]    frame_busy [longint];
   frame_kind_t frame_kind [longint];
 
+  // Busy frames whose setting is final once their channel has no commit in doubt
+  longint      busy_frames [2][$];
+  setting_t    frame_setting [longint];
+
   function automatic bit frame_idle(int channel, longint frame);
     longint key = frame_key(channel, frame);
     return !frame_busy.exists(key) || frame_busy[key] == 0;
@@ -364,17 +368,23 @@ package dmc_tb_pkg;
     int           beat;
     int           request_id;
     bit           code_word;
+    longint       line;
     logic [127:0] data;
   } read_beat_t;
 
   read_beat_t read_beats [2][$];
   int         drop_data_beat [2] = '{0, 0};
+  int         drop_code_beat [2] = '{0, 0};
+  int         drop_code_index [2] = '{1, 1};
   int         init_delay [2] = '{8, 8};
   longint     phyupd_raise [2] = '{-1, -1};
   int         phyupd_length [2] = '{50, 50};
   logic [1:0] phyupd_type [2] = '{2'd0, 2'd0};
   int         phyupd_acks [2] = '{0, 0};
   int         phyupd_served [2] = '{0, 0};
+
+  // Device above 85 C from this cycle on, cool while negative
+  longint     device_hot_from = -1;
 
   // ===========================================================================
   // Metadata cache model
@@ -385,6 +395,7 @@ package dmc_tb_pkg;
   line_state_t  line_state [longint];
   longint       line_fill_first [longint];
   longint       line_fill_last [longint];
+  bit           line_fill_spoiled [longint];
   bit           line_bad_parity [longint];
   longint       set_lines [128][$];
   longint       set_lru [128];
@@ -438,6 +449,7 @@ package dmc_tb_pkg;
     line_state.delete();
     line_fill_first.delete();
     line_fill_last.delete();
+    line_fill_spoiled.delete();
     line_bad_parity.delete();
     shadow.delete();
     foreach (set_lines[i]) begin
@@ -459,8 +471,11 @@ package dmc_tb_pkg;
     foreach (set_lines[set_index][i]) begin
       longint key = set_lines[set_index][i];
       if (state_of(key) == LINE_PENDING) begin
-        if (lookup > line_fill_last[key]) line_state[key] = LINE_PRESENT;
-        else if (lookup < line_fill_first[key]) certain_pending++;
+        // A fill with a missing code-word beat writes the way invalid
+        if (lookup > line_fill_last[key]) begin
+          line_state[key] = line_fill_spoiled.exists(key) ? LINE_ABSENT : LINE_PRESENT;
+          line_fill_spoiled.delete(key);
+        end else if (lookup < line_fill_first[key]) certain_pending++;
         else maybe_pending++;
       end
     end
@@ -546,6 +561,7 @@ package dmc_tb_pkg;
     end
     set_lru[set_index] = LRU_UNKNOWN;
     set_state(set_index, key, LINE_PENDING);
+    line_fill_spoiled.delete(key);
     line_fill_first[key] = fill_first;
     line_fill_last[key] = fill_last;
     if (inject_armed[channel] && fill_first > inject_cycle[channel]) begin
@@ -636,11 +652,13 @@ package dmc_tb_pkg;
     frame_busy.delete();
     frame_kind.delete();
     frame_fixed_old.delete();
+    busy_frames[0].delete();
+    busy_frames[1].delete();
+    frame_setting.delete();
     hold_active = 1'b0;
     hold_shift = '{0, 0};
     hold_extension = '{0, 0};
-    refresh_interval = '{30, 30};
-    refresh_written = '{0, 0};
+    refresh_writes.delete();
     refresh_frames = '{0, 0};
     cache_reset();
   endfunction
@@ -649,39 +667,53 @@ package dmc_tb_pkg;
   // Refresh schedule
   // ===========================================================================
 
-  int refresh_interval [2] = '{30, 30};
-  int refresh_written [2] = '{0, 0};
-  int refresh_frames [2] = '{0, 0};
-  int refresh_count_at_write [2] = '{0, 0};
+  // A REFRESH write reaches the core between the start of its access and
+  // 4 cycles after its acknowledge, which is the cycle from which it is sure
+  typedef struct {
+    int     value;
+    longint start;
+    longint sure;
+  } refresh_write_t;
+
+  refresh_write_t refresh_writes [$];
+  int             refresh_frames [2] = '{0, 0};
+
+  // Count of frames at the start of the last maintenance period
+  int             interval_frames [2] = '{-1, -1};
 
   function automatic void refresh_write(int value);
-    for (int channel = 0; channel < 2; channel++) begin
-      refresh_written[channel] = value;
-      refresh_count_at_write[channel] = refresh_frames[channel];
+    refresh_write_t entry;
+    entry.value = value;
+    entry.start = cycle;
+    entry.sure = NEVER;
+    refresh_writes.push_back(entry);
+  endfunction
+
+  function automatic void refresh_acknowledged(longint finish);
+    if (refresh_writes.size() > 0) refresh_writes[$].sure = finish + 4;
+  endfunction
+
+  // A write cut by reg_rst_n has landed by now when the register reads its value, and never otherwise
+  function automatic void refresh_settled(int value);
+    if (refresh_writes.size() == 0 || refresh_writes[$].sure != NEVER) return;
+    if (refresh_writes[$].value == value) refresh_writes[$].sure = cycle;
+    else void'(refresh_writes.pop_back());
+  endfunction
+
+  // Lowest and highest value the core can have taken in cycle latch
+  function automatic void refresh_applied(longint latch, output int lowest, output int highest);
+    lowest = int'(REFRESH_RESET);
+    highest = lowest;
+    foreach (refresh_writes[i]) begin
+      int value = refresh_writes[i].value;
+      if (refresh_writes[i].sure <= latch) begin
+        lowest = value;
+        highest = value;
+      end else if (refresh_writes[i].start <= latch) begin
+        if (value < lowest) lowest = value;
+        if (value > highest) highest = value;
+      end
     end
-  endfunction
-
-  // REFRESH may apply from the period that follows or at once, so both are accepted
-  function automatic bit refresh_allowed(int channel, int count);
-    int written = refresh_written[channel];
-    if (count == refresh_interval[channel]) return 1'b1;
-    if (written == 0) return 1'b0;
-    if (count == written) return 1'b1;
-    return count > written && count <= refresh_count_at_write[channel] + 1;
-  endfunction
-
-  function automatic int refresh_limit(int channel);
-    int limit = refresh_interval[channel];
-    if (refresh_written[channel] > limit) limit = refresh_written[channel];
-    if (refresh_written[channel] != 0 && refresh_count_at_write[channel] + 1 > limit)
-      limit = refresh_count_at_write[channel] + 1;
-    return limit;
-  endfunction
-
-  function automatic void refresh_taken(int channel);
-    if (refresh_written[channel] != 0) refresh_interval[channel] = refresh_written[channel];
-    refresh_written[channel] = 0;
-    hold_extension[channel] = 0;
   endfunction
 
   // ===========================================================================
@@ -695,7 +727,7 @@ package dmc_tb_pkg;
     int           gap;
   } request_plan_t;
 
-  typedef enum int {TRAFFIC_OFF, TRAFFIC_WORKLOAD, TRAFFIC_RANDOM} traffic_t;
+  typedef enum int {TRAFFIC_OFF, TRAFFIC_WORKLOAD, TRAFFIC_RANDOM, TRAFFIC_READS, TRAFFIC_WRITES} traffic_t;
 
   request_plan_t plans [8][$];
   traffic_t      traffic [8] = '{default: TRAFFIC_OFF};
@@ -755,7 +787,11 @@ package dmc_tb_pkg;
       end
       return 1'b1;
     end
-    entry.write = 1'($urandom_range(1));
+    case (traffic[requestor])
+      TRAFFIC_READS:  entry.write = 1'b0;
+      TRAFFIC_WRITES: entry.write = 1'b1;
+      default:        entry.write = 1'($urandom_range(1));
+    endcase
     entry.address = pool_address(requestor, int'($urandom_range(1)));
     if (address_error_rate > 0 && $urandom_range(address_error_rate - 1) == 0)
       entry.address[23:8] = 16'(CODE_WORD_ROW + int'($urandom_range(8000)));
