@@ -99,10 +99,12 @@ $(eval $(call stage,gds,,final,do-gds,$(FINAL_SETTINGS)))
 ECO1_RESULTS := $(BUILD)/results/asap7/betanzos_dmc/eco
 ECO_RESULTS  := $(BUILD)/results/asap7/betanzos_dmc/eco2
 ECO1_STEPS = FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_HOME)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-             DMC_ECO_ROUND=1 DMC_ECO_START=$(RESULTS)/6_final.odb DMC_ECO_SPEF=$(RESULTS)/6_final.spef && \
+             DMC_ECO_ROUND=1 DMC_ECO_START=$(RESULTS)/6_final.odb DMC_ECO_SPEF=$(RESULTS)/6_final.spef \
+             DMC_ECO_DRC=$(REPORTS)/5_route_drc.rpt && \
              $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 ECO2_STEPS = FLOW_VARIANT=eco2 run RUN_SCRIPT=$(PROJECT_HOME)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-             DMC_ECO_ROUND=2 DMC_ECO_START=$(ECO1_RESULTS)/6_final.odb DMC_ECO_SPEF=$(ECO1_RESULTS)/6_final.spef && \
+             DMC_ECO_ROUND=2 DMC_ECO_START=$(ECO1_RESULTS)/6_final.odb DMC_ECO_SPEF=$(ECO1_RESULTS)/6_final.spef \
+             DMC_ECO_DRC=$(BUILD)/reports/asap7/betanzos_dmc/eco/eco_route_drc.rpt && \
              $(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
 $(eval $(call stage,eco1,$(ECO_INPUTS),gds,$(ECO1_STEPS),$(ECO_SETTINGS)))
 $(eval $(call stage,eco,$(ECO_INPUTS),eco1,$(ECO2_STEPS),$(ECO_SETTINGS)))

@@ -138,6 +138,45 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The router can leave a net's via landing on the first track beside an
+# obstruction's edge, too close to it (M5 against the keep-out, seen on both
+# revisions), and its own iterations do not move it. Each net of a marker
+# against an obstruction in the start's route report is routed again, with a
+# guard box of 0.2 um around the marker on its layer for this round only.
+set report [open $::env(DMC_ECO_DRC)]
+set lines [split [read $report] "\n"]
+close $report
+set guards {}
+foreach line $lines {
+  if {[regexp {^\s*srcs:} $line]} {
+    set sources $line
+  } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+               -> x1 y1 x2 y2 layer_name]} {
+    if {![string match *obstruction* $sources]} {
+      continue
+    }
+    set nets [regexp -all -inline {net:\S+} $sources]
+    if {[llength $nets] == 0} {
+      utl::error FLW 962 "Route marker against an obstruction without a net: $sources"
+    }
+    foreach item $nets {
+      set net [$block findNet [string range $item 4 end]]
+      if {$net eq "NULL"} {
+        utl::error FLW 963 "Net $item of a route marker is not in the block."
+      }
+      dict set touched [$net getName] $net
+    }
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set margin [ord::microns_to_dbu 0.2]
+    lappend guards [odb::dbObstruction_create $block $layer \
+      [expr {[ord::microns_to_dbu $x1] - $margin}] [expr {[ord::microns_to_dbu $y1] - $margin}] \
+      [expr {[ord::microns_to_dbu $x2] + $margin}] [expr {[ord::microns_to_dbu $y2] + $margin}]]
+  } elseif {[string trim $line] ne "" && ![regexp {^violation type:} $line]} {
+    utl::error FLW 964 "Route report line not understood: $line"
+  }
+}
+utl::info FLW 965 "Route markers against an obstruction, routed again with a guard: [llength $guards]."
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -162,6 +201,9 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $:
   -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 961 "Nets are left unrouted after the repair."
+}
+foreach guard $guards {
+  odb::dbObstruction_destroy $guard
 }
 
 filler_placement $::env(FILL_CELLS)
