@@ -125,13 +125,15 @@ liberty-model-check:
 	    --build $(LIBERTY_BUILD)/betanzos_dmc_narrow_$$corner || failed=1; \
 	done; \
 	for run in betanzos_dmc_slow betanzos_dmc_narrow_slow betanzos_dmc_fast betanzos_dmc_narrow_fast; do \
-	  grep -h "^GROUP\|^TIME .* in all\|^LIBERTY" $(LIBERTY_BUILD)/$$run/report.txt || failed=1; \
+	  grep -h "^model instance\|^GROUP\|^TIME .* in all\|^LIBERTY" $(LIBERTY_BUILD)/$$run/report.txt || failed=1; \
 	done; \
 	test $$failed = 0
 
 # The base's SS model with the setup arc of rq0_req_valid scaled by 1.5,
 # and its early model with the clock-to-output arc of rq0_rsp_valid scaled
-# by 0.7, must each fail on that port
+# by 0.7, must each fail on that port. So must the SS models when their
+# instance gets the block's 5% once more on cell delays and checks, on an
+# output and an input. A derate figure left out must stop derated_model.py.
 liberty-model-check-selftest:
 	mkdir -p $(LIBERTY_BAD)
 	python3 tests/cases/liberty_damaged_arc.py $(LIBERTY_VIEWS)/betanzos_dmc_slow.lib $(LIBERTY_BAD)/damaged_slow.lib \
@@ -144,6 +146,14 @@ liberty-model-check-selftest:
 	! $(LIBERTY_CHECK) --views $(LIBERTY_VIEWS) --stem betanzos_dmc --corner slow \
 	  --early $(LIBERTY_BAD)/damaged_slow_early.lib --build $(LIBERTY_BAD)/run_early > /dev/null
 	grep "^FAIL requestor slow rq0_rsp_valid hold: " $(LIBERTY_BAD)/run_early/report.txt
+	! $(LIBERTY_CHECK) --views $(LIBERTY_VIEWS) --stem betanzos_dmc --corner slow \
+	  --model-derate 0.95 1.05 --build $(LIBERTY_BAD)/run_derate > /dev/null
+	grep "^FAIL requestor slow rq0_rsp_valid setup: " $(LIBERTY_BAD)/run_derate/report.txt
+	grep -E "^FAIL requestor slow rq[0-7]_req_[a-z]+(\[[0-9]+\])? (setup|hold): " $(LIBERTY_BAD)/run_derate/report.txt
+	grep -v "^input rq0_req_valid " $(LIBERTY_VIEWS)/betanzos_dmc_slow_derates.txt > $(LIBERTY_BAD)/derates_short.txt
+	! python3 scripts/derated_model.py $(LIBERTY_VIEWS)/betanzos_dmc_slow_underated.lib $(LIBERTY_BAD)/derates_short.txt \
+	  $(LIBERTY_BAD)/derated_short.lib --side late > $(LIBERTY_BAD)/derated_short.txt
+	grep "^ERROR rq0_req_valid rise hold from clk: no hold figure" $(LIBERTY_BAD)/derated_short.txt
 
 own-checks: schedule floorplan-check-selftest fourstate-check sdc-check-selftest pin-compare-selftest scan-check
 
@@ -234,7 +244,7 @@ views-commit:
 # which its frozen check reads, exists. The thread counts are pinned (base
 # flow 8, narrow flow 6, each sign-off 7), so a run repeats exactly. Each
 # part writes its log and its result to build/status.
-RELEASE       = 1.0.1
+RELEASE       = 1.1
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?= --record
 BASE_CORES   ?= 8

@@ -437,6 +437,44 @@ number of flops plus inverters. Shift runs both clocks at 10 ns. Outside test,
 ``scan_out[i]`` follows the last flop of chain i and must not be used. Six flops
 with an asynchronous reset have no scan equivalent and are in no chain.
 
+Spare cells
+===========
+
+Both layouts hold clusters of tied-off spare gates for a metal-only change.
+Each cluster has a tie-low cell, four inverters, two NAND2, two NOR2, one AO22
+(a 2:1 multiplexer with one of the inverters on its select), one XOR2, one
+flop and two buffers, 14 cells in 2.16 um by 0.81 um. The clusters were placed
+after global placement, one in each tile of about 20 um where the rows are free
+of macros, the keep-out and the pin channels. Their count and places are given
+in the following table, from runs route-6 and narrow-r2, with the cells of each
+routed block counted without fill and tap cells. The layout pictures show them
+in magenta.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Revision
+     - Clusters, cells
+     - Share of the routed cells
+     - Tiles
+   * - ``betanzos_dmc``
+     - 63 clusters, 882 cells
+     - 1.31% of 67,181
+     - 11 columns by 7 rows of 20.3 um by 21.1 um
+   * - ``betanzos_dmc_narrow``
+     - 53 clusters, 742 cells
+     - 1.11% of 66,941
+     - 10 columns by 7 rows of 20.6 um by 21.1 um
+
+Every input of a cluster is tied low by its own tie cell and every output is
+open, so a change cuts the tie net at the inputs that it uses. The spare gates
+and tie nets are dont_touch. The flops are not, because the tree builder stops
+on a dont_touch flop, and they lie on no timing path, so no repair touches them.
+They join no scan chain. Their places are in ``spare_cells.txt`` beside each
+layout's placement reports, and the timing, power, IR drop and utilization
+figures of this document include them.
+
 Requestor latency
 =================
 
@@ -542,16 +580,16 @@ it unchanged. The files of the base revision are given in the following table.
      - routed netlist without physical-only cells
      - none
    * - ``betanzos_dmc_slow.lib``
-     - timing model
+     - timing model with the block's derates
      - SS, 0.63 V, 100 C, max RC
    * - ``betanzos_dmc_fast.lib``
-     - timing model
+     - timing model with the block's derates
      - FF, 0.77 V, 0 C, min RC
    * - ``betanzos_dmc_slow_early.lib``
-     - early timing model, for ``read_liberty -min``
+     - early timing model with the block's derates, for ``read_liberty -min``
      - SS
    * - ``betanzos_dmc_fast_early.lib``
-     - early timing model, for ``read_liberty -min``
+     - early timing model with the block's derates, for ``read_liberty -min``
      - FF
    * - ``betanzos_dmc_slow.spef``
      - parasitics
@@ -577,11 +615,53 @@ A timing model holds one delay for each clock-to-output arc, that of the latest
 path from the clock port to the output, and a top level would also take it for
 hold. Each corner therefore has an early model, in which every clock-to-output
 arc is lowered by the spread between the latest and the earliest arrival at its
-output, measured on the routed block without derates as the model itself is.
-The two models of a corner are read together, the timing model with
+output. The two models of a corner are read together, the timing model with
 ``read_liberty -max`` and the early one with ``read_liberty -min``. The early
 model keeps the load dependence of the late one, which is exact where both paths
 leave the block through the same output buffer, as every output does here.
+
+The timing models carry the block's own on-chip variation, which is that of the
+derates in its SDC. Cell and wire delays are derated by 0.95 early and 1.05 late, and the
+SRAM cells by 0.90 and 1.10. ``write_timing_model`` leaves derates out, so each
+corner's session times the block twice as the model sees it, once with the
+derates and once without, and ``scripts/derated_model.py`` moves every arc by
+the difference. The setup and hold arcs of each input are shifted by what the
+derates add to the requirement of each transition. The clock-to-output arcs
+are scaled by the ratio of the derated to the underated arrival at their output,
+the latest for the timing model and the earliest for the early model. The clock
+tree latencies become the derated earliest and latest clock arrival. Each model
+says in its library comment that it is derated. The model as
+``write_timing_model`` writes it and the measured figures stay beside the views
+in the build folder.
+
+A top level therefore applies no on-chip variation of its own to the arcs of the
+block. It sets cell delay and cell check derates of 1.0 on the block's instance,
+early and late, and keeps its own derates on its cells and nets, the nets to and
+from the block's pins included. With ``u_dmc`` for the instance, these are the
+two commands::
+
+   set_timing_derate -cell_delay -cell_check -early 1.0 [get_cells u_dmc]
+   set_timing_derate -cell_delay -cell_check -late 1.0 [get_cells u_dmc]
+
+OpenSTA lets an instance's derates override the global ones, for cell delays and
+timing checks alike. A top level that let its own 5% reach the block's cell
+delays and checks would count the block's derates twice, which at SS made the
+timing models' check fail by up to 46 ps at the outputs and 20 ps at the inputs
+(run models-1, described in the next section). The README beside the views gives
+the same two commands. The timing models of release 1.0.1 were written before
+the models carried the derates and hold the block's delays underated, so a top
+level that reads those takes its own derates on them, as that release's check
+timed them.
+
+A derate that a top level sets on the model's arcs cannot take the place of
+derated models. An input's setup and hold arcs hold its path to the register
+less the register's clock latency, which the derates move in opposite
+directions, so no single factor on the arc reproduces them, and OpenSTA derates
+no clock tree latency of a model. On the release 1.0.1 models at SS, with 5% on
+their cell delays, the best single cell check derate, of ten tried between 0.90
+and 1.30, still left the
+inputs up to 27 ps from the flat block for setup and 19 ps for hold, and the
+latest clock latency stayed 27 ps short.
 
 The views that a top level reads as text are committed in ``views/betanzos_dmc``
 and ``views/betanzos_dmc_narrow``: the abstract, the four timing models and the
@@ -623,37 +703,43 @@ Timing models against the layout
 ``scripts/liberty_model_check.py`` times each revision's timing models at SS and
 at FF against its routed block. The model side is a wrapper with one instance of
 the model cell, read with the kit's cell libraries of the corner, the timing
-model as ``-max`` and the early model as ``-min``. The flat side is the routed
-netlist with the SPEF of the corner, the kit's and the SRAMs' libraries. Both
-read the hand-off SDC with clocks propagated. The worst setup and hold slack at
-every port, of the paths from an input or to an output, is compared between the
-two. The wrapper cannot take the commands that name pins or cells inside the
-block, so a port delay counted from a register's clock pin (``-reference_pin``)
-becomes the same delay counted from the clock port, with that pin's clock arrival
-on the flat block at the corner added, late for ``-max`` and early for ``-min``.
-The SRAM derates, which name lib cells inside the model, are dropped. Any other
-command that names an object inside the block stops the check. On the flat side
-the reset ports are timed to register checks only, because under their
-``set_max_delay`` OpenSTA also ends paths at gates that the case analysis of
-``test_mode`` blocks, and a model has no such endpoint.
+model as ``-max`` and the early model as ``-min``. The instance gets exactly the
+two derates of the previous section, and the SDC's global derates stay on the
+wrapper's own drivers. The flat side is the routed netlist with the SPEF of the
+corner, the kit's and the SRAMs' libraries. Both read the hand-off SDC with
+clocks propagated. The worst setup and hold slack at every port, of the paths
+from an input or to an output, is compared between the two. The wrapper cannot
+take the commands that name pins or cells inside the block, so a port delay
+counted from a register's clock pin (``-reference_pin``) becomes the same delay
+counted from the clock port, with that pin's clock arrival on the flat block at
+the corner added, late for ``-max`` and early for ``-min``. The SRAM derates,
+which name lib cells inside the model, are dropped, since the model carries
+them. Any other command that names an object inside the block stops the check.
+On the flat side the reset ports are timed to register checks only, because
+under their ``set_max_delay`` OpenSTA also ends paths at gates that the case
+analysis of ``test_mode`` blocks, and a model has no such endpoint.
 
-A difference of up to 15 ps either way is allowed. It covers what a model of this
-block cannot hold: its clock pin is a lumped load whose arcs were timed from an
-ideal edge, about 10 ps at SS, the same at each data pin, about 2 ps, the reading
-of clock-to-output tables between load points, about 1 ps, and 2 ps of margin.
-The models are written without the SDC's derates, so an input may in addition
-differ by what the derates take from its flat slack, measured by timing the flat
-block a second time without them. Clock latency is compared at both clock ports.
-``make liberty-model-check`` runs the four cases, and
+A difference of up to 15 ps either way is allowed, and nothing more. It covers
+what a model of this block cannot hold. Its clock pin is a lumped load whose arcs
+were timed from an ideal edge, about 10 ps at SS, and the same holds at each data
+pin, about 2 ps. The clock-to-output tables are read between load points, about
+1 ps, and 2 ps are margin. Clock latency is compared at both clock ports.
+``make liberty-model-check`` runs the four cases.
 ``make liberty-model-check-selftest`` damages the setup arc of ``rq0_req_valid``
 in the SS model (times 1.5) and the clock-to-output arc of ``rq0_rsp_valid`` in
-the early SS model (times 0.7), and each must fail on its port.
+the early SS model (times 0.7), and each must fail on its port. It also gives the SS
+models' instance derates of 0.95 and 1.05 instead of 1.0, which must fail on the
+setup of ``rq0_rsp_valid`` and on a requestor input, and it takes the
+figures of ``rq0_req_valid`` out of the measured derates, which must stop
+``scripts/derated_model.py`` on that port.
 
 The worst difference of each port group and corner is given in the following
-table, from the views of run rel-1 (``make liberty-model-check``). Each entry is
-the model's slack less the flat block's, setup then hold, in ps, at the port that
-comes nearest its allowance, which is given in parentheses. For the clocks it is
-the late and the early latency. Every run passed.
+table. It comes from run models-2, in which ``make -f flow/flow.mk write-views``
+and its narrow twin wrote the views of both revisions from the routed layouts of
+runs route-6 and narrow-r2 (release 1.1), and ``make liberty-model-check`` then
+checked them. Each entry is the model's slack less the flat block's, setup then
+hold, in ps, at the port of the largest difference. For the clocks it is the
+late and the early latency. Every run passed.
 
 .. list-table::
    :header-rows: 1
@@ -667,34 +753,34 @@ the late and the early latency. Every run passed.
      - narrow FF
    * - requestor
      - 2360
-     - -3.7 (15.0) / +28.3 (39.1)
-     - -5.7 (15.0) / +5.3 (15.0)
-     - -2.9 (15.0) / +29.6 (39.5)
-     - -5.0 (15.0) / +4.8 (15.0)
+     - -14.3 / +12.9
+     - -12.6 / +11.6
+     - -5.3 / +7.0
+     - -5.3 / +4.9
    * - dfi
      - 602
-     - -3.9 (15.0) / +29.5 (40.2)
-     - -5.8 (15.0) / +5.5 (15.0)
-     - -3.4 (15.0) / +31.7 (41.7)
-     - -5.1 (15.0) / +4.9 (15.0)
+     - -14.1 / +12.7
+     - -12.6 / +11.6
+     - -5.3 / +6.8
+     - -5.4 / +5.0
    * - error
      - 6
-     - -3.0 (15.0) / +1.1 (15.0)
-     - -5.2 (15.0) / +5.1 (15.0)
-     - -2.7 (15.0) / +0.9 (15.0)
-     - -5.0 (15.0) / +4.7 (15.0)
+     - -12.8 / +10.3
+     - -12.1 / +10.9
+     - -2.9 / +1.8
+     - -5.2 / +4.9
    * - register
      - 75
-     - -5.2 (15.0) / +3.0 (15.0)
-     - -3.0 (15.0) / +2.9 (15.0)
-     - -7.2 (15.0) / +5.0 (15.0)
-     - -3.5 (15.0) / +3.5 (15.0)
+     - -5.1 / +3.6
+     - -2.8 / +2.9
+     - -7.3 / +5.8
+     - -3.5 / +3.6
    * - scan
      - 32
-     - -4.0 (15.0) / +5.1 (15.0)
-     - -5.7 (15.0) / +5.5 (15.0)
-     - -7.0 (15.0) / +6.3 (15.0)
-     - -5.5 (15.0) / +5.1 (15.0)
+     - -14.8 / +12.7
+     - -12.8 / +11.7
+     - -5.6 / +7.5
+     - -5.6 / +5.2
    * - test
      - 2
      - no path / no path
@@ -703,16 +789,31 @@ the late and the early latency. Every run passed.
      - no path / no path
    * - resets
      - 2
-     - +6.2 (21.4) / no path
-     - +3.3 (18.7) / no path
-     - +12.9 (26.2) / no path
-     - +3.4 (18.6) / no path
+     - -1.3 / no path
+     - -0.5 / no path
+     - +2.3 / no path
+     - -1.0 / no path
    * - clocks
      - 2
-     - -26.7 (35.3) / -2.3 (18.4)
-     - -4.2 (17.1) / +6.7 (22.0)
-     - -28.9 (36.6) / -1.0 (18.1)
-     - -3.9 (17.1) / +9.2 (25.1)
+     - -6.2 / -5.0
+     - +5.6 / +6.4
+     - -8.8 / -7.5
+     - -1.9 / -1.5
+
+The base revision's models are offset from its flat block at both corners: every
+clock-to-output arc is 10 to 15 ps later in the model, early and late alike, and
+the inputs are 3 to 9 ps easier for setup and harder for hold. The narrow
+revision, written by the same recipe, shows no such offset (up to 7.5 ps), nor
+did the base's models of release 1.0.1 checked the same way (run models-1: at
+most 8.8 ps). The cause was not found; the base's models stay within the
+allowance, by 0.2 ps at ``scan_out[2]`` at SS.
+
+The models of release 1.0.1 were written without derates, and its release run
+(rel-2) allowed each input and clock what the derates take from its flat slack.
+There the inputs differed by up to +34.5 ps for hold and +30.8 ps for setup
+(narrow SS), and the latest ``clk`` latency by -28.9 ps. Checked with the
+present recipe on the same layouts (run models-1), no port of either revision
+differed by more than 8.8 ps.
 
 Four DFI inputs (``dfi*_phyupd_type``) and ten register-port inputs
 (``csr_addr[1:0]``, ``csr_wdata[31:24]``) are read by no register and have no

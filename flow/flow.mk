@@ -119,9 +119,11 @@ FORCE:
 # and .v, VIEWS_DIR receives the views and VIEWS_NAME is their file stem.
 # Another revision sets the three, and VIEWS_ORFS if its ORFS settings differ,
 # and runs write-views. Each corner's early model (scripts/early_model.py)
-# holds the earliest clock-to-output paths for hold. The LEF, Liberty and
-# SDC get a generator note (scripts/view_header.py) that names VIEWS_RUN
-# and the layout.
+# holds the earliest clock-to-output paths for hold. write_timing_model
+# leaves the derates out, so both models then get the block's derates
+# (scripts/derated_model.py) from the figures that views.tcl measures with
+# and without them. The LEF, Liberty and SDC get a generator note
+# (scripts/view_header.py) that names VIEWS_RUN and the layout.
 VIEWS_RESULTS ?= $(ECO_RESULTS)
 VIEWS_DIR     ?= $(PROJECT_HOME)/build/views
 VIEWS_NAME    ?= betanzos_dmc
@@ -129,7 +131,9 @@ VIEWS_ORFS    ?= $(ORFS) FLOW_VARIANT=$(notdir $(VIEWS_RESULTS))
 # The run that the generator note of each text view names
 VIEWS_RUN     ?= make views
 VIEWS_FILES    = $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),.gds .lef .v .sdc _slow.lib _fast.lib _slow_early.lib \
-                   _fast_early.lib _slow.spef _fast.spef _slow_spread.txt _fast_spread.txt) $(VIEWS_DIR)/README
+                   _fast_early.lib _slow.spef _fast.spef _slow_spread.txt _fast_spread.txt _slow_derates.txt \
+                   _fast_derates.txt _slow_underated.lib _fast_underated.lib _slow_early_underated.lib \
+                   _fast_early_underated.lib) $(VIEWS_DIR)/README
 TEXT_VIEWS     = .lef _slow.lib _fast.lib _slow_early.lib _fast_early.lib .sdc
 
 # Each corner is extracted and modelled in an OpenROAD session of its own.
@@ -144,8 +148,13 @@ define views_recipe
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/$(VIEWS_NAME).gds
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/$(VIEWS_NAME).v
 	for corner in slow fast; do \
-	  python3 $(PROJECT_HOME)/scripts/early_model.py $(VIEWS_DIR)/$(VIEWS_NAME)_$$corner.lib \
-	    $(VIEWS_DIR)/$(VIEWS_NAME)_$${corner}_spread.txt $(VIEWS_DIR)/$(VIEWS_NAME)_$${corner}_early.lib || exit 1; \
+	  model=$(VIEWS_DIR)/$(VIEWS_NAME)_$$corner; \
+	  python3 $(PROJECT_HOME)/scripts/early_model.py $${model}_underated.lib $${model}_spread.txt \
+	    $${model}_early_underated.lib && \
+	  python3 $(PROJECT_HOME)/scripts/derated_model.py $${model}_underated.lib $${model}_derates.txt \
+	    $$model.lib --side late && \
+	  python3 $(PROJECT_HOME)/scripts/derated_model.py $${model}_early_underated.lib $${model}_derates.txt \
+	    $${model}_early.lib --side early || exit 1; \
 	done
 	for view in $(TEXT_VIEWS); do \
 	  python3 $(PROJECT_HOME)/scripts/view_header.py $(VIEWS_DIR)/$(VIEWS_NAME)$$view \

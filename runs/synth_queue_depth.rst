@@ -39,3 +39,38 @@ parameter is set to 2, the legal value nearest the estimate, and the design stay
 13% above it. Nothing was added or removed to approach the figure. The 4-entry
 counts were the flow's own stage (``build/flow``), the others separate work
 folders with ``VERILOG_TOP_PARAMS`` set.
+
+Release 1.1
+===========
+
+The RTL of commit d58a79e, with the command tables of release 1.1 and the
+commit rounds of the register file, was synthesized by the flow's synthesis
+stage at ``QUEUE_DEPTH`` 2 (``make -f flow/flow.mk synth``, 131 s). The counts of
+its ``stat`` are given in the following table beside those of release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - RTL
+     - Cells
+     - Without buffers and ties
+     - Flip-flops
+     - Cell area (um²)
+   * - d58a79e (release 1.1)
+     - 58,274
+     - 53,759
+     - 10,008
+     - 7,268
+   * - release 1.0.1
+     - 57,450
+     - 52,945
+     - not recorded
+     - not recorded
+
+The design is 7.5% above the estimate of about 50,000 cells without buffers and
+ties, and 16.5% above it with them. ``QUEUE_DEPTH`` stays at 2, the legal value
+nearest the estimate. The 824 added cells come with the new command tables and
+the commit rounds, which hold a second copy of ``SLOT_TABLE`` and ``TIMING``; the
+two were not synthesized apart. The RTL of commit
+d58a79e is frozen again, and both layouts of release 1.1 are built from it.

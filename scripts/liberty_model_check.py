@@ -37,15 +37,9 @@ NUMBER = re.compile(r"^[-+]?(\d+\.?\d*|\.\d+)([eE][-+]?\d+)?$")
 #   data pins   the same at each input and output pin, a few fF: 2 ps
 #   tables      clock-to-output tables read between load points: 1 ps
 #   margin      2 ps
-# The derates are measured instead, port by port: write_timing_model times
-# without the SDC's derates, so the setup and hold arcs of an input hold the
-# block's clock latency and port-to-register delay underated. An input may
-# differ by what the derates take from its flat slack, found by timing the
-# flat block again without them. Clock-to-output arcs are delays, which the
-# wrapper derates as the flat block derates its cells, so outputs get no
-# such share; the clock latency gets that of the flat block's latency.
-# Not allowed for, because a top level would time with them: differences
-# of the clock-to-output arcs at hold, which the early model must hold.
+# Nothing is allowed for the derates. The models carry the block's own, and
+# the wrapper gives the model's instance the derates that the integration
+# notes tell a top level to give it, and no other.
 TOLERANCE = {
     "setup":   15.0,
     "hold":    15.0,
@@ -88,7 +82,11 @@ class CheckError(Exception):
 #                    latency in its arcs.
 #   current_design   dropped: it names the block, not the wrapper.
 #   SRAM derates     dropped: they name the SRAM lib cells, whose instances
-#                    are inside the model, and it was timed without derates.
+#                    are inside the model, which carries their derates.
+#   model derates    added: the model's instance gets MODEL_DERATE as cell
+#                    delay and cell check derates, which take the place of
+#                    the SDC's global derates on its arcs. The global ones
+#                    stay on the wrapper's drivers.
 #   exceptions       dropped when they name pins, cells or nets inside the
 #                    block, since the model was written under them.
 #   reset budget     the set_max_delay from the reset ports loses its
@@ -118,10 +116,16 @@ CONTINUATION = re.compile(r"\\\n\s*")
 
 REASONS = {
     "design":    "names the block; the wrapper is a design of its own",
-    "sram":      "derate on SRAM lib cells, which are inside the model and have no instance in the wrapper",
+    "sram":      "derate on SRAM lib cells, which are inside the model and carried by it",
     "exception": "names objects inside the block; the model was written under it",
     "latency":   "-ignore_clock_latency taken off, on both sides; the model's arcs hold the clock latency",
 }
+
+
+# What the integration notes give a top level for the model's instance,
+# early and late, on cell delays and cell checks
+MODEL_DERATE = (1.0, 1.0)
+MODEL_INSTANCE = "block"
 
 
 def word_text(word):
@@ -276,16 +280,6 @@ def delay_lines(delay, arrivals):
     return lines, notes
 
 
-def port_names(text):
-    names = []
-    for query, argument in queries(text):
-        if query != "get_ports":
-            raise CheckError("'%s' is not a port list" % text)
-        for _, words in commands(argument):
-            names += [word.text for word in words if not word.text.startswith("-")]
-    return names
-
-
 def write_flat_sdc(entries, source, path):
     """The hand-off SDC for the flat block, with the reset budget changed
     as for the wrapper."""
@@ -310,22 +304,7 @@ def write_flat_sdc(entries, source, path):
         raise CheckError("%s: %d of %d reset budget lines found" % (source, written, len(changes)))
 
 
-def port_references(entries):
-    """{(port, max|min): [(reference pin, clock, edge)]} of the input delays."""
-    found = {}
-    for entry in entries:
-        delay = entry.delay
-        if not delay or not delay["reference"] or delay["command"] != "set_input_delay":
-            continue
-        edge = "v" if "-clock_fall" in delay["flags"] else "^"
-        sides = [flag[1:] for flag in delay["flags"] if flag in ("-max", "-min")] or ["max", "min"]
-        for name in port_names(delay["targets"]):
-            for side in sides:
-                found.setdefault((name, side), []).append((delay["reference"], delay["clock"], edge))
-    return found
-
-
-def write_wrapper_sdc(entries, arrivals, path):
+def write_wrapper_sdc(entries, arrivals, derate, path):
     kept = changed = dropped = 0
     log = []
     with open(path, "w") as out:
@@ -347,6 +326,10 @@ def write_wrapper_sdc(entries, arrivals, path):
             else:
                 kept += 1
                 out.write(entry.text + "\n")
+        out.write("# model instance: the derates of the integration notes\n")
+        for side, value in zip(("-early", "-late"), derate):
+            out.write("set_timing_derate -cell_delay -cell_check %s %.4f [get_cells {%s}]\n" %
+                      (side, value, MODEL_INSTANCE))
     return kept, changed, dropped, log
 
 
@@ -409,7 +392,8 @@ def write_wrapper(cell, pins, buses, path):
             if direction not in ("input", "output"):
                 raise CheckError("model pin %s is %s" % (name, direction))
             out.write("  %s %s%s;\n" % (direction, width, name))
-        out.write("  %s block (%s);\nendmodule\n" % (cell, ", ".join(".%s(%s)" % (n, n) for n, _, _ in ports)))
+        connections = ", ".join(".%s(%s)" % (n, n) for n, _, _ in ports)
+        out.write("  %s %s (%s);\nendmodule\n" % (cell, MODEL_INSTANCE, connections))
     return top
 
 
@@ -638,36 +622,13 @@ def check_samples(report, corner, label, timing):
     return len(timing.samples)
 
 
-def derate_share(name, index, flat, underated, references):
-    """What the SDC's derates take from an input's flat slack, less their
-    share in the reference pin's latency, which the wrapper holds as a number."""
-    with_derates, without = flat.ports[name][index], underated.ports[name][index]
-    if math.isinf(with_derates) or math.isinf(without):
-        return 0.0
-    side = "max" if index == 1 else "min"
-    keys = references.get((name, side), [None])
-    shares = []
-    for key in keys:
-        moved = 0.0
-        if key is not None:
-            if key not in flat.arrivals or key not in underated.arrivals:
-                raise CheckError("no arrival of %s %s at %s in both flat passes" % (key[1], key[2], key[0]))
-            moved = underated.arrivals[key][side] - flat.arrivals[key][side]
-
-        # The reference arrival comes before the data at an input, so it
-        # counts against setup slack and for hold slack.
-        shares.append(abs(without - with_derates + (moved if side == "max" else -moved)))
-    return max(shares)
-
-
-def compare_ports(report, corner, flat_timing, underated_timing, model, clock_ports, references, table):
-    flat, underated = flat_timing.ports, underated_timing.ports
+def compare_ports(report, corner, flat, model, clock_ports, table):
     members = {group: [] for group, _ in GROUPS}
     for name in sorted(set(flat) | set(model)):
         if name not in model:
             report.fail("missing %s %s: port of the netlist, no pin of the model" % (corner, name), "missing")
             continue
-        if name not in flat or name not in underated:
+        if name not in flat:
             report.fail("missing %s %s: pin of the model, no port of the netlist" % (corner, name), "missing")
             continue
         if flat[name][0] != model[name][0]:
@@ -701,8 +662,6 @@ def compare_ports(report, corner, flat_timing, underated_timing, model, clock_po
                 counts[kind][0] += 1
                 difference = model_slack - flat_slack
                 allowed = TOLERANCE[kind]
-                if flat[name][0] == "input":
-                    allowed += derate_share(name, index, flat_timing, underated_timing, references)
                 if worst[kind] is None or abs(difference) - allowed > abs(worst[kind][0]) - worst[kind][1]:
                     worst[kind] = (difference, allowed, name)
                 table.append("%-9s %-6s %-5s %10.2f %10.2f %+9.2f %8.2f  %s" %
@@ -722,19 +681,19 @@ def compare_ports(report, corner, flat_timing, underated_timing, model, clock_po
                     "FAIL" if bad else "PASS"))
 
 
-def compare_clocks(report, corner, clocks, flat, underated, model):
+def compare_clocks(report, corner, clocks, flat, model):
     worst = {"late": None, "early": None}
     bad = compared = 0
     for clock, port in clocks:
         for kind in worst:
-            if clock not in flat or clock not in underated or clock not in model:
+            if clock not in flat or clock not in model:
                 bad += 1
                 report.fail("%s %s %s %s latency: %s" % (CLOCK_GROUP, corner, port, kind, "no latency in the model"
                             if clock not in model else "no latency in the flat block"))
                 continue
             compared += 1
             difference = model[clock][kind] - flat[clock][kind]
-            allowed = TOLERANCE["latency"] + abs(flat[clock][kind] - underated[clock][kind])
+            allowed = TOLERANCE["latency"]
             if worst[kind] is None or abs(difference) - allowed > abs(worst[kind][0]) - worst[kind][1]:
                 worst[kind] = (difference, allowed, port)
             if abs(difference) > allowed:
@@ -781,25 +740,28 @@ def check(args, report):
     write_flat_sdc(entries, files["sdc"], flat_sdc)
     flat_file, flat_time = run_session(args.build, "flat", {
         "libraries": tcl_list(libraries), "netlist": files["netlist"], "top": cell, "spef": files["spef"],
-        "sdc": flat_sdc, "late_model": "", "early_model": "", "register_ends": tcl_list(RESET_PORTS), "reference_pins": tcl_list(references), "underated": "1", "sample": str(SAMPLE_EVERY),
+        "sdc": flat_sdc, "late_model": "", "early_model": "", "register_ends": tcl_list(RESET_PORTS), "reference_pins": tcl_list(references), "sample": str(SAMPLE_EVERY),
         "clock_ports": tcl_list(sorted(clock_ports))},
         args.threads, args.timeout, libraries)
     flat = read_result(flat_file, references)
-    if set(flat) != {"handoff", "underated"}:
+    if set(flat) != {"handoff"}:
         raise CheckError("flat session result holds the passes %s" % " ".join(sorted(flat)))
 
     # Model in its wrapper
     wrapper_sdc = os.path.join(args.build, "wrapper.sdc")
-    kept, changed, dropped, log = write_wrapper_sdc(entries, flat["handoff"].arrivals, wrapper_sdc)
+    kept, changed, dropped, log = write_wrapper_sdc(entries, flat["handoff"].arrivals, args.model_derate,
+                                                    wrapper_sdc)
     report.say("wrapper SDC from %s: %d commands kept, %d delays counted from the clock port, %d dropped" %
                (files["sdc"], kept, changed, dropped))
+    report.say("model instance %s: cell delay and cell check derates %.4f early, %.4f late" %
+               (MODEL_INSTANCE, args.model_derate[0], args.model_derate[1]))
     for line in log:
         report.say(line)
     standard = [library for library in libraries if not SRAM_LIBRARY.match(os.path.basename(library))]
     model_file, model_time = run_session(args.build, "model", {
         "libraries": tcl_list(standard), "late_model": files["model"], "early_model": files["early"],
         "netlist": wrapper_netlist, "top": top, "spef": "", "register_ends": tcl_list([]),
-        "sdc": wrapper_sdc, "reference_pins": tcl_list([]), "underated": "0", "sample": str(SAMPLE_EVERY),
+        "sdc": wrapper_sdc, "reference_pins": tcl_list([]), "sample": str(SAMPLE_EVERY),
         "clock_ports": tcl_list(sorted(clock_ports))},
         args.threads, args.timeout, standard)
     model = read_result(model_file, [])
@@ -807,17 +769,15 @@ def check(args, report):
         raise CheckError("model session result holds the passes %s" % " ".join(sorted(model)))
 
     sampled = sum(check_samples(report, args.corner, label, timing) for label, timing in
-                  (("flat", flat["handoff"]), ("flat underated", flat["underated"]), ("model", model["handoff"])))
+                  (("flat", flat["handoff"]), ("model", model["handoff"])))
     report.say("slack method %s: pin slacks, paths where no required time or a constant; %d ports timed both ways" %
                (args.corner, sampled))
     table = []
-    compare_ports(report, args.corner, flat["handoff"], flat["underated"], model["handoff"].ports, clock_ports,
-                  port_references(entries), table)
+    compare_ports(report, args.corner, flat["handoff"].ports, model["handoff"].ports, clock_ports, table)
     with open(os.path.join(args.build, "ports.txt"), "w") as out:
         out.write("# group     direction kind  flat (ps)  model (ps)  difference  allowed  port\n")
         out.write("\n".join(table) + "\n")
-    compare_clocks(report, args.corner, clocks, flat["handoff"].latency, flat["underated"].latency,
-                   model["handoff"].latency)
+    compare_clocks(report, args.corner, clocks, flat["handoff"].latency, model["handoff"].latency)
     report.say("TIME %s %s: flat %.0f s, model %.0f s" % (args.stem, args.corner, flat_time, model_time))
 
 
@@ -829,6 +789,8 @@ def main():
     parser.add_argument("--build", required=True, help="folder for the sessions and the report")
     parser.add_argument("--model", help="Liberty model to check instead of the views' own")
     parser.add_argument("--early", help="early Liberty model to check instead of the views' own")
+    parser.add_argument("--model-derate", nargs=2, type=float, metavar=("EARLY", "LATE"), default=MODEL_DERATE,
+                        help="derates of the model's instance instead of those of the integration notes")
     parser.add_argument("--config", default=os.path.join(PROJECT_HOME, "flow", "config.mk"),
                         help="ORFS design config that names the corner's Liberty files")
     parser.add_argument("--threads", type=int, default=2)

@@ -142,14 +142,5 @@ arrivals handoff
 port_slacks handoff
 latencies handoff
 
-# The same without the SDC's derates, for the share of each slack that
-# the derates make
-if {$check(underated)} {
-  unset_timing_derate
-  arrivals underated
-  port_slacks underated
-  latencies underated
-}
-
 puts $result END
 close $result

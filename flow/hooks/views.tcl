@@ -82,17 +82,27 @@ read_spef $views/${stem}_$corner.spef
 # write_timing_model counts a port's driving cell into every arc from that
 # port (25 ps on the clock arcs), so the functional SDC is read with every
 # set_driving_cell held back and the top level adds its own drivers. The
-# held calls are made again for the hand-off SDC.
+# derates are applied and also recorded, because the block is timed once
+# more without them further down. Drivers and derates are both given again
+# for the hand-off SDC.
 set ::held_drivers {}
+set ::recorded_derates {}
 rename set_driving_cell dmc_set_driving_cell
+rename set_timing_derate dmc_set_timing_derate
 proc set_driving_cell {args} {
   lappend ::held_drivers $args
+}
+proc set_timing_derate {args} {
+  lappend ::recorded_derates $args
+  dmc_set_timing_derate {*}$args
 }
 unset -nocomplain ::env(DMC_TEST_PORTS_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(DMC_SDC_FILE)
 rename set_driving_cell ""
 rename dmc_set_driving_cell set_driving_cell
+rename set_timing_derate ""
+rename dmc_set_timing_derate set_timing_derate
 
 set_propagated_clock [all_clocks]
 report_worst_slack -max
@@ -102,8 +112,200 @@ report_worst_slack -min
 # Timing model
 # =============================================================================
 
+# write_timing_model leaves the SDC's derates out, so this model holds the
+# block's delays underated. derated_model.py moves its arcs by what the
+# derates change in them, measured below.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner -library_name ${stem}_$corner $views/${stem}_$corner.lib
+write_timing_model -scene $corner -library_name ${stem}_$corner $views/${stem}_${corner}_underated.lib
+
+# =============================================================================
+# Arcs with and without derates
+# =============================================================================
+
+# Each pass times the block as the model sees it, without drivers and with
+# clocks from an ideal edge at the port. An input with a port delay gets the
+# setup and hold requirement of each transition from its pin slack, which
+# matches the model's arcs less a constant of the clock that drops out of the
+# shift. An input without one, each reset, is timed path by path as
+# write_timing_model does, with each register's clock latency, since its
+# budget ignores the latency.
+proc arrival_lines {pin} {
+  sta::redirect_string_begin
+  report_arrival -digits 4 $pin
+  set lines {}
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[string trim $line] ne ""} {
+      lappend lines [string trim $line]
+    }
+  }
+  return $lines
+}
+
+proc clocked_arrivals {pin} {
+  set found {}
+  foreach line [arrival_lines $pin] {
+    if {[regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge \
+           rise_min rise_max fall_min fall_max]} {
+      lappend found [list $clock $edge $rise_min $rise_max $fall_min $fall_max]
+    } elseif {![regexp {^r \S+:\S+ f \S+:\S+$} $line]} {
+      utl::error FLW 982 "Arrival line at [get_full_name $pin] not understood: $line"
+    }
+  }
+  return $found
+}
+
+proc finite {value} {
+  return [expr {[string is double -strict $value] && ![string match -nocase *inf* $value]}]
+}
+
+# Timing is brought up to date before the first pin is read: OpenSTA
+# crashes on a pin arrival of a stale timing graph.
+proc time_pass {pass} {
+  report_worst_slack -max
+  report_worst_slack -min
+
+  set unclocked {}
+  foreach port [all_inputs] {
+    set pin  [sta::get_port_pin $port]
+    set name [get_full_name $port]
+    if {[sta::is_clock_src $pin] || [sta::pin_sim_logic_value $pin] in {0 1}} {
+      continue
+    }
+    set arrivals [clocked_arrivals $pin]
+    if {[llength $arrivals] == 0} {
+      lappend unclocked $port
+      continue
+    }
+    if {[llength $arrivals] > 1} {
+      utl::error FLW 983 "Input $name has port delays of [llength $arrivals] clock edges."
+    }
+    set clock [lindex $arrivals 0 0]
+    foreach transition {rise fall} {
+      set setup_slack [get_property $pin slack_max_$transition]
+      set hold_slack  [get_property $pin slack_min_$transition]
+      if {[finite $setup_slack]} {
+        set ::figures($pass,setup,$name,$clock,$transition) \
+          [expr {-([get_property $pin arrival_max_$transition] + $setup_slack)}]
+      }
+      if {[finite $hold_slack]} {
+        set ::figures($pass,hold,$name,$clock,$transition) \
+          [expr {[get_property $pin arrival_min_$transition] - $hold_slack}]
+      }
+    }
+  }
+
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach arrival [clocked_arrivals [sta::get_port_pin $port]] {
+      lassign $arrival clock edge rise_min rise_max fall_min fall_max
+      set ::figures($pass,output,$name,$clock,$edge) [list $rise_min $rise_max $fall_min $fall_max]
+    }
+  }
+
+  sta::redirect_string_begin
+  report_clock_latency -include_internal_latency -digits 5
+  set clock ""
+  set transition ""
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^Clock (\S+)$} $line -> clock]} {
+      set transition ""
+    } elseif {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+      set transition [expr {$from eq $to ? $from : ""}]
+    } elseif {$transition ne "" && [regexp {^\s*(\S+)\s+(\S+)\s+latency$} $line -> earliest latest]} {
+      set ::figures($pass,clock,$clock,$transition) [list $earliest $latest]
+    }
+  }
+
+  # Path ends are read before anything else is timed, which frees them
+  foreach port $unclocked {
+    set name [get_full_name $port]
+    foreach transition {rise fall} {
+      set worst {}
+      foreach end [find_timing_paths -${transition}_from $port -path_delay max -group_path_count 100000 \
+                     -endpoint_path_count 1] {
+        set clock [sta::PathEnd_target_clk $end]
+        if {$clock eq "NULL" || [string first / [get_full_name [get_property $end endpoint]]] < 0} {
+          continue
+        }
+        set clock [get_full_name $clock]
+        set value [sta::time_sta_ui [expr {[sta::PathEnd_data_arrival_time $end] \
+                     - [sta::PathEnd_target_clk_delay $end] + [sta::PathEnd_margin $end]}]]
+        if {![dict exists $worst $clock] || $value > [dict get $worst $clock]} {
+          dict set worst $clock $value
+        }
+      }
+      dict for {clock value} $worst {
+        set ::figures($pass,setup,$name,$clock,$transition) $value
+      }
+    }
+  }
+}
+
+time_pass derated
+unset_timing_derate
+time_pass underated
+
+proc figure {pass args} {
+  set key [join [concat $pass $args] ,]
+  return [expr {[info exists ::figures($key)] ? $::figures($key) : ""}]
+}
+
+# Spread of the clock-to-output paths without derates, as the model has
+# them, for early_model.py. What the derates change in every arc goes to
+# derated_model.py.
+set spread [open $views/${stem}_${corner}_spread.txt w]
+puts $spread "# port clock edge rise_min rise_max fall_min fall_max (ps), from report_arrival"
+set derates [open $views/${stem}_${corner}_derates.txt w]
+puts $derates "# input port clock transition setup_shift hold_shift"
+puts $derates "# output port clock edge transition earliest latest earliest_derated latest_derated"
+puts $derates "# clock clock transition earliest latest earliest_derated latest_derated"
+puts $derates "# Times in ps. A shift is what the derates add to the requirement, - where there is none."
+foreach key [lsort [array names ::figures underated,output,*]] {
+  lassign [split $key ,] pass kind name clock edge
+  set plain   [figure underated output $name $clock $edge]
+  set derated [figure derated output $name $clock $edge]
+  if {$derated eq ""} {
+    utl::error FLW 984 "No arrival of $clock $edge at $name with derates."
+  }
+  puts $spread [list $name $clock $edge {*}$plain]
+  foreach transition {rise fall} index {0 2} {
+    puts $derates [list output $name $clock $edge $transition {*}[lrange $plain $index $index+1] \
+                     {*}[lrange $derated $index $index+1]]
+  }
+}
+close $spread
+
+set inputs {}
+foreach key [array names ::figures underated,setup,*] {
+  lappend inputs [lrange [split $key ,] 2 4]
+}
+foreach key [array names ::figures underated,hold,*] {
+  lappend inputs [lrange [split $key ,] 2 4]
+}
+foreach input [lsort -unique $inputs] {
+  lassign $input name clock transition
+  set shifts {}
+  foreach kind {setup hold} {
+    set plain   [figure underated $kind $name $clock $transition]
+    set derated [figure derated $kind $name $clock $transition]
+    if {$plain eq "" || $derated eq ""} {
+      lappend shifts -
+    } else {
+      lappend shifts [format %.4f [expr {$derated - $plain}]]
+    }
+  }
+  puts $derates [list input $name $clock $transition {*}$shifts]
+}
+
+foreach key [lsort [array names ::figures underated,clock,*]] {
+  lassign [split $key ,] pass kind clock transition
+  set derated [figure derated clock $clock $transition]
+  if {$derated eq ""} {
+    utl::error FLW 985 "No latency of $clock $transition with derates."
+  }
+  puts $derates [list clock $clock $transition {*}$::figures($key) {*}$derated]
+}
+close $derates
 unset_clock_latency -source [all_clocks]
 
 # =============================================================================
@@ -113,41 +315,15 @@ unset_clock_latency -source [all_clocks]
 # write_sdc writes every delay as a number, and the reference pin that
 # at_mean_arrival chose at SS as a pin name, so the file needs neither
 # the flow nor the sign-off's procedures.
+foreach arguments $::recorded_derates {
+  set_timing_derate {*}$arguments
+}
 if {$corner eq "slow"} {
   foreach arguments $::held_drivers {
     set_driving_cell {*}$arguments
   }
   write_sdc -no_timestamp $views/$stem.sdc
 }
-
-# =============================================================================
-# Spread of the clock-to-output paths
-# =============================================================================
-
-# write_timing_model keeps one delay for each clock-to-output arc, that of
-# the latest path, and a top level would take it for hold too. The earliest
-# and latest arrival at every output, without derates as the model has
-# them, give early_model.py the early model that a top level reads with
-# read_liberty -min. The derates go only after the SDC is written.
-unset_timing_derate
-set spread [open $views/${stem}_${corner}_spread.txt w]
-puts $spread "# port clock edge rise_min rise_max fall_min fall_max (ps), from report_arrival"
-foreach port [all_outputs] {
-  set name [get_full_name $port]
-  sta::redirect_string_begin
-  report_arrival -digits 4 [sta::get_port_pin $port]
-  foreach line [split [sta::redirect_string_end] "\n"] {
-    if {[string trim $line] eq ""} {
-      continue
-    }
-    if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> clock edge \
-            rise_min rise_max fall_min fall_max]} {
-      utl::error FLW 982 "Arrival line at $name not understood: $line"
-    }
-    puts $spread [list $name $clock $edge $rise_min $rise_max $fall_min $fall_max]
-  }
-}
-close $spread
 
 # =============================================================================
 # Notes for the integrator
@@ -175,6 +351,13 @@ if {$corner eq "slow"} {
   puts $notes ""
   puts $notes "Each timing model holds the latest path of every clock-to-output arc. Its early"
   puts $notes "twin holds the earliest, and must be read with read_liberty -min for hold."
+  puts $notes ""
+  puts $notes "The timing models carry the derates that the SDC sets on the block's cells,"
+  puts $notes "wires and SRAMs. A top level gives the block's instance no other derate, with"
+  puts $notes "these two commands, and keeps its own derates on its cells and nets, those to"
+  puts $notes "the block's pins included:"
+  puts $notes "  set_timing_derate -cell_delay -cell_check -early 1.0 \[get_cells INSTANCE\]"
+  puts $notes "  set_timing_derate -cell_delay -cell_check -late 1.0 \[get_cells INSTANCE\]"
   puts $notes ""
   puts $notes "The timing models have no driving cell at any port, so the top level adds its"
   puts $notes "own drivers. The SDC keeps the BUFx4_ASAP7_75t_L drivers and 4 fF loads of the"
