@@ -233,14 +233,38 @@ def numbers(name, settings, count):
 # Checks
 # =============================================================================
 
+# A miss whose key (floorplan_check_ITEM, with _narrow for the narrow
+# revision) stands in the pending list is printed as OPEN and does not fail
+# the run, as sign-off treats its own pending items. Every other miss fails.
 class Report:
-    def __init__(self):
+    def __init__(self, pending=(), suffix=""):
         self.failed = 0
+        self.open = 0
+        self.pending = set(pending)
+        self.suffix = suffix
 
     def line(self, passed, name, text):
-        if not passed:
+        key = "floorplan_check_" + name.replace(" ", "_").replace("-", "_") + self.suffix
+        if passed:
+            status = "PASS"
+        elif key in self.pending:
+            status = "OPEN"
+            self.open += 1
+            text += " (pending: %s)" % key
+        else:
+            status = "FAIL"
             self.failed += 1
-        print("%-4s %-22s %s" % ("PASS" if passed else "FAIL", name, text))
+        print("%-4s %-22s %s" % (status, name, text))
+
+
+def read_pending(path):
+    keys = []
+    if os.path.isfile(path):
+        with open(path) as source:
+            for line in source:
+                if line.strip() and not line.startswith("#"):
+                    keys.append(line.split()[0])
+    return keys
 
 
 def area(box):
@@ -503,13 +527,16 @@ def main():
     parser.add_argument("--routed", action="store_true", help="routed database: utilization is not judged")
     parser.add_argument("--write-dump", help=argparse.SUPPRESS)
     parser.add_argument("--keepout", help=argparse.SUPPRESS)
+    parser.add_argument("--pending", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending"),
+                        help="pending list whose floorplan_check_* rows are reported as open")
     args = parser.parse_args()
 
     if args.write_dump:
         dump_database(args.odb, [float(v) for v in args.keepout.split()], args.write_dump)
         return 0
 
-    report = Report()
+    narrow = any("/narrow/" in os.path.abspath(path) for path in args.config)
+    report = Report(read_pending(args.pending), "_narrow" if narrow else "")
     settings = {}
     for path in args.config:
         if not os.path.isfile(path):
@@ -565,7 +592,8 @@ def main():
     check_layers(report, data, settings)
     check_scan(report, data, qualified)
     check_slvt(report, data)
-    print("FLOORPLAN CHECK %s (%d failed)" % ("PASS" if report.failed == 0 else "FAIL", report.failed))
+    verdict = "FAIL" if report.failed else ("OPEN" if report.open else "PASS")
+    print("FLOORPLAN CHECK %s (%d failed, %d open)" % (verdict, report.failed, report.open))
     return 1 if report.failed else 0
 
 
