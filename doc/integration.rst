@@ -16,8 +16,11 @@ rectangular block. It is clocked by ``clk`` at 850 MHz from the PHY and by
 has the same height, and its east edge lies further west to make room for the
 safety island.
 
-Both revisions are signed off: the sign-off gave SIGNOFF PASS for the base on the
-layout of run route-5 and for the narrow revision on that of run narrow-r1. Every
+The layouts of release 1.1 are those of runs route-6 and narrow-r2. Sign-off
+gave SIGNOFF PASS for the base (run rel-3). The narrow revision passed every
+check of rel-3 but ``frozen``, which failed on an unused exception and passed
+once it was removed (run rel-3f). The base's placed utilization misses its
+target by 0.4% and is listed as open. Every
 timing, power and drop figure of this document rests on the SRAMs' typical-only
 views with a 10% derate and is therefore an estimate.
 
@@ -33,8 +36,11 @@ keep-out. The register port, ``reg_clk``, ``reg_rst_n`` and the error lines are
 on the east edge at mid-height, and the scan and test ports on the west edge above
 the keep-out. Every north and south pin lies west of 0.82 times the base width
 (186.96 um), so that these pins keep their coordinates in the narrow outline.
-The tables below were generated from the routed block of run route-5. Pins do
-not move after placement, so they also hold for the layout after the ECO.
+The tables below were generated from the routed block of run route-6. Pins do
+not move after placement, so they also hold for the layout after the ECO. The
+flow placed the pins again for release 1.1, so their coordinates differ from
+those of release 1.0.1 by up to 59.8 um (``dfi1_init_start``), with the same
+edges and groups.
 
 .. include:: generated/pins_betanzos_dmc.rst
 
@@ -46,7 +52,7 @@ keep-out of the base outline and is 210.762 um wide, for 55% utilization of the
 core less the keep-out. Every north, south and west pin has the coordinates of the
 base outline. The east pins keep their order and layer and move with the east
 edge, so that only their x coordinate changes. ``scripts/pin_compare.py`` checks
-this against the base's routed block (run narrow-r1). The tables below were
+this against the base's routed block (run rel-3). The tables below were
 generated from the narrow revision's routed block by the same script.
 
 .. include:: generated/pins_betanzos_dmc_narrow.rst
@@ -126,22 +132,22 @@ supply (3.8 mV) at the block's current of about 116 mA.
      - ``VDD``
      - 2.46% (17.2 mV)
      - 0.54%
-     - route-5, 81.2 mW
+     - rel-3, 81.2 mW
    * - ``betanzos_dmc``
      - ``VSS``
      - 2.44% (17.1 mV)
      - 0.56%
-     - route-5, 81.2 mW
+     - rel-3, 81.2 mW
    * - ``betanzos_dmc_narrow``
      - ``VDD``
      - 2.43% (17.0 mV)
      - 0.57%
-     - narrow-r1, 81.5 mW
+     - rel-3, 81.4 mW
    * - ``betanzos_dmc_narrow``
      - ``VSS``
      - 2.21% (15.5 mV)
      - 0.79%
-     - narrow-r1, 81.5 mW
+     - rel-3, 81.4 mW
 
 Keep-out
 ========
@@ -409,7 +415,7 @@ The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]`` and ea
 within one clock domain. The core chains are cut along the clock tree, and the
 narrow revision keeps the base's order, so both revisions have the chains of the
 following table, as the scan shift simulation traced them on the routed netlists
-of runs route-5 and narrow-r1.
+of runs route-6 and narrow-r2.
 
 .. list-table::
    :header-rows: 1
@@ -419,14 +425,14 @@ of runs route-5 and narrow-r1.
      - Clock
      - Flops
      - Inversion
-   * - 0, 3, 6, 9, 12
+   * - 0 to 6, 8 to 13
      - ``clk``
-     - 659 each
-     - inverted
-   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
-     - ``clk``
-     - 660 each
+     - 662 each
      - none
+   * - 7, 14
+     - ``clk``
+     - 663 each
+     - inverted
    * - 15
      - ``reg_clk``
      - 70
@@ -435,7 +441,8 @@ of runs route-5 and narrow-r1.
 Each scan flop's output is inverted, so a chain inverts when it holds an odd
 number of flops plus inverters. Shift runs both clocks at 10 ns. Outside test,
 ``scan_out[i]`` follows the last flop of chain i and must not be used. Six flops
-with an asynchronous reset have no scan equivalent and are in no chain.
+with an asynchronous reset have no scan equivalent and are in no chain, and
+neither are the spare flops.
 
 Spare cells
 ===========
@@ -678,16 +685,16 @@ build products, with the sizes given in the following table.
      - ``betanzos_dmc``
      - ``betanzos_dmc_narrow``
    * - GDS
-     - 103.7 MB
-     - 106.3 MB
+     - 105.1 MB
+     - 107.0 MB
    * - routed netlist
-     - 8.5 MB
-     - 8.5 MB
+     - 8.9 MB
+     - 8.9 MB
    * - SPEF, each corner
-     - 125.3 MB
-     - 132.7 MB
+     - 128.1 MB
+     - 134.2 MB
 
-The sizes are those of run rel-1. The committed text views take about 12 MB for
+The sizes are those of run rel-3. The committed text views take about 12 MB for
 each revision, most of it the four timing models.
 
 Both SPEF files come from the flow's own extraction of the routed layout, one

@@ -261,6 +261,33 @@ route where one was run.
      - 0
      - 0
      - 8,984 and 9,043 um² cells
+   * - route-6
+     - RTL d58a79e, base, spares
+     - ECO
+     - +5.2 (routed -28.8)
+     - 0
+     - +2.7
+     - 0
+     - 0 (routed 1)
+     - 51.4% placed
+   * - narrow-r2
+     - RTL d58a79e, narrow, spares
+     - ECO
+     - +11.5 (routed -18.4)
+     - 0
+     - +2.2
+     - 0
+     - 0 (routed 1)
+     - 55.9% placed
+   * - rel-3
+     - commit 4b8958f, both revisions
+     - ECO, sign-off
+     - +5.2, +11.5
+     - 0
+     - +2.7, +2.2
+     - 0
+     - 0
+     - 9,244 and 9,233 um² cells
 
 Up to placement, Area is the utilization of the core less the keep-out by
 ``scripts/floorplan_check.py``, which is reported and not judged in the trial
@@ -360,8 +387,21 @@ following table.
      - Run rel-2: release run of release 1.0.1 from a clean checkout of its commit
      - both levels rebuilt from the release commit and signed off with the
        release bars in one command, 2 h 50 min
+   * - fn5
+     - Run fn5: bench, coverage and mutants with the hot setting
+     - testbench of release 1.1 kept; coverage and mutants at or above 1.0.1
+   * - route-6, narrow-r2
+     - Runs route-6 and narrow-r2: both revisions of release 1.1 with spares
+     - route guard in the ECO; utilization miss of the base listed
+   * - models-1, models-2
+     - Runs models-1 and models-2: timing models with derates
+     - models carry the block's derates; self-test asks for any requestor input
+   * - rel-3
+     - Run rel-3: make signoff on the layouts of release 1.1, with --record
+     - record of release 1.1 written; unused ``frozen`` exception removed
 
 The picture ``betanzos_dmc_placed.png`` shows the placement of run rtl-ci5: cells in blue,
 macros in red, the keep-out hatched and signal pins in green. ``betanzos_dmc_routed.png``
-and ``betanzos_dmc_narrow_routed.png`` show the layouts of runs route-5 and
-narrow-r1, with hold buffers in orange and clock buffers in dark blue.
+and ``betanzos_dmc_narrow_routed.png`` show the layouts of runs route-6 and
+narrow-r2, with hold buffers in orange, clock buffers in dark blue and spare
+cells in magenta.

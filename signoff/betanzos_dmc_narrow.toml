@@ -10,13 +10,11 @@ odb   = "build/narrow/results/asap7/betanzos_dmc/eco2/6_final.odb"
 gds   = "build/narrow/results/asap7/betanzos_dmc/eco2/6_final.gds"
 
 # The revision is placed and routed again from the base's netlist, so only
-# its logic, ports and pin order are held to the base's final block. The
-# spare clusters are left out, since each outline places its own.
+# its logic, ports and pin order are held to the base's final block.
 [frozen]
 start  = "build/flow/results/asap7/betanzos_dmc/eco2/6_final.odb"
 keep   = ["ports", "logic", "pin_order"]
-except = ["spare_*"]
-reason = "narrow outline of REQ-21: the same netlist, north and south pins in place, east pins in order on the new edge; each outline places its own spare clusters, which drive nothing, so their count and names differ"
+reason = "narrow outline of REQ-21: the same netlist, north and south pins in place, east pins in order on the new edge"
 
 # Outline of the narrow revision: 210.762 um x 152 um for 55% utilization,
 # and its core of 3,823 sites by 546 rows (206.442 um x 147.42 um)

@@ -8,7 +8,7 @@ its bundle starts, hit or miss in the on-chip metadata cache that holds the chec
 bytes. The block is hardened flat in ASAP7 at 850 MHz as `betanzos_dmc`, and the
 same netlist again in a narrower outline as `betanzos_dmc_narrow`.
 
-![Routed betanzos_dmc: SRAMs red, cells grey-blue, hold buffers orange, clock buffers dark blue, keep-out hatched, pins green](runs/betanzos_dmc_routed.png)
+![Routed betanzos_dmc of release 1.1: SRAMs red, cells grey-blue, hold buffers orange, clock buffers dark blue, spare cells magenta, keep-out hatched, pins green](runs/betanzos_dmc_routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports,
 registers and ordering rules in [doc/interface.rst](doc/interface.rst), and the
@@ -16,76 +16,128 @@ review findings with the test of each in [doc/design_review.rst](doc/design_revi
 
 ## Status
 
-Both revisions are signed off, and release 1.0.1 is declared below. `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of the release commit built both
-layouts, passed every own check, the timing models' check included, and
-`signoff run --release` (version 1.6d) gave SIGNOFF PASS for `betanzos_dmc` (30
-checks passed, `rebuilt` and `record` among them) and for `betanzos_dmc_narrow`
-(31 checks passed, with its `[frozen]` comparison with the base), run rel-2. The
-figures are in runs/signoff.csv, written by the `--record` runs of run rel-1 and
-matched by rel-2. `signoff/pending` is empty. The RTL is frozen at `QUEUE_DEPTH` 2.
+Release 1.1 is built but not declared. Both revisions were rebuilt from the RTL
+of commit d58a79e, frozen again at `QUEUE_DEPTH` 2, with spare cells, and `make
+signoff` of commit 4b8958f (run rel-3) wrote their views and gave SIGNOFF PASS
+for `betanzos_dmc` (29 checks passed, `rebuilt` among them). For
+`betanzos_dmc_narrow` every check passed but `frozen`, which failed only on an
+`except` entry for the spare cells that matched no change; the entry was
+removed, and `signoff run --only frozen` then passed (run rel-3f). The figures
+of rel-3 are in runs/signoff.csv, written by its `--record` runs. One own check
+misses: the base's placed utilization is 51.4% against 50% +-1, because the
+die area locked at the first RTL freeze does not follow the new freeze, and it
+stands in `signoff/pending` (runs/route_6.rst). The release run, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout, has not been run for 1.1.
+Release 1.0.1, declared below, stays the release of record until then.
 
-The targets against the measured figures of both revisions are given in the
-following table. Timing rests on the SRAMs' typical-only views with a 10%
+The targets against the measured figures of both revisions of rel-3 are given
+in the following table. Timing rests on the SRAMs' typical-only views with a 10%
 derate, so every slack is an estimate.
 
 | Target | Specification | `betanzos_dmc` | `betanzos_dmc_narrow` | Run |
 |---|---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | met, setup +5.8 ps at SS (+227.2 TT, +279.4 FF) | met, setup +2.9 ps at SS (+201.6 TT, +276.6 FF) | rel-1, sign-off |
-| Hold | met at SS and FF, 10 ps uncertainty | met, +2.1 ps worst | met, +1.6 ps worst | sign-off |
-| Scan modes | shift and capture at 100 MHz | setup +4,554 ps, hold met | setup +4,511 ps, hold met | sign-off |
-| Clock at the ports | port registers within 5% of the period of the mean arrival; clock slew at most 60 ps | port skew 17.0 ps, clock slew 23.7 ps | port skew 27.0 ps, clock slew 28.6 ps | sign-off |
-| Clock latency, skew (registers, SS) | given to the top level | 372.2 ps, 47.8 ps | 389.6 ps, 71.3 ps | sign-off |
-| Cells | about 50,000 | 57,450 synthesized, 52,945 without buffers and ties (5.9% above), 64,727 placed | same netlist, 65,321 placed | sign-off |
-| SLVT share | at most 25% of cells | 8.2% | 8.2% placed | floorplan check |
-| Outline and utilization | 228 um x 152 um at 50%; narrow at 55% | 34,656 um², 50.7% placed | 210.762 um x 152 um, 32,035.8 um², 55.3% placed | floorplan check, sign-off goals |
-| Throughput | 64 bytes every 12 cycles (5333 bytes a kilocycle) | 5333 | 5333 | sign-off bench |
-| Read return | at most 4 cycles from the last DFI read beat | 4 | 4 | sign-off bench |
-| Port budgets | DFI 470 ps, requestor 645 ps, errors 590 ps, register 5 ns | constrained from the mean clock arrival; sdc and constrained passed | same | sign-off |
-| Pins, keep-out, macros | sides, 0.82 W line, south-west keep-out empty | floorplan check passed, placed and routed | north and south pins at the base's coordinates, east order kept (`pin_compare.py` passed); floorplan check passed | floorplan check, pin comparison |
-| Signal layers | M1 to M7 | routing passed, 0 markers | routing passed, 0 markers | sign-off |
-| Static IR drop | within 3% per rail | VDD 2.46% (17.2 mV), VSS 2.44% | VDD 2.43% (17.0 mV), VSS 2.21% | sign-off |
-| Power | none given | 81.2 mW in the workload at TT | 81.5 mW | sign-off |
-| DRC, LVS | no class of error beyond a stock block's | passed (LVS by connectivity trace, no deck for the kit) | passed | sign-off |
-| Equivalence | netlist equal to the RTL | equiv and rtl passed | equiv, rtl and frozen (ports, logic, pin order) passed | sign-off |
-| Coverage, mutants | 90% of lines and branches; mutants caught | 100% lines, 99.2% branches; 30 of 30 and 20 of 20 mutants caught | same | sign-off |
-| Scan | 16 chains, one domain each, none ending on a synchronizer's first stage | 16 chains of 9,965 flops shift correctly on the routed netlist | same | own checks of rel-1 |
-| Timing models | match the routed block | within tolerance at every port group, SS and FF | same | `make liberty-model-check`, rel-1 |
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | met, setup +5.2 ps at SS (+208.0 TT, +270.4 FF) | met, setup +11.5 ps at SS (+187.8 TT, +248.7 FF) | rel-3, sign-off |
+| Hold | met at SS and FF, 10 ps uncertainty | met, +2.7 ps worst | met, +2.2 ps worst | rel-3, sign-off |
+| Scan modes | shift and capture at 100 MHz | setup +4,504 ps, hold met | setup +4,510 ps, hold met | rel-3, sign-off |
+| Clock at the ports | port registers within 5% of the period of the mean arrival; clock slew at most 60 ps | port skew 19.7 ps, clock slew 21.3 ps | port skew 26.5 ps, clock slew 23.9 ps | rel-3, sign-off |
+| Clock latency, skew (registers, SS) | given to the top level | 409.4 ps, 47.9 ps | 377.1 ps, 59.5 ps | rel-3, sign-off |
+| Cells | about 50,000 | 58,262 synthesized, 53,747 without buffers and ties (7.5% above), 67,169 placed with 882 spare cells | same netlist, 66,929 placed with 742 spare cells | rel-3, sign-off |
+| SLVT share | at most 25% of cells | 7.3% | 7.4% | rel-3, floorplan check |
+| Outline and utilization | 228 um x 152 um at 50%; narrow at 55% | 34,656 um², 51.4% placed: missed, pending | 210.762 um x 152 um, 32,035.8 um², 55.9% placed | rel-3, floorplan check, sign-off goals |
+| Throughput | 64 bytes every 12 cycles (5333 bytes a kilocycle) | 5333 | 5333 | rel-3, sign-off bench |
+| Read return | at most 4 cycles from the last DFI read beat | 4 | 4 | rel-3, sign-off bench |
+| Port budgets | DFI 470 ps, requestor 645 ps, errors 590 ps, register 5 ns | constrained from the mean clock arrival; sdc and constrained passed | same | rel-3, sign-off |
+| Pins, keep-out, macros | sides, 0.82 W line, south-west keep-out empty | floorplan check passed, placed and routed | north and south pins at the base's coordinates, east order kept (`pin_compare.py` passed); floorplan check passed | rel-3, floorplan check, pin comparison |
+| Signal layers | M1 to M7 | routing passed, 0 markers | routing passed, 0 markers | rel-3, sign-off |
+| Static IR drop | within 3% per rail | 2.46% (17.2 mV) worst rail | 2.43% (17.0 mV) | rel-3, sign-off |
+| Power | none given | 81.2 mW in the workload at TT | 81.4 mW | rel-3, sign-off |
+| DRC, LVS | no class of error beyond a stock block's | passed (LVS by connectivity trace, no deck for the kit) | passed | rel-3, sign-off |
+| Equivalence | netlist equal to the RTL | equiv and rtl passed | equiv and rtl passed; frozen (ports, logic, pin order) passed in rel-3f | rel-3, rel-3f, sign-off |
+| Coverage, mutants | 90% of lines and branches; mutants caught | 100% lines, 99.7% branches; 30 of 30 and 20 of 20 mutants caught | same | rel-3, sign-off |
+| Scan | 16 chains, one domain each, none ending on a synchronizer's first stage | 16 chains of 10,002 flops shift correctly on the routed netlist | same | rel-3, own checks |
+| Timing models | match the routed block within 15 ps | within it at every port group, SS and FF; outputs 10 to 15 ps off, cause not found | within it, up to 8.8 ps | rel-3, `make liberty-model-check` |
 
 Timing, power and IR drop rest on the SRAMs' typical-only views and are
 estimates. Throughput holds whenever every requestor has a read and a write
 waiting, because frames carry one direction (design review DR-14); a requestor
 that only reads while others mix gets every second bundle.
 
-### Release 1.1 in progress
+### Release 1.1
 
-The RTL at the head of this repository carries new command tables that meet
-the device's derated timing above 85 C (DR-21): `make schedule` passes with the
-normal and the derated values and expects no miss, and `REFRESH.interval` is
-taken in every frame. The read latency is now 55 + RDLAT − 4s cycles after the
-bundle starts. The layouts, the committed views, runs/signoff.csv and every
-layout figure above are still those of release 1.0.1 (commit 84ed67a), until
-both revisions are built again from this RTL.
+Release 1.1 removes the limit of release 1.0.1 that the device be held at or
+below 85 C. Changes since release 1.0.1:
+
+- New command tables that meet the device's derated core timings above 85 C
+  (design review DR-21): each ACT-2 on a 6-cycle grid with its ACT-1 two cycles
+  before, read columns at 49 + 8s and 51 + 8s, MWR and WR at 12s + 29 and
+  12s + 35, CAS-WS_OFF and REF at 83 and 84 of the maintenance period. `make
+  schedule` passes the normal and the derated values and expects no miss;
+  the tables of release 1.0.1 are kept as a case that must fail the derated
+  values. Throughput is unchanged, and the read latency is 55 + RDLAT − 4s
+  cycles after the bundle starts (70 + RDLAT − 8s in release 1.0.1).
+- `REFRESH.interval` is taken in every frame, so that software can lower it to
+  13 (10 with PHY updates) above 85 C; the specification gives the sustained
+  rates, the interval around a change and where the device's temperature must
+  come from (section 3.6).
+- Commit rounds in the register file (DR-22): both channels take a
+  `SLOT_TABLE` or `TIMING` write in the same frame.
+- Testbench: a hot setting of the device model with the derated timings and
+  tREFI/2, the runs `test=hot` and `test=hot_change`, a split-commit phase with
+  the assertion `settings_agree`, early write data beats and a write latency
+  sweep, and tests for the mutants that survived; lines 100%, branches 99.7%,
+  mutants 30 of 30 and 20 of 20 (runs/function_fn5.rst). The design review
+  record adds DR-22 to DR-32.
+- Spare cells in both layouts: 63 clusters of 14 tied-off gates (882 cells) in
+  the base and 53 (742 cells) in the narrow revision (integration notes,
+  section Spare cells).
+- The timing models carry the block's derates, so a top level sets derates of
+  1.0 on the block's instance and no other (integration notes, section
+  Hand-off views).
+- The ECO routes a net again with a guard where the router left a marker
+  against an obstruction (flow README, section ECO).
+- The pins were placed again by the flow. Every pin keeps its edge and group,
+  but coordinates moved by up to 59.8 um (`dfi1_init_start`), so a top level
+  built on the abstract of release 1.0.1 must take the new one. The narrow
+  revision keeps the base's pins of release 1.1.
+
+Release 1.0.1 is rebuilt from its own commit: a clean checkout of 84ed67a with
+`make signoff SIGNOFF_FLAGS=--release`, as in run rel-2, builds both of its
+layouts and compares them with the views and the record committed there.
 
 ### Open items
 
+- The base's placed utilization is 51.4% against 50% +-1 (`signoff/pending`).
+  The requirements set the outline at RTL freeze for 50%, and the die area
+  locked at the first freeze does not follow the freeze of release 1.1. The
+  release is not declared while this stands.
 - The bank-group values, the WCK timing, the CA truth table and the derated
   timing above 85 C were entered without the standard's text or a data sheet at
-  hand (design review DR-20), and the write frame's slot 7 is ready exactly at
-  its next activation (margin 0).
+  hand (design review DR-20), and no check covers what the standard allows
+  between the two parts of an activation (DR-32). At the derated values tRRD,
+  tRCD and tRAS before a hit's precharge have no margin.
 - The block cannot see the device's temperature, since it issues no mode
   register read. Software must lower `REFRESH.interval` to 13 (10 with PHY
   updates) before the device passes 85 C, from a temperature that the top level
-  provides (specification, section 3.6). At or below 85 C a PHY update hold
+  provides, and write it again after a reset of the core clock domain
+  (specification, section 3.6; DR-29). At or below 85 C a PHY update hold
   stretches one refresh interval past tREFI, which the device takes as a
-  postponed refresh.
+  postponed refresh; a PHY that holds every period needs 27 or less (DR-30).
+- Two `SLOT_TABLE` or `TIMING` writes that land in one commit round are not
+  tested; the bench commits each write before the next.
+- The base's timing models differ from the flat block by 10 to 15 ps at every
+  output at both corners, within the 15 ps allowed; the narrow revision's by at
+  most 3.4 ps. The cause was not found (runs/models.rst).
+- The worst setup paths of the routed base end at the clock gates of the
+  front end's queues (routed -28.8 ps, closed by the ECO); the RTL's RVT clock
+  gate with 79 ps of setup is one cause, and a faster gate was not tried
+  (runs/route_6.rst).
 - The block's own IR drop takes 2.46% of the 3%, which leaves 0.54% to the top
   level's grid; the grid was not widened.
 - Every slack, the clock latencies in the timing models and the power rest on
   the SRAMs' typical-only views with a 10% derate, so they are estimates.
 - The capture-mode reset entry (crossing scheme other) rests on its reason; no
   test holds the resets through capture.
-- The worst hold slack inside the block is +2.1 ps (+1.6 ps narrow) beyond the
+- The worst hold slack inside the block is +2.7 ps (+2.2 ps narrow) beyond the
   10 ps uncertainty, timed with the clock ports driven by `BUFx4_ASAP7_75t_L`.
   A top level that drives them with a slower edge, or times the block flat, can
   take that margin; flat timing inside a top level has not been run.
@@ -154,7 +206,8 @@ module for the layout picture and, outside CI, rumur for the Murphi models.
 `make signoff` writes the views of both revisions from their layouts after the
 ECO: into `build/views` (`betanzos_dmc.*`) and `build/views_narrow`
 (`betanzos_dmc_narrow.*`) the GDS, the LEF abstract, for SS and for FF a
-Liberty timing model, its early twin for `read_liberty -min` and a SPEF (each
+Liberty timing model that carries the block's derates, its early twin for
+`read_liberty -min` and a SPEF (each
 corner extracted and modelled in a session of its own), the routed netlist and
 the functional SDC, which must read without any file of the flow or the
 sign-off. `make views` and `make views-narrow` write them alone.
@@ -163,8 +216,8 @@ The views that a top level reads as text (abstract, the four timing models, SDC)
 are committed in `views/betanzos_dmc` and `views/betanzos_dmc_narrow`; each
 begins with a note naming the recipe, the run and the layout, and sign-off's
 rebuilt check compares them with those just built. `make views-commit` copies
-them from `build/` after a release run. The GDS (104 MB for the base, 106 MB for the
-narrow revision), the netlist (8.5 MB) and the SPEF files (125 and 133 MB for
+them from `build/` after a release run. The GDS (105 MB for the base, 107 MB for the
+narrow revision), the netlist (8.9 MB) and the SPEF files (128 and 134 MB for
 each corner) stay in `build/`. The
 integration notes are in [doc/integration.rst](doc/integration.rst), with the
 timing models' check against the layout.
@@ -214,8 +267,9 @@ the whole sign-off of each level with `--record`, and fails at the end if any
 part failed. The parts run side by side at pinned thread counts (base flow 8,
 narrow flow 6, each sign-off 7), each with its log in `build/status`. On this
 machine, with nothing else running, the whole command took 2 h 50 min with the
-release bars (run rel-2). With the record committed, `make signoff
-SIGNOFF_FLAGS=--release` is the release run.
+release bars (run rel-2). On the layouts of release 1.1, kept by their input
+hashes, the views, own checks and both sign-offs took 47 min (run rel-3). With
+the record committed, `make signoff SIGNOFF_FLAGS=--release` is the release run.
 
 ## Layout of the repository
 
