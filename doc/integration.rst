@@ -203,14 +203,13 @@ Insertion delay and skew
 ------------------------
 
 ``clk`` has one tree balanced over the whole block, and ``reg_clk`` clocks only
-the register port side of the crossing. The SRAM clock pins hang one tree level
-above the register leaves, so they are clocked earlier than the registers on
-purpose (Memory Controller Specification, section 10). The
-figures of the following table were measured with ``make stage-report`` on the
-layout after the ECO of each revision, at SS with maximum RC and at FF with
-minimum RC, over every clock pin of the clock (registers, clock gates and SRAMs).
-The register latency and skew that sign-off judges, which leave the early SRAM
-pins out, are given at the end of this section.
+the register port side of the crossing. The SRAM clock pins hang on their own
+buffers beside a register leaf, fed from the leaf's parent net, so they are
+clocked earlier than the registers on purpose (Memory Controller Specification,
+section 10). The figures of the following table were measured with ``make
+stage-report`` on the layout after the ECO of each revision, at SS with maximum
+RC and at FF with minimum RC, over the register clock pins that sign-off's clock
+helper lists (9,948 of ``clk`` and 72 of ``reg_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -226,77 +225,80 @@ pins out, are given at the end of this section.
    * - ``betanzos_dmc``
      - ``clk``
      - SS
-     - 247.4
-     - 372.2
-     - 398.3
-     - route-5
+     - 373.2
+     - 409.4
+     - 431.6
+     - route-6
    * - ``betanzos_dmc``
      - ``clk``
      - FF
-     - 140.6
-     - 219.7
-     - 237.1
-     - route-5
+     - 217.1
+     - 244.3
+     - 261.4
+     - route-6
    * - ``betanzos_dmc``
      - ``reg_clk``
      - SS
      - 69.0
-     - 69.6
-     - 70.1
-     - route-5
+     - 70.5
+     - 71.5
+     - route-6
    * - ``betanzos_dmc``
      - ``reg_clk``
      - FF
-     - 40.3
-     - 40.8
-     - 41.2
-     - route-5
+     - 40.2
+     - 41.7
+     - 42.7
+     - route-6
    * - ``betanzos_dmc_narrow``
      - ``clk``
      - SS
-     - 351.9
-     - 389.5
-     - 423.2
-     - narrow-r1
+     - 157.7
+     - 377.1
+     - 395.7
+     - narrow-r2
    * - ``betanzos_dmc_narrow``
      - ``clk``
      - FF
-     - 203.6
-     - 227.4
-     - 242.5
-     - narrow-r1
+     - 90.0
+     - 220.1
+     - 231.3
+     - narrow-r2
    * - ``betanzos_dmc_narrow``
      - ``reg_clk``
      - SS
-     - 64.4
-     - 66.0
-     - 67.3
-     - narrow-r1
+     - 63.6
+     - 65.1
+     - 66.2
+     - narrow-r2
    * - ``betanzos_dmc_narrow``
      - ``reg_clk``
      - FF
-     - 37.6
-     - 39.4
-     - 40.7
-     - narrow-r1
+     - 37.2
+     - 38.9
+     - 40.0
+     - narrow-r2
+
+The narrow revision's earliest ``clk`` register lies 219 ps before its mean at
+SS. The stage report does not name it, and it was not traced.
 
 The registers behind the ports lie within the following distances of their
-edge's mean arrival at SS: north 14.2 ps, south 17.0 ps, west 16.9 ps and east
-7.4 ps for ``betanzos_dmc`` (run route-5), and north 20.7 ps, south 27.0 ps,
-west 20.3 ps and east 3.7 ps for ``betanzos_dmc_narrow`` (run narrow-r1).
+edge's mean arrival at SS: north 15.9 ps, south 19.0 ps, west 19.7 ps and east
+8.7 ps for ``betanzos_dmc`` (run route-6), and north 26.5 ps, south 8.9 ps,
+west 25.1 ps and east 4.0 ps for ``betanzos_dmc_narrow`` (run narrow-r2).
 
 Sign-off measures the registers alone. Its clock latency (mean arrival at SS),
-register skew and port skew are 372.2 ps, 47.8 ps and 17.0 ps for
-``betanzos_dmc`` and 389.6 ps, 71.3 ps and 27.0 ps for ``betanzos_dmc_narrow``,
-and its clock slew at TT is 23.7 ps and 28.6 ps.
+register skew and port skew are 409.4 ps, 47.9 ps and 19.7 ps for
+``betanzos_dmc`` and 377.1 ps, 59.5 ps and 26.5 ps for ``betanzos_dmc_narrow``,
+and its clock slew at TT is 21.3 ps and 23.9 ps (run rel-3).
 
 The Liberty models hold the insertion delay in their clock arcs. A top level that
 balances its own registers against the block must use the model of the corner at
 hand, because the delay differs between SS and FF.
 
-The worst hold slack inside the block is +2.1 ps for ``betanzos_dmc`` and
-+1.6 ps for ``betanzos_dmc_narrow``, on top of the 10 ps hold uncertainty (run
-rel-2). It was timed with every input, the clock ports included, driven by
+The worst hold slack inside the block is +2.7 ps for ``betanzos_dmc`` and
++2.2 ps for ``betanzos_dmc_narrow``, on top of the 10 ps hold uncertainty (run
+rel-3). It was timed with every input, the clock ports included, driven by
 ``BUFx4_ASAP7_75t_L``. A top level that drives the clock ports with a slower edge,
 or times the block flat with its own parasitics, moves the internal clock
 arrivals, and the block keeps no hold margin for that beyond the uncertainty.
