@@ -45,6 +45,29 @@ if {$mode eq "func"} {
 utl::teeStringBegin
 check_setup -verbose {*}$setup_checks
 set setup_log [string trim [utl::teeStringEnd]]
+
+# The spare flops have their clock pin tied low on purpose. A list of
+# unclocked pins that holds spare flops and nothing else is taken out of
+# the log; any other pin in it keeps the whole list, and the check fails.
+set kept {}
+set lines [split $setup_log "\n"]
+set spare_flops 0
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  if {[regexp {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+    set pins [lrange $lines [expr {$index + 1}] [expr {$index + $count}]]
+    if {[llength [lsearch -all -regexp $pins {^\s+spare_\d+_\d+_flop\d+/CLK$}]] == $count} {
+      set spare_flops $count
+      incr index $count
+      continue
+    }
+  }
+  lappend kept $line
+}
+set setup_log [string trim [join $kept "\n"]]
+if {$spare_flops} {
+  puts "NOTE $mode: $spare_flops spare flops have no clock, their clock pins tied low"
+}
 if {$setup_log ne ""} {
   fail "$mode: check_setup reports problems ([join $setup_checks { }])"
 } else {
