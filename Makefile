@@ -8,10 +8,10 @@ NARROW_CONFIG := signoff/betanzos_dmc_narrow.toml
 JOBS   ?= 8
 
 PHONY_EXTRA = schedule-record views-commit
-.PHONY: $(PHONY_EXTRA) ci ci-function ci-flow bench mutants schedule floorplan-check-selftest scan-check fourstate-check sdc-check-selftest pin-compare-selftest own-checks final-checks narrow-checks model synth floorplan place ci-place cts grt route final gds views narrow views-narrow signoff clean ci-flow-base ci-flow-narrow
+.PHONY: $(PHONY_EXTRA) ci ci-function ci-flow bench mutants schedule floorplan-check-selftest scan-check fourstate-check reset-reach-check sdc-check-selftest pin-compare-selftest own-checks final-checks narrow-checks model synth floorplan place ci-place cts grt route final gds views narrow views-narrow signoff clean ci-flow-base ci-flow-narrow
 
 # CI: own checks, then the bench and mutants beside the flow through placement
-ci: schedule floorplan-check-selftest fourstate-check pin-compare-selftest
+ci: schedule floorplan-check-selftest fourstate-check reset-reach-check pin-compare-selftest
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:
@@ -85,6 +85,15 @@ fourstate-check:
 	scripts/fourstate_sim.sh
 	scripts/fourstate_sim.sh tests/cases/fourstate_bad_reset_sync.sv | grep -q "^UNKNOWN dfi0_reset_n"
 
+# No asynchronously asserted reset reaches a flop that it does not reset
+# (Yosys gates of the RTL); the crossing with the raw reset on its strobe must fail
+RESET_BAD = python3 scripts/reset_reach_check.py --replace tests/cases/reset_reach_bad_crossing.sv
+reset-reach-check:
+	python3 scripts/reset_reach_check.py
+	! $(RESET_BAD) > /dev/null
+	$(RESET_BAD) | grep > /dev/null "^RESET_REACH FAIL reg_rst_n reaches u_csr.u_registers.accepted_rdlat (6 bits)"
+	$(RESET_BAD) | grep > /dev/null "^RESET_REACH FAIL rst_n reaches u_csr.u_crossing.idle_seen (1 bits)"
+
 # Hand-off SDC without sourced files, Tcl variables or procedures; the bad SDC must fail
 SDC_BAD = python3 scripts/sdc_standalone_check.py tests/cases/sdc_bad_handoff.sdc
 sdc-check-selftest:
@@ -155,7 +164,7 @@ liberty-model-check-selftest:
 	  $(LIBERTY_BAD)/derated_short.lib --side late > $(LIBERTY_BAD)/derated_short.txt
 	grep "^ERROR rq0_req_valid rise hold from clk: no hold figure" $(LIBERTY_BAD)/derated_short.txt
 
-own-checks: schedule floorplan-check-selftest fourstate-check sdc-check-selftest pin-compare-selftest scan-check
+own-checks: schedule floorplan-check-selftest fourstate-check reset-reach-check sdc-check-selftest pin-compare-selftest scan-check
 
 # Own checks of the routed block: floorplan targets on the placed and the
 # routed database, and the scan shift through the routed netlist

@@ -17,3 +17,13 @@ if {[info exists ::env(DMC_SDC_FILE)]} {
 } else {
   source [file join [file dirname [info script]] common.tcl]
 }
+
+# =============================================================================
+# Between the clocks
+# =============================================================================
+
+# A capture cycle pulses clk or reg_clk, never both (integration notes,
+# section Scan), so no path between them is launched and captured in one
+# capture and none is timed.
+set_false_path -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -to [get_clocks clk]

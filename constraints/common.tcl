@@ -107,21 +107,14 @@ set_input_delay {*}$core_clock -min 0 $test_controls
 set crossing_bound [get_property [get_clocks clk] period]
 
 # The register port crossing moves request and acknowledge levels through
-# two-stage synchronizers, and address and data are held stable while the
-# level is high. Paths between the clocks are therefore bounded to one clk
-# period without clock latency, and have no hold check.
+# two-stage synchronizers. Paths between the clocks are bounded to one clk
+# period without clock latency. Their hold checks are set by each mode.
 
 # clk to reg_clk: acknowledge level and read data
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # reg_clk to clk: request level, address and write data
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-
-# clk to reg_clk: held data, no hold check
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-
-# reg_clk to clk: held data, no hold check
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # rst_n and reg_rst_n are asynchronous inputs. They are asserted at any
 # time and released through the reset synchronizers, so their paths are

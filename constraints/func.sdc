@@ -26,3 +26,12 @@ if {[info exists ::env(DMC_SDC_FILE)]} {
 } else {
   source [file join [file dirname [info script]] common.tcl]
 }
+
+# =============================================================================
+# Register port crossing
+# =============================================================================
+
+# Address and write data are held while the request level is high, and read
+# data while the acknowledge level is high, so the crossing has no hold check.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

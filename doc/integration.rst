@@ -408,10 +408,14 @@ Betanzos-DMC Memory Controller Specification, section 7.3 (Resets).
 Test
 ====
 
-``test_mode`` forces every clock gate on and takes both reset synchronizers out of
-the reset path, so that the flops see the reset pins directly. ``scan_en`` selects
-the scan path of every scan flop. In functional use both must be held at 0, and in
-shift and capture both resets must be held high.
+``test_mode`` forces every clock gate on and takes the reset synchronizers out of
+the reset path, so that the flops see the reset pins directly. The register port
+crossing's flops take the reset from a flop of their own domain, which is in a
+scan chain. ``scan_en`` selects the scan path of every scan flop. In functional
+use both must be held at 0, and in shift and capture both resets must be held
+high. A capture cycle must pulse ``clk`` or ``reg_clk``, never both, because paths
+between the two clocks are not timed in capture mode. Shift pulses both clocks, and
+every path between them is timed for hold in shift mode.
 
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]`` and each
 within one clock domain. The core chains are cut along the clock tree, and the

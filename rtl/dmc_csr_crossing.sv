@@ -29,7 +29,8 @@ module dmc_csr_crossing (
   logic        reg_side_rst_n;
   logic        reg_side_rst;
   logic        core_side_rst_n;
-  logic        core_side_rst;
+  logic        reg_reset;
+  logic        core_reset;
 
   logic        reset_last;
   logic        idle_seen;
@@ -67,8 +68,20 @@ module dmc_csr_crossing (
     .rst_n_out (core_side_rst_n)
   );
 
-  assign reg_side_rst  = !reg_side_rst_n;
-  assign core_side_rst = !core_side_rst_n;
+  assign reg_side_rst = !reg_side_rst_n;
+
+  // The synchronizer outputs fall at once with a pin, so the crossing's
+  // flip-flops take copies that change only at their own clock's edges.
+  // Otherwise a reset in the cycle of a register write would reach the write
+  // strobe inside the setup window and tear the register, and the reg_clk
+  // side could miss the first edge of a reset.
+  always_ff @(posedge reg_clk) begin
+    reg_reset <= reg_side_rst;
+  end
+
+  always_ff @(posedge clk) begin
+    core_reset <= !core_side_rst_n;
+  end
 
   // ---------------------------------------------------------------------------
   // Register port side (reg_clk)
@@ -87,11 +100,11 @@ module dmc_csr_crossing (
   // csr_req has been low at an edge since the reset began, counting the edges
   // inside the reset, so that a request raised just after release is served.
   always_ff @(posedge reg_clk) begin
-    reset_last <= reg_side_rst;
+    reset_last <= reg_reset;
   end
 
   always_ff @(posedge reg_clk) begin
-    if (reg_side_rst && !reset_last)
+    if (reg_reset && !reset_last)
       idle_seen <= !csr_req;
     else
       idle_seen <= idle_seen || !csr_req;
@@ -102,7 +115,7 @@ module dmc_csr_crossing (
 
   // Handshake
   always_ff @(posedge reg_clk) begin
-    if (reg_side_rst) begin
+    if (reg_reset) begin
       reg_armed     <= 1'b0;
       request_level <= 1'b0;
       ack           <= 1'b0;
@@ -123,7 +136,7 @@ module dmc_csr_crossing (
 
   // Held access and read data
   always_ff @(posedge reg_clk) begin
-    if (reg_side_rst) begin
+    if (reg_reset) begin
       access_write <= 1'b0;
       access_index <= '0;
       access_wdata <= '0;
@@ -155,12 +168,11 @@ module dmc_csr_crossing (
 
   // The core side arms once it has seen the request level low after a reset,
   // so a level left high by a reg_clk side that has not yet been cleared is
-  // never taken for a new access. Gating with the synchronizer output keeps
-  // any register from being written at the first edge of a reset.
-  assign access = core_armed && request_seen && !ack_level && core_side_rst_n;
+  // never taken for a new access.
+  assign access = core_armed && request_seen && !ack_level && !core_reset;
 
   always_ff @(posedge clk) begin
-    if (core_side_rst) begin
+    if (core_reset) begin
       core_armed <= 1'b0;
       ack_level  <= 1'b0;
       read_hold  <= '0;

@@ -176,6 +176,8 @@ module dmc_scheduler #(
   // ===========================================================================
 
   logic init_complete;
+  logic init_low_seen;
+  logic init_finished;
   logic init_done;
   logic started;
   logic start_now;
@@ -185,15 +187,23 @@ module dmc_scheduler #(
     init_complete <= dfi_init_complete;
   end
 
+  // Every core reset resets the device, so init is asked for again. A PHY
+  // that stayed initialized keeps dfi_init_complete high until it answers
+  // dfi_init_start, so the level counts as complete only once it has been
+  // low since the release.
+  assign init_finished = init_done || (init_low_seen && init_complete);
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      init_low_seen  <= 1'b0;
       init_done      <= 1'b0;
       dfi_init_start <= 1'b0;
       start_ready    <= 1'b0;
     end else begin
-      init_done      <= init_done || init_complete;
-      dfi_init_start <= !init_done && !init_complete;
-      start_ready    <= sweep_done && init_complete;
+      init_low_seen  <= init_low_seen || !init_complete;
+      init_done      <= init_finished;
+      dfi_init_start <= !init_finished;
+      start_ready    <= sweep_done && init_complete && init_low_seen;
     end
   end
 

@@ -107,7 +107,7 @@ reason = "held in clk while ack_level is high; reg_clk loads csr_rdata only once
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
-reason = "asynchronous assertion, release through the reset synchronizer of each domain"
+reason = "the raw pins reach only the asynchronous clears of the reset synchronizers, which release at the second edge of their own clock; the flip-flops that a reset does not clear never take a net that falls with the pin (make reset-reach-check)"
 
 [[crossing]]
 scheme = "other"

@@ -905,13 +905,19 @@ module betanzos_dmc_tb;
     set_traffic(TRAFFIC_RANDOM);
     wait_cycles(900);
 
+    // First reset: both PHYs stay initialized and answer dfi_init_start
+    phy_keeps_init = '{1, 1};
+    init_answer = '{2, 5};
     core_reset_in_traffic(30, 30, 12);
     csr_check(REG_REFRESH);
     csr_check(REG_SLOT_TABLE);
     csr_check(REG_CE_COUNT);
     wait_cycles(1200);
 
-    // Second reset: short, and channel 0's PHY finishes after the sweep
+    // Second reset: short, and channel 0's PHY, which stays initialized,
+    // finishes after the sweep. Channel 1's PHY is reset with the core.
+    phy_keeps_init = '{1, 0};
+    init_answer = '{7, 3};
     core_reset_in_traffic(3, 150, 6);
     wait_cycles(1200);
     traffic_stop = cycle;

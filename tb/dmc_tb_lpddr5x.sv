@@ -1116,11 +1116,14 @@ module dmc_tb_lpddr5x #(
     end else if (!dfi_reset_n) begin
       if (!was_reset) clear_device();
       was_reset = 1'b1;
+      device_initialized[CHANNEL] = 1'b0;
       if (dfi_cs) fail(CHANNEL, -1, "command while dfi_reset_n is low");
     end else if (!reset_settling()) begin
       was_reset = 1'b0;
       check_refresh_due();
-      if (dfi_cs) begin
+      if (dfi_cs && !device_initialized[CHANNEL]) begin
+        fail(CHANNEL, -1, "command to a device whose mode registers are not set since its reset");
+      end else if (dfi_cs) begin
         command();
       end else begin
         if (dfi_address != '0) violation($sformatf("DES with dfi_address %04h", dfi_address));

@@ -28,8 +28,11 @@ module dmc_tb_phy #(
   // ===========================================================================
 
   int           init_count;
+  int           answer_count;
+  bit           complete_low_seen;
   longint       init_done_cycle;
   bit           init_reported;
+  bit           start_reported;
   int           reset_low_cycles;
 
   bit           pipe_valid [8];
@@ -49,8 +52,11 @@ module dmc_tb_phy #(
     dfi_phyupd_req = 1'b0;
     dfi_phyupd_type = 2'd0;
     init_count = 0;
+    answer_count = 0;
+    complete_low_seen = 1'b0;
     init_done_cycle = -1;
     init_reported = 1'b0;
+    start_reported = 1'b0;
     reset_low_cycles = 0;
     update_active = 1'b0;
     update_raised = 0;
@@ -73,21 +79,39 @@ module dmc_tb_phy #(
     if (reset_low_cycles >= 3 && dfi_reset_n)
       fail(CHANNEL, -1, "dfi_reset_n is high while rst_n is low");
 
+    // The device is reset with dfi_reset_n. A PHY that is not reset with
+    // the core keeps dfi_init_complete high until it is asked again.
     if (!dfi_reset_n) begin
-      dfi_init_complete <= 1'b0;
+      if (!phy_keeps_init[CHANNEL]) dfi_init_complete <= 1'b0;
       init_count = 0;
+      answer_count = 0;
+      complete_low_seen = 1'b0;
       init_done_cycle = -1;
+      init_complete_cycle[CHANNEL] = -1;
       init_reported = 1'b0;
+      start_reported = 1'b0;
       return;
     end
     if (dfi_cs && !dfi_init_complete && !in_reset) fail(CHANNEL, -1, "command before dfi_init_complete");
-    if (dfi_init_start && !dfi_init_complete) begin
+    if (!dfi_init_complete) complete_low_seen = 1'b1;
+
+    // DFI 5.1: an initialized PHY answers dfi_init_start within tinit_start
+    if (dfi_init_start && dfi_init_complete && !complete_low_seen) begin
+      answer_count++;
+      if (answer_count >= init_answer[CHANNEL]) dfi_init_complete <= 1'b0;
+    end else if (dfi_init_start && !dfi_init_complete) begin
       init_count++;
       if (init_count >= init_delay[CHANNEL]) dfi_init_complete <= 1'b1;
     end
-    if (dfi_init_complete && init_done_cycle < 0) begin
+    if (dfi_init_complete && complete_low_seen && init_done_cycle < 0) begin
       init_done_cycle = cycle;
       init_complete_cycle[CHANNEL] = cycle;
+      device_initialized[CHANNEL] = 1'b1;
+    end
+    if (dfi_init_complete && !complete_low_seen && !dfi_init_start && !in_reset && !start_reported &&
+        reset_release_cycle >= 0 && cycle > reset_release_cycle + 16) begin
+      fail(CHANNEL, -1, "no dfi_init_start in 16 cycles after the core reset, so the device is not initialized again");
+      start_reported = 1'b1;
     end
     if (init_done_cycle >= 0 && dfi_init_start && cycle > init_done_cycle + 8 && !init_reported) begin
       fail(CHANNEL, -1, "dfi_init_start stays high after dfi_init_complete");

@@ -377,6 +377,11 @@ package dmc_tb_pkg;
   int         drop_code_beat [2] = '{0, 0};
   int         drop_code_index [2] = '{1, 1};
   int         init_delay [2] = '{8, 8};
+  // A PHY that stays initialized through rst_n answers dfi_init_start by
+  // lowering dfi_init_complete after init_answer cycles (tinit_start).
+  bit         phy_keeps_init [2] = '{0, 0};
+  int         init_answer [2] = '{3, 3};
+  bit         device_initialized [2] = '{0, 0};
   longint     phyupd_raise [2] = '{-1, -1};
   int         phyupd_length [2] = '{50, 50};
   logic [1:0] phyupd_type [2] = '{2'd0, 2'd0};
