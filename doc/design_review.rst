@@ -1,95 +1,3 @@
-   * - DR-22
-     - A ``SLOT_TABLE`` or ``TIMING`` write that reaches the core between the
-       two channels' commit cycles (frame cycle 90 of each, 6 cycles apart) is
-       committed by one channel a frame before the other. The other runs a busy
-       frame with the old values, and both channels answer one requestor in the
-       same cycle. Present since release 1.0.
-     - serious
-     - Commit rounds: the register file copies the pending values for both
-       channels in one absolute cycle (channel 0's frame cycle 84) and keeps
-       them until both channels have committed (specification, section 3.8).
-     - the split-commit phase of ``test=reconfig``, which writes in every cycle
-       of the window, and the bench assertion ``settings_agree`` that both
-       channels never run busy frames with different settings
-   * - DR-23
-     - The Murphi model of the metadata pipeline still held the lookup, code
-       word and write cycles of release 1.0.1, so its proof said nothing about
-       the new tables.
-     - moderate
-     - Model moved to the new cycles (lookups at 37 + 8s, code word at 49 + 8s,
-       MWR and WR at 12s + 29 and 12s + 35); the write lookup that would meet
-       its own pending fill became an assertion (specification, section 5.4).
-     - ``make model`` (19,865,952 states, no error)
-   * - DR-24
-     - At a write latency of 2 to 5 cycles an MWR's data beats reach the
-       bench's device model before it has matched the WR of the same bundle,
-       and the model dropped them, so a wrong mask there went unseen.
-     - moderate (bench)
-     - The device model keeps data beats that arrive before their command.
-     - a sweep of ``TIMING.wrlat`` over 2 to 24 in ``test=reconfig``
-   * - DR-25
-     - The check that the bench's device model rejects broken command tables
-       applied its edits to lines that the new tables had removed, and so
-       failed to run.
-     - minor (bench)
-     - Edits rewritten for the new device model.
-     - ``make model-rules``
-   * - DR-26
-     - The bench's refresh model counted the refresh interval loosely and had
-       no setting above 85 C, so a table or interval that only meets the normal
-       values passed.
-     - moderate (bench)
-     - Hot setting of the device model: derated tRCD, tRPpb, tRAS and tRRD and
-       a refresh interval of tREFI/2 (1,660 cycles), checked strictly.
-     - ``test=hot`` and ``test=hot_change``; ``make hot-old-tables``, in which
-       the hot setting must reject the tables of release 1.0.1
-   * - DR-27
-     - The README still described the tables of release 1.0.1 and their
-       temperature limit as current.
-     - minor
-     - README updated with the RTL of release 1.1.
-     - none (document)
-   * - DR-28
-     - The specification did not say when a ``REFRESH.interval`` write is first
-       used, nor what the interval that is running becomes.
-     - moderate
-     - Section 3.6 gives the cycle at which the value is taken, the first
-       refresh after a lowered or raised value, and the longest interval.
-     - ``test=hot_change``
-   * - DR-29
-     - A reset of the core clock domain returns ``REFRESH.interval`` to 30, so a
-       device above 85 C is refreshed at the normal rate until software writes
-       the field again.
-     - moderate
-     - None in the RTL, since no port carries the temperature. The
-       specification (section 3.6) requires the field to be written again
-       before ``start`` after such a reset.
-     - not covered by a test; integration requirement
-   * - DR-30
-     - A PHY that holds the frames in consecutive maintenance periods lengthens
-       every interval by 243 cycles over tREFI at the default of 30, beyond the
-       refreshes that the device lets be postponed.
-     - moderate
-     - Specification, section 3.6: such a PHY needs ``REFRESH.interval`` of 27
-       or less at or below 85 C.
-     - ``scripts/schedule_check.py`` prints the bound; no bench run holds
-       every period
-   * - DR-31
-     - The specification gave the hit precharge cycle of slot 1 with a wrong
-       offset.
-     - minor
-     - Wording corrected to the table P(s) (specification, section 3.3).
-     - ``scripts/schedule_check.py`` reads the same table as the RTL's
-       constants; the bench's device model checks every PRE
-   * - DR-32
-     - The tables place column commands in the cycle between an ACT-1 and its
-       ACT-2 (for example the data RD of slot 1 at cycle 59, between the ACT-1 at
-       58 and the ACT-2 at 60), and no check covers which commands the standard
-       allows there. The tables of release 1.0.1 did the same.
-     - moderate
-     - Open, with DR-20: what the standard allows between the two parts of an
-       activation must be read from its text.
-     - not covered; listed as open in the README
 ===================================
 Betanzos-DMC Design Review Record
 ===================================
@@ -102,11 +10,11 @@ Findings
 The architecture was reviewed against the requirements before design work, by
 working concrete cases through it, and again when the command schedule was
 built. The command tables and the refresh change of release 1.1 were reviewed
-once more by an engineer who had not written them, with the rules at their
-limits, error cases and mode changes that fall together (a PHY update hold, a
-``SLOT_TABLE`` or ``TIMING`` commit and a ``REFRESH.interval`` change); that
-review gave DR-22 to DR-32. The following table lists every fault that was shown with a failing case,
-its severity, the fix or the reason for none, and the test or run that covers it.
+again, with the rules at their limits, error cases and mode changes that fall
+together (a PHY update hold, a ``SLOT_TABLE`` or ``TIMING`` commit and a
+``REFRESH.interval`` change), which gave DR-22 to DR-32. The following table
+lists every fault that was shown with a failing case, its severity, the fix or
+the reason for none, and the test or run that covers it.
 Bench runs are named by their plusargs (``test=...``), as in the bench's
 verification plan.
 
@@ -203,15 +111,19 @@ verification plan.
      - A macro clock pin added to a leaf after the tree raises its slew to about
        100 ps, above the kit's 60 ps.
      - minor
-     - Macro clock pins are sinks of the register tree from the start.
-     - sign-off ``clocks`` check, not run yet (no clock tree so far)
+     - Each SRAM's clock pins are kept off the tree while it is built and then
+       hang on a clock buffer of their own beside the SRAM, fed one tree level
+       above the nearest ungated leaf, so that no register leaf carries an SRAM
+       pin and the SRAMs are clocked early for their input hold (specification,
+       section 10).
+     - sign-off ``clocks`` check in run rel-3, 24 of 24 items passed
    * - DR-13
      - Sign-off adds the stated macro power to the kit's own, about 66 mW against
        28 mW.
      - minor
      - The stated figures stay; run-time macro views without power may be used if
        the drop misses only through this.
-     - sign-off ``ir`` check, not run yet
+     - sign-off ``ir`` check in run rel-3, 2 of 2 items passed
    * - DR-14
      - Eight write bundles in one frame of a table that serves every mix: their
        write columns share one window of at least 30 cycles, and each activation
@@ -315,3 +227,95 @@ verification plan.
        fail the derated ones on exactly those three rules), records
        runs/schedule_check.txt and runs/schedule_check_derated.txt; the hot
        bench runs
+   * - DR-22
+     - A ``SLOT_TABLE`` or ``TIMING`` write that reaches the core between the
+       two channels' commit cycles (frame cycle 90 of each, 6 cycles apart) is
+       committed by one channel a frame before the other. The other runs a busy
+       frame with the old values, and both channels answer one requestor in the
+       same cycle. Present since release 1.0.
+     - serious
+     - Commit rounds: the register file copies the pending values for both
+       channels in one absolute cycle (channel 0's frame cycle 84) and keeps
+       them until both channels have committed (specification, section 3.8).
+     - the split-commit phase of ``test=reconfig``, which writes in every cycle
+       of the window, and the bench assertion ``settings_agree`` that both
+       channels never run busy frames with different settings
+   * - DR-23
+     - The Murphi model of the metadata pipeline still held the lookup, code
+       word and write cycles of release 1.0.1, so its proof said nothing about
+       the new tables.
+     - moderate
+     - Model moved to the new cycles (lookups at 37 + 8s, code word at 49 + 8s,
+       MWR and WR at 12s + 29 and 12s + 35); the write lookup that would meet
+       its own pending fill became an assertion (specification, section 5.4).
+     - ``make model`` (19,865,952 states, no error)
+   * - DR-24
+     - At a write latency of 2 to 5 cycles an MWR's data beats reach the
+       bench's device model before it has matched the WR of the same bundle,
+       and the model dropped them, so a wrong mask there went unseen.
+     - moderate (bench)
+     - The device model keeps data beats that arrive before their command.
+     - a sweep of ``TIMING.wrlat`` over 2 to 24 in ``test=reconfig``
+   * - DR-25
+     - The check that the bench's device model rejects broken command tables
+       applied its edits to lines that the new tables had removed, and so
+       failed to run.
+     - minor (bench)
+     - Edits rewritten for the new device model.
+     - ``make model-rules``
+   * - DR-26
+     - The bench's refresh model counted the refresh interval loosely and had
+       no setting above 85 C, so a table or interval that only meets the normal
+       values passed.
+     - moderate (bench)
+     - Hot setting of the device model: derated tRCD, tRPpb, tRAS and tRRD and
+       a refresh interval of tREFI/2 (1,660 cycles), checked strictly.
+     - ``test=hot`` and ``test=hot_change``; ``make hot-old-tables``, in which
+       the hot setting must reject the tables of release 1.0.1
+   * - DR-27
+     - The README still described the tables of release 1.0.1 and their
+       temperature limit as current.
+     - minor
+     - README updated with the RTL of release 1.1.
+     - none (document)
+   * - DR-28
+     - The specification did not say when a ``REFRESH.interval`` write is first
+       used, nor what the interval that is running becomes.
+     - moderate
+     - Section 3.6 gives the cycle at which the value is taken, the first
+       refresh after a lowered or raised value, and the longest interval.
+     - ``test=hot_change``
+   * - DR-29
+     - A reset of the core clock domain returns ``REFRESH.interval`` to 30, so a
+       device above 85 C is refreshed at the normal rate until software writes
+       the field again.
+     - moderate
+     - None in the RTL, since no port carries the temperature. The
+       specification (section 3.6) requires the field to be written again
+       after such a reset, before channel 0's first frame starts.
+     - not covered by a test; integration requirement
+   * - DR-30
+     - A PHY that holds the frames in consecutive maintenance periods lengthens
+       every interval by 243 cycles over tREFI at the default of 30, beyond the
+       refreshes that the device lets be postponed.
+     - moderate
+     - Specification, section 3.6: such a PHY needs ``REFRESH.interval`` of 27
+       or less at or below 85 C.
+     - ``scripts/schedule_check.py`` prints the bound; no bench run holds
+       every period
+   * - DR-31
+     - The specification gave the hit precharge cycle of slot 1 with a wrong
+       offset.
+     - minor
+     - Wording corrected to the table P(s) (specification, section 3.3).
+     - ``scripts/schedule_check.py`` reads the same table as the RTL's
+       constants; the bench's device model checks every PRE
+   * - DR-32
+     - The tables place column commands in the cycle between an ACT-1 and its
+       ACT-2 (for example the data RD of slot 1 at cycle 59, between the ACT-1 at
+       58 and the ACT-2 at 60), and no check covers which commands the standard
+       allows there. The tables of release 1.0.1 did the same.
+     - moderate
+     - Open, with DR-20: what the standard allows between the two parts of an
+       activation must be read from its text.
+     - not covered; listed as open in the README

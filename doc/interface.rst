@@ -224,7 +224,7 @@ group and bank are taken from the controller's bank by the map of the
 specification (section 3.9). With ``dfiN_cs`` low, ``dfiN_address`` is 0.
 Besides the commands of the bundles, each channel issues a REF and the CAS
 commands that synchronize and stop WCK in every maintenance period, and a
-CAS-WS_FS in the frame in which the channel starts, in the cycles that the
+CAS-WS_FS 6 cycles before the channel's first frame, in the cycles that the
 specification gives (sections 3.6 and 3.10). ``dfiN_wck_en``, ``dfiN_wck_cs``
 and ``dfiN_wck_toggle`` follow the CAS commands by the WCK table of the same
 section. Every column command carries auto-precharge.
@@ -299,7 +299,8 @@ cycle of ``clk`` per event.
      - out
      - 2
      - bit k: a lookup on channel k found a tag with bad parity, in frame cycle
-       L + 3, where L is the lookup cycle (37 + 8s or 12s + 1)
+       L + 3, where L is the lookup cycle (37 + 8s or 12s + 1); one pulse per
+       lookup, however many of its tags are bad, and each bad tag is invalidated
 
 Operation
 =========
@@ -307,11 +308,22 @@ Operation
 Start-up
 --------
 
-After the core reset is released, ``dfiN_reset_n`` is high and ``dfiN_init_start``
-is high until the PHY raises ``dfiN_init_complete``. The tag sweep takes 64
-cycles. The requestor ports are not ready before the sweep has ended. Channel 0's
-first frame starts 11 cycles after the first cycle in which the sweep has ended
-and both ``dfiN_init_complete`` are high, and channel 1's 6 cycles after that.
+``dfiN_reset_n`` is low while the core is in reset, so every ``rst_n`` resets the
+device and is followed by an initialization. After the core reset is released,
+``dfiN_reset_n`` is high and ``dfiN_init_start`` is high until the PHY has completed
+the initialization that it asks for, as in DFI 5.1. A PHY that is not initialized
+keeps ``dfiN_init_complete`` low and raises it when it is done. A PHY that stayed
+initialized through the reset answers ``dfiN_init_start`` by lowering
+``dfiN_init_complete`` and raises it again when it is done. The controller takes
+``dfiN_init_complete`` as complete only once it has seen it low at a ``clk`` edge
+since the release, and ``dfiN_init_start`` falls two cycles after
+``dfiN_init_complete`` rises. The controller waits for the low however long it
+takes, so the block sets no limit on tinit_start, and the low must last at least
+one ``clk`` cycle. No command is issued to the device before the initialization
+has completed. The tag sweep takes 64 cycles. The requestor ports are not ready
+before the sweep has ended. Channel 0's first frame starts 11 cycles after the
+first cycle in which the sweep has ended and both initializations have completed,
+and channel 1's 6 cycles after that.
 
 Requests
 --------
@@ -330,7 +342,10 @@ register for its queue once the queue has room and no request of the other kind
 of the same requestor in the same channel's queues has the same address. While
 a request waits in the register, ``rqN_req_ready`` stays low.
 
-A read taken in cycle t is in its queue from cycle t + 2 at the earliest. A write
+A read taken in cycle t is in its queue in cycle t + 2 if, in cycle t + 1, its
+queue has room and no write of the same address is in the requestor's write
+queue of that channel. Otherwise it is in its queue from the cycle after the
+first cycle in which both hold. A write
 whose second transfer is taken in cycle t is in its queue from cycle t + 2 at the
 earliest and, if the queue had room, from cycle t + 10 at the latest.
 
@@ -371,8 +386,10 @@ Registers
 =========
 
 The registers are 32 bits wide, at the byte addresses of the following table.
-Addresses not listed read 0 and ignore writes. Reset values are those after
-``rst_n``. ``reg_rst_n`` alone changes no register.
+Addresses not listed, and bits outside the listed fields (for example
+``SLOT_TABLE[31:24]``, ``TIMING[7:6]`` and ``TIMING[31:14]``, ``STATUS[31:7]``
+and ``LAST_ERROR0[30:28]``), read 0 and ignore writes. Reset values are those
+after ``rst_n``. ``reg_rst_n`` alone changes no register.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +411,9 @@ Addresses not listed read 0 and ignore writes. Reset values are those after
      - 0
      - [0] channel 0 running, [1] channel 1 running, [2] tag sweep done,
        [3] commit pending, [4] ``phyupd_late`` channel 0 (sticky),
-       [5] ``phyupd_late`` channel 1 (sticky), [6] last slot table write refused
+       [5] ``phyupd_late`` channel 1 (sticky), [6] last slot table write refused;
+       [0] and [1] are set when the channel's first frame starts and [2] when
+       the tag sweep has ended, and each is cleared only by ``rst_n``
    * - 0x08
      - ``SLOT_TABLE``
      - RW
@@ -411,7 +430,7 @@ Addresses not listed read 0 and ignore writes. Reset values are those after
      - 30
      - [4:0] ``interval``, frames between maintenance periods (1 to 30); 13 or
        less while the device can be above 85 C, 10 or less if PHY updates can
-       hold the frames then
+       hold the frames then; a write outside 1 to 30 is ignored
    * - 0x14
      - ``READ_LATENCY``
      - RO
@@ -439,7 +458,7 @@ Addresses not listed read 0 and ignore writes. Reset values are those after
      - ``PARITY_COUNT``
      - RW
      - 0
-     - as ``CE_COUNT``, for tag parity errors
+     - as ``CE_COUNT``, one count for each ``err_parity`` pulse
    * - 0x30
      - ``LAST_ERROR0``
      - RO
@@ -520,9 +539,14 @@ resource, is given in the following table.
      - Requestor traffic is undisturbed; an access on the register port is lost
        and a new one starts after ``csr_req`` has been low.
    * - Register access raised during a reset
-     - An access whose ``csr_req`` is high at every ``reg_clk`` edge since the
-       reset began is lost. One whose ``csr_req`` was low at such an edge and
-       rose before the release is performed once after the release.
+     - Resets of both domains that overlap count as one reset, from the first
+       assertion to the last release. An access whose ``csr_req`` is high at
+       every ``reg_clk`` edge from the second edge after the first assertion is
+       lost. One whose ``csr_req`` was low at such an edge and rose before the last release is
+       performed once after it, and its ``csr_req`` must stay high until
+       ``csr_ack``. A master that lowers ``csr_req`` before ``csr_ack`` can be
+       given that access's acknowledge and data as the answer to its next
+       access.
    * - Reset released, access in the first cycle
      - A requestor transfer is not taken before the sweep ends; a register access
        whose ``csr_req`` rises in the first ``reg_clk`` cycle after release is

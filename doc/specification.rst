@@ -499,7 +499,8 @@ frame starts), from the state of the channel's queues in that cycle, in this
 order:
 
 #. the refresh count has reached the interval (section 3.6): maintenance;
-#. a commit is pending (section 3.8): idle;
+#. a commit round is open and the channel has not yet committed it (section
+   3.8): idle;
 #. a read and a write are waiting in any queues of the channel: the opposite of
    the type of the last read or write frame (read, if there was none);
 #. only reads are waiting: read; only writes are waiting: write;
@@ -533,15 +534,20 @@ command from cycle 85 to cycle 377 of the period, and WCK is stopped then
 ``dfiN_phyupd_req`` is high between cycle 85 and the hold check (cycle 374 of
 channel 0, 368 of channel 1), ``dfiN_phyupd_ack`` is asserted in the next cycle
 and stays high until the request falls. A request that rises after the hold
-check waits for the next maintenance period, because nothing would hold the
-frames for it. If a request of either channel is still high in channel 0's
-maintenance cycle 374 (channel 1's cycle 368), both channels hold their frame
-counters until the cycle after both requests are low, and the channel whose
-request was late sets its sticky status bit ``phyupd_late``. Holding both keeps
-channel 1 exactly 6 cycles behind channel 0. A PHY used with this block must give
-tphyupd_resp of at least 36 frames (3,456 cycles) and end each update within
-300 cycles. A hold of 300 cycles stretches one refresh interval to 3,564 cycles
-(4.19 us), which the device takes as one postponed refresh at or below 85 C.
+check is acknowledged in the next maintenance period, because nothing would hold
+the frames for it.
+
+If a request of either channel is still high at the hold check, both channels
+hold their frames, and the channel whose request was late sets its sticky status
+bit ``phyupd_late``. The hold lasts while a request that was high at the check
+stays high. Cycle 374 of channel 0 (368 of channel 1) is repeated in every cycle
+after the check up to and including the cycle in which the last of those
+requests is first low, and cycle 375 (369) follows. A request that rises during
+the hold does not lengthen it. Holding both channels keeps channel 1 exactly 6
+cycles behind channel 0. A PHY used with this block must give tphyupd_resp of
+at least 36 frames (3,456 cycles) and end each update within 300 cycles. A hold
+of 300 cycles stretches one refresh interval to 3,564 cycles (4.19 us), which
+the device takes as one postponed refresh at or below 85 C.
 
 Above 85 C the device must be refreshed twice as often, and its tRCD, tRPpb,
 tRAS and tRRD each grow by 1.875 ns, which gives 17, 17, 38 and 6 cycles and a
@@ -590,7 +596,8 @@ clock. The interval that ends then can be up to 34 frames long, longer than
 lengthens the running interval in the same way. ``REFRESH.interval`` must
 therefore be lowered before the device passes 85 C and raised only after it is
 back below. A reset of the core clock domain returns the field to 30, so after
-such a reset software writes it again before ``start``.
+such a reset software writes it again before channel 0's first frame starts,
+while ``STATUS[0]`` is still 0.
 
 The default of 30 leaves room for a hold now and then: each hold of 300
 cycles makes its interval 243 cycles longer than tREFI, which the device takes
@@ -629,16 +636,16 @@ both channels in the same cycle: it copies the pending values, which the round
 keeps until both channels have committed them. A write during a round waits for
 the next round. Each channel then runs idle frames, and takes the round's values
 in frame cycle 90 of an idle or maintenance frame, for use from the next frame.
-Without the common round, a write that reached the core between the two
-channels' cycles 90 was committed by one channel while the other ran a busy
-frame with the old values, and the two channels answered one requestor in the
-same cycle. No bundle runs in that frame,
-and every bundle of the frames before has ended by its cycle 90. A read's data
+The common round keeps both channels on the same settings, because a channel on
+old values beside one on new values can answer one requestor in the same cycle
+(DR-22). No bundle runs in that frame, and every bundle of the frames before has ended by its cycle 90. A read's data
 has returned and a write's data has left the DFI by then (the longest bundle
 ends at frame cycle 152 of its own frame with RDLAT at its maximum of 40), so no
 bundle straddles two settings (DR-05, DR-06). Maintenance frames count as idle
 frames. A second write before the commit replaces the pending value.
-``REFRESH.interval`` is not held pending, and section 3.6 gives when it applies.
+``STATUS[3]`` (commit pending) covers a longer span, from the accepted write
+until both channels have committed. ``REFRESH.interval`` is not held pending,
+and section 3.6 gives when it applies.
 
 Bank groups
 -----------
@@ -717,10 +724,10 @@ the schedule does not expect in that cycle.
 
 WCK is run always on (WCK_ON in the device's mode registers, set by the PHY's
 initialization together with bank-group mode, RL and WL). The scheduler
-synchronizes it with CAS-WS_FS (WS_FS = H, the other WS bits L) in frame cycle
-90 of the frame in which ``start`` is taken, and again in frame cycle 90 of the
-last frame of every maintenance period, 35 or more cycles before the first column
-of the next frame. It stops WCK with CAS-WS_OFF (WS_OFF = H) in cycle 83 of the
+synchronizes it with CAS-WS_FS (WS_FS = H, the other WS bits L) 6 cycles before
+the channel's first frame, and again in frame cycle 90 of the last frame of every
+maintenance period, 35 or more cycles before the first column of the next frame.
+It stops WCK with CAS-WS_OFF (WS_OFF = H) in cycle 83 of the
 first maintenance frame, after the last data of the frames before and ahead of
 the refresh, so that a PHY update finds WCK stopped. The DFI 5.1 WCK controls
 follow the CAS commands, with the device's WCK timing in whole cycles of CK at
@@ -795,7 +802,8 @@ outcome is given in the following table.
      - double error, data passed on uncorrected; status uncorrectable
 
 A burst's four check bytes are those of words 0 to 3, where word w is bits
-64w+63 to 64w of the 256-bit burst and beat 0 carries words 0 and 1.
+64w+63 to 64w of the 256-bit burst and beat 0 carries words 0 and 1. Byte
+4k + w of the code-word line (section 2.2) holds the check byte of word w.
 
 Write path
 ----------
@@ -939,13 +947,14 @@ while a tracker holds it, and a pending way is never hit. The rules are:
 
 * A read lookup that hits a valid line uses its bytes. LRU points away from it.
 * A read lookup that misses allocates the LRU way if it is not pending, else the
-  other way if that is not pending, marks it pending with the new tag, and issues
-  the code-word RD. If both ways are pending it allocates nothing, and its own
-  code-word read still serves its decode.
+  other way if that is not pending, marks it pending with the new tag, makes it
+  the most recent, and issues the code-word RD. If both ways are pending it
+  allocates nothing, and its own code-word read still serves its decode.
 * A read lookup whose tag matches a pending line treats it as a miss without
   allocation and fetches its own code word.
 * A fill writes the line and tag (valid) into its way and clears pending, unless
-  the fill has been cancelled.
+  the fill has been cancelled. A fill whose code-word read had a missing beat is
+  treated like a cancelled fill.
 * A write lookup that hits a valid line writes the four new check bytes into it
   (read-modify-write of the whole line) and makes it most recent. The update in
   cycle 12s + 14 writes the hit way without a new compare. A write that misses
@@ -1041,25 +1050,30 @@ Error events
 
 ``err_corrected[c]`` and ``err_uncorrectable[c]`` pulse for one cycle with the
 first response beat of a read on channel c whose status is corrected or
-uncorrectable. ``err_parity[c]`` pulses in the cycle after a lookup that found a
-tag with bad parity. The counts and the last error address are kept in the
-register file.
+uncorrectable. ``err_parity[c]`` pulses in frame cycle L + 3 of a lookup in
+frame cycle L that found a tag with bad parity. The counts and the last error
+address are kept in the register file.
 
 Resets
 ------
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through a
 reset synchronizer in their own domain. All other flip-flops take the synchronized
-reset synchronously. Each port's ready and ``csr_ack`` are gated by the
-synchronizer output, which falls with the pin, so no transfer is accepted at the
-first edge of a reset (DR-08).
+reset synchronously. A flip-flop that a reset does not clear never takes a net
+that falls with the pin, so a reset inside its setup window cannot leave it partly
+written. Each port's ready and ``csr_ack`` are gated by the synchronizer output,
+which falls with the pin, so no transfer is accepted at the first edge of a reset
+(DR-08).
 
 The crossing is reset as one unit. Each domain has a crossing reset that is
 asserted asynchronously when either pin falls and released two edges of its own
-clock after both pins are high. A short ``rst_n`` pulse can release the core side
-before the ``reg_clk`` side has seen an edge, so each side also starts disarmed:
-the core side arms once it has seen the request level low, and the ``reg_clk``
-side once ``csr_req`` has been low at an edge since the reset began and the
+clock after both pins are high. The crossing's flip-flops and its write strobe
+take a copy of that reset which changes only at edges of their own clock, so a
+reset in the cycle of a register write lets the write be performed whole or not
+at all. A short ``rst_n`` pulse can release the core side before the ``reg_clk``
+side has seen an edge, so each side also starts disarmed: the core side arms once
+it has seen the request level low, and the ``reg_clk`` side once ``csr_req`` has
+been low at an edge from the second ``reg_clk`` edge of the reset on and the
 acknowledge level is low. The level synchronizers are not reset, so that after a
 reset they carry real samples of the other side. Both clocks must run when the
 resets are released. The effect of a reset of one domain alone is
@@ -1253,10 +1267,17 @@ The power grid uses M1 and M2 rails, M5 and M6 straps at 5.4 um, and M7 and M8
 straps at 10.8 um over the core, whose M8 straps are the block's supply pins.
 Macro grids connect the M4 supply pins of each macro. The clock enters at ``clk``
 next to the keep-out, and the tree is balanced over the whole die, because port
-registers on three edges must stay within the port skew limit. The macros' clock
-pins are sinks of the register tree from the start, and the registers behind each
-clock gate are balanced against the ungated registers by delay ahead of the
-gate.
+registers on three edges must stay within the port skew limit. The registers
+behind each clock gate are balanced against the ungated registers by delay ahead
+of the gate.
+
+The SRAMs are clocked about 35 ps ahead of the registers at SS, because their
+inputs need 50 ps of hold. Their clock pins are kept off the tree while it is
+built, so that the tree builder gives them no tree of their own. Each SRAM then
+gets a clock buffer of its own beside its clock pins, a copy of the nearest
+ungated leaf buffer, fed one tree level above that leaf
+(``DMC_SRAM_CLOCK_LEVELS`` = 1). The leaves of the registers therefore carry no
+SRAM clock pin and keep their slew.
 
 The static drop of REQ-18 is shared between the block and the top level. The
 sign-off feeds each rail at the block's M8 supply pins, so its figure is the
