@@ -392,6 +392,9 @@ each reset is given in the following table.
        register port crossing is cleared. ``dfiN_reset_n`` is low while it is
        asserted. After release the DFI initialization and the 64-cycle tag sweep
        run, and the requestor ports are not ready until the sweep has ended.
+       The PHY need not be reset with ``rst_n``. One that stays initialized
+       must answer ``dfiN_init_start`` by lowering ``dfiN_init_complete``
+       (Interface Specification, section Start-up).
    * - ``reg_rst_n``
      - ``reg_clk``
      - The register port crossing is cleared. Traffic continues and register

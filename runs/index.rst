@@ -399,6 +399,10 @@ following table.
    * - rel-3
      - Run rel-3: make signoff on the layouts of release 1.1, with --record
      - record of release 1.1 written; unused ``frozen`` exception removed
+   * - fn6
+     - Run fn6: DFI init after a core reset and the crossing reset copies
+     - the new reset test and the reset reach check fail on release 1.1 and pass
+       on the fix; coverage and mutants as in fn5
 
 The picture ``betanzos_dmc_placed.png`` shows the placement of run rtl-ci5: cells in blue,
 macros in red, the keep-out hatched and signal pins in green. ``betanzos_dmc_routed.png``
