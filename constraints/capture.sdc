@@ -23,7 +23,7 @@ if {[info exists ::env(DMC_SDC_FILE)]} {
 # =============================================================================
 
 # A capture cycle pulses clk or reg_clk, never both (integration notes,
-# section Scan), so no path between them is launched and captured in one
-# capture and none is timed.
-set_false_path -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -to [get_clocks clk]
+# section Test), so no path between them is launched and captured in one
+# capture. They keep the crossing bound and have no hold check.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

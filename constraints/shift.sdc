@@ -17,3 +17,13 @@ if {[info exists ::env(DMC_SDC_FILE)]} {
 } else {
   source [file join [file dirname [info script]] common.tcl]
 }
+
+# =============================================================================
+# Between the clocks
+# =============================================================================
+
+# No chain crosses between the clocks, and every path between them ends at the
+# D input of a scan flop, which scan_en deselects in shift. Those paths carry
+# nothing that shift captures, so they have no hold check.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -417,8 +417,10 @@ crossing's flops take the reset from a flop of their own domain, which is in a
 scan chain. ``scan_en`` selects the scan path of every scan flop. In functional
 use both must be held at 0, and in shift and capture both resets must be held
 high. A capture cycle must pulse ``clk`` or ``reg_clk``, never both, because paths
-between the two clocks are not timed in capture mode. Shift pulses both clocks, and
-every path between them is timed for hold in shift mode.
+between the two clocks are not timed for hold in capture mode. Shift pulses both
+clocks. No chain crosses between them, and every functional path between them
+ends at a scan flop's D input, which ``scan_en`` deselects, so those paths are not
+timed for hold in shift mode either. In every mode they are bounded for setup.
 
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]`` and each
 within one clock domain. The core chains are cut along the clock tree, and the

@@ -23,7 +23,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) \
        $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)')
 
 RTL_FILES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard $(PROJECT_HOME)/rtl/*.sv)))
-SDC_FILES = $(wildcard $(PROJECT_HOME)/constraints/*.sdc $(PROJECT_HOME)/constraints/*.tcl)
+# The flow reads the functional SDC and what it sources; the scan modes'
+# files are sign-off's alone and change no stage.
+SDC_FILES = $(PROJECT_HOME)/constraints/func.sdc $(PROJECT_HOME)/constraints/common.tcl
 SIGNOFF_CONFIG ?= $(firstword $(wildcard $(PROJECT_HOME)/signoff/betanzos_dmc.toml) $(BUILD)/signoff/betanzos_dmc.toml)
 
 SYNTH_INPUTS     ?= $(RTL_FILES) $(SDC_FILES)

@@ -57,6 +57,11 @@ its ``stat`` are given in the following table beside those of release 1.0.1.
      - Without buffers and ties
      - Flip-flops
      - Cell area (um²)
+   * - bd89d6e (release 1.1, reset fixes)
+     - 57,518
+     - 53,006
+     - 10,012
+     - 7,179
    * - d58a79e (release 1.1)
      - 58,274
      - 53,759
@@ -72,5 +77,11 @@ The design is 7.5% above the estimate of about 50,000 cells without buffers and
 ties, and 16.5% above it with them. ``QUEUE_DEPTH`` stays at 2, the legal value
 nearest the estimate. The 824 added cells come with the new command tables and
 the commit rounds, which hold a second copy of ``SLOT_TABLE`` and ``TIMING``; the
-two were not synthesized apart. The RTL of commit
-d58a79e is frozen again, and both layouts of release 1.1 are built from it.
+two were not synthesized apart.
+
+The RTL of commit bd89d6e adds the initialization handshake of each channel and
+the crossing's reset copies, four flip-flops in all, and was synthesized by the
+same stage of ``make signoff`` (run rel-4). Synthesis gave 756 fewer cells
+than for d58a79e, and the cause was not traced. The design is 6.0% above the
+estimate without buffers and ties. That RTL is frozen, and both layouts of
+release 1.1 are built from it.

@@ -142,11 +142,16 @@ foreach inst [$block getInsts] {
 # obstruction's edge, too close to it (M5 against the keep-out, seen on both
 # revisions), and its own iterations do not move it. Each net of a marker
 # against an obstruction in the start's route report is routed again, with a
-# guard box of 0.2 um around the marker on its layer for this round only.
+# guard for this round only on the marker's layer: a band 0.2 um deep along
+# the whole edge of each obstruction that the marker touches. A box around
+# the marker, or a band 5 um to either side of it, only moved the landing
+# along the edge (narrow revision, run rel-4). Other nets' wires in the band
+# are routed again by the router's own repair.
 set report [open $::env(DMC_ECO_DRC)]
 set lines [split [read $report] "\n"]
 close $report
 set guards {}
+set obstructions [$block getObstructions]
 foreach line $lines {
   if {[regexp {^\s*srcs:} $line]} {
     set sources $line
@@ -167,15 +172,47 @@ foreach line $lines {
       dict set touched [$net getName] $net
     }
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    set margin [ord::microns_to_dbu 0.2]
-    lappend guards [odb::dbObstruction_create $block $layer \
-      [expr {[ord::microns_to_dbu $x1] - $margin}] [expr {[ord::microns_to_dbu $y1] - $margin}] \
-      [expr {[ord::microns_to_dbu $x2] + $margin}] [expr {[ord::microns_to_dbu $y2] + $margin}]]
+    set depth [ord::microns_to_dbu 0.2]
+    set near [ord::microns_to_dbu 0.1]
+    set mx1 [ord::microns_to_dbu $x1]
+    set my1 [ord::microns_to_dbu $y1]
+    set mx2 [ord::microns_to_dbu $x2]
+    set my2 [ord::microns_to_dbu $y2]
+    set bands 0
+    foreach obstruction $obstructions {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      set ox1 [$box xMin]
+      set oy1 [$box yMin]
+      set ox2 [$box xMax]
+      set oy2 [$box yMax]
+      if {$mx2 < $ox1 - $near || $mx1 > $ox2 + $near || $my2 < $oy1 - $near || $my1 > $oy2 + $near} {
+        continue
+      }
+      if {$my1 >= $oy2 - $near} {
+        set band [list $ox1 $oy2 $ox2 [expr {$oy2 + $depth}]]
+      } elseif {$my2 <= $oy1 + $near} {
+        set band [list $ox1 [expr {$oy1 - $depth}] $ox2 $oy1]
+      } elseif {$mx1 >= $ox2 - $near} {
+        set band [list $ox2 $oy1 [expr {$ox2 + $depth}] $oy2]
+      } elseif {$mx2 <= $ox1 + $near} {
+        set band [list [expr {$ox1 - $depth}] $oy1 $ox1 $oy2]
+      } else {
+        continue
+      }
+      lappend guards [odb::dbObstruction_create $block $layer {*}$band]
+      incr bands
+    }
+    if {$bands == 0} {
+      utl::error FLW 966 "No obstruction on $layer_name beside the route marker at ($x1, $y1)."
+    }
   } elseif {[string trim $line] ne "" && ![regexp {^violation type:} $line]} {
     utl::error FLW 964 "Route report line not understood: $line"
   }
 }
-utl::info FLW 965 "Route markers against an obstruction, routed again with a guard: [llength $guards]."
+utl::info FLW 965 "Guard bands along obstructions for the nets of route markers: [llength $guards]."
 
 dict for {name net} $touched {
   set wire [$net getWire]
