@@ -288,6 +288,33 @@ route where one was run.
      - 0
      - 0
      - 9,244 and 9,233 um² cells
+   * - route-7
+     - RTL bd89d6e, base, reset fixes
+     - ECO
+     - +11.8 (routed +3.6)
+     - 0
+     - +2.1 (routed -10.6)
+     - 0
+     - 0
+     - 51.1% placed
+   * - narrow-r3
+     - RTL bd89d6e, narrow, guard band
+     - ECO
+     - +1.1 (routed -50.1)
+     - 0
+     - +1.9 (routed -6.1)
+     - 0
+     - 0 (routed 1)
+     - 55.5% placed
+   * - rel-4b, rel-4n
+     - commit afffbaf, both revisions
+     - ECO, sign-off
+     - +11.8, +1.1
+     - 0
+     - +2.1, +1.9
+     - 0
+     - 0
+     - 9,138 and 9,080 um² cells
 
 Up to placement, Area is the utilization of the core less the keep-out by
 ``scripts/floorplan_check.py``, which is reported and not judged in the trial
@@ -403,9 +430,17 @@ following table.
      - Run fn6: DFI init after a core reset and the crossing reset copies
      - the new reset test and the reset reach check fail on release 1.1 and pass
        on the fix; coverage and mutants as in fn5
+   * - route-7, narrow-r3
+     - Runs route-7 and narrow-r3: both revisions with the reset fixes
+     - route guard along the keep-out's edge; utilization miss of the base
+       listed (51.1%)
+   * - rel-4, rel-4b, rel-4n
+     - Runs rel-4, rel-4b and rel-4n: make signoff and sign-off of the reset fixes
+     - scan-mode exceptions corrected; SIGNOFF PASS of both levels, record
+       written
 
 The picture ``betanzos_dmc_placed.png`` shows the placement of run rtl-ci5: cells in blue,
 macros in red, the keep-out hatched and signal pins in green. ``betanzos_dmc_routed.png``
-and ``betanzos_dmc_narrow_routed.png`` show the layouts of runs route-6 and
-narrow-r2, with hold buffers in orange, clock buffers in dark blue and spare
+and ``betanzos_dmc_narrow_routed.png`` show the layouts of runs route-7 and
+narrow-r3, with hold buffers in orange, clock buffers in dark blue and spare
 cells in magenta.

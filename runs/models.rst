@@ -72,3 +72,45 @@ In models-2 the base revision's clock-to-output arcs are 10 to 15 ps later in
 the model than in the flat block at both corners, early and late alike, while
 the narrow revision's are within 3.4 ps. The cause was not found in this
 session. It is listed in the integration notes and the README.
+
+Layouts of rel-4
+================
+
+``make liberty-model-check liberty-model-check-selftest`` was run again on the
+views of the base of rel-4 (run route-7) and of the narrow revision after its
+ECO stages were built again (run narrow-r3). All eight checks and the
+self-test passed. The worst differences are given in the following table, as
+setup and hold at the worst port of each group, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Group
+     - base SS
+     - base FF
+     - narrow SS
+     - narrow FF
+   * - requestor
+     - -12.9 / +12.1
+     - -11.8 / +10.8
+     - -5.7 / +7.5
+     - -5.2 / +4.9
+   * - dfi
+     - -13.0 / +12.4
+     - -11.8 / +10.9
+     - -5.7 / +7.2
+     - -5.3 / +5.0
+   * - scan
+     - -14.0 / +12.0
+     - -12.1 / +11.1
+     - -6.1 / +7.9
+     - -5.5 / +5.1
+   * - clocks (late / early latency)
+     - -6.2 / -4.9
+     - +5.2 / +5.7
+     - -9.1 / -7.5
+     - -1.9 / -1.5
+
+The base's outputs are again 11 to 14 ps off in the model, the narrow
+revision's within 6.1 ps. The cause was not traced.

@@ -17,45 +17,49 @@ review findings with the test of each in [doc/design_review.rst](doc/design_revi
 ## Status
 
 Release 1.1 is built but not declared. Both revisions were rebuilt from the RTL
-of commit d58a79e, frozen again at `QUEUE_DEPTH` 2, with spare cells, and `make
-signoff` of commit 4b8958f (run rel-3) wrote their views and gave SIGNOFF PASS
-for `betanzos_dmc` (29 checks passed, `rebuilt` among them). For
-`betanzos_dmc_narrow` every check passed but `frozen`, which failed only on an
-`except` entry for the spare cells that matched no change; the entry was
-removed, and `signoff run --only frozen` then passed (run rel-3f). The figures
-of rel-3 are in runs/signoff.csv, written by its `--record` runs. One own check
-misses: the base's placed utilization is 51.4% against 50% +-1, because the
-die area locked at the first RTL freeze does not follow the new freeze, and it
-stands in `signoff/pending` (runs/route_6.rst). The release run, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout, has not been run for 1.1.
+of commit bd89d6e, frozen again at `QUEUE_DEPTH` 2, which starts a DFI
+initialization after every core reset and keeps register writes whole when
+`reg_rst_n` falls during them. `make signoff` at that commit (run rel-4) built
+both layouts and their views and passed every own check. Its sign-off of both
+levels then failed on the views committed from the earlier build (`rebuilt`), on
+hold between the clocks in shift mode and on the crossing bound in capture mode,
+and, in the narrow revision, on one router marker beside the keep-out. The scan
+modes' constraints and the ECO's route guard were corrected (commit afffbaf), the
+narrow revision's ECO was run again, and with the new views committed `signoff
+run --record` gave SIGNOFF PASS for both levels (runs rel-4b and rel-4n,
+runs/rel_4.rst). The figures are in runs/signoff.csv, written by those runs. One
+own check misses: the base's placed utilization is 51.1% against 50% +-1, because
+the die area locked at the first RTL freeze does not follow the later freezes,
+and it stands in `signoff/pending` (runs/route_7.rst). The release run, `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout, has not been run for 1.1.
 Release 1.0.1, declared below, stays the release of record until then.
 
-The targets against the measured figures of both revisions of rel-3 are given
-in the following table. Timing rests on the SRAMs' typical-only views with a 10%
+The targets against the measured figures of both revisions of rel-4b and
+rel-4n are given in the following table. Timing rests on the SRAMs' typical-only views with a 10%
 derate, so every slack is an estimate.
 
 | Target | Specification | `betanzos_dmc` | `betanzos_dmc_narrow` | Run |
 |---|---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | met, setup +5.2 ps at SS (+208.0 TT, +270.4 FF) | met, setup +11.5 ps at SS (+187.8 TT, +248.7 FF) | rel-3, sign-off |
-| Hold | met at SS and FF, 10 ps uncertainty | met, +2.7 ps worst | met, +2.2 ps worst | rel-3, sign-off |
-| Scan modes | shift and capture at 100 MHz | setup +4,504 ps, hold met | setup +4,510 ps, hold met | rel-3, sign-off |
-| Clock at the ports | port registers within 5% of the period of the mean arrival; clock slew at most 60 ps | port skew 19.7 ps, clock slew 21.3 ps | port skew 26.5 ps, clock slew 23.9 ps | rel-3, sign-off |
-| Clock latency, skew (registers, SS) | given to the top level | 409.4 ps, 47.9 ps | 377.1 ps, 59.5 ps | rel-3, sign-off |
-| Cells | about 50,000 | 58,262 synthesized, 53,747 without buffers and ties (7.5% above), 67,169 placed with 882 spare cells | same netlist, 66,929 placed with 742 spare cells | rel-3, sign-off |
-| SLVT share | at most 25% of cells | 7.3% | 7.4% | rel-3, floorplan check |
-| Outline and utilization | 228 um x 152 um at 50%; narrow at 55% | 34,656 um², 51.4% placed: missed, pending | 210.762 um x 152 um, 32,035.8 um², 55.9% placed | rel-3, floorplan check, sign-off goals |
-| Throughput | 64 bytes every 12 cycles (5333 bytes a kilocycle) | 5333 | 5333 | rel-3, sign-off bench |
-| Read return | at most 4 cycles from the last DFI read beat | 4 | 4 | rel-3, sign-off bench |
-| Port budgets | DFI 470 ps, requestor 645 ps, errors 590 ps, register 5 ns | constrained from the mean clock arrival; sdc and constrained passed | same | rel-3, sign-off |
-| Pins, keep-out, macros | sides, 0.82 W line, south-west keep-out empty | floorplan check passed, placed and routed | north and south pins at the base's coordinates, east order kept (`pin_compare.py` passed); floorplan check passed | rel-3, floorplan check, pin comparison |
-| Signal layers | M1 to M7 | routing passed, 0 markers | routing passed, 0 markers | rel-3, sign-off |
-| Static IR drop | within 3% per rail | 2.46% (17.2 mV) worst rail | 2.43% (17.0 mV) | rel-3, sign-off |
-| Power | none given | 81.2 mW in the workload at TT | 81.4 mW | rel-3, sign-off |
-| DRC, LVS | no class of error beyond a stock block's | passed (LVS by connectivity trace, no deck for the kit) | passed | rel-3, sign-off |
-| Equivalence | netlist equal to the RTL | equiv and rtl passed | equiv and rtl passed; frozen (ports, logic, pin order) passed in rel-3f | rel-3, rel-3f, sign-off |
-| Coverage, mutants | 90% of lines and branches; mutants caught | 100% lines, 99.7% branches; 30 of 30 and 20 of 20 mutants caught | same | rel-3, sign-off |
-| Scan | 16 chains, one domain each, none ending on a synchronizer's first stage | 16 chains of 10,002 flops shift correctly on the routed netlist | same | rel-3, own checks |
-| Timing models | match the routed block within 15 ps | within it at every port group, SS and FF; outputs 10 to 15 ps off, cause not found | within it, up to 8.8 ps | rel-3, `make liberty-model-check` |
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | met, setup +11.8 ps at SS (+192.8 TT, +241.2 FF) | met, setup +1.1 ps at SS (+214.2 TT, +268.5 FF) | rel-4b, rel-4n, sign-off |
+| Hold | met at SS and FF, 10 ps uncertainty | met, +2.1 ps worst | met, +1.9 ps worst | rel-4b, rel-4n, sign-off |
+| Scan modes | shift and capture at 100 MHz | setup +4,513 ps, hold met; between the clocks hold is not checked in capture, where a capture cycle pulses one clock (integration notes, section Test), nor in shift, where every such path ends at a deselected D input | setup +4,499 ps, hold met, the same exceptions | rel-4b, rel-4n, sign-off |
+| Clock at the ports | port registers within 5% of the period of the mean arrival; clock slew at most 60 ps | port skew 22.3 ps, clock slew 21.2 ps | port skew 20.0 ps, clock slew 29.6 ps | rel-4b, rel-4n, sign-off |
+| Clock latency, skew (registers, SS) | given to the top level | 409.6 ps, 49.7 ps | 340.6 ps, 42.2 ps | rel-4b, rel-4n, sign-off |
+| Cells | about 50,000 | 57,518 synthesized, 53,006 without buffers and ties (6.0% above), 66,268 placed with 882 spare cells | same netlist, 65,682 placed with 742 spare cells | rel-4, rel-4b, rel-4n, sign-off |
+| SLVT share | at most 25% of cells | 6.0% | 6.0% | rel-4, floorplan check |
+| Outline and utilization | 228 um x 152 um at 50%; narrow at 55% | 34,656 um², 51.1% placed: missed, pending | 210.762 um x 152 um, 32,035.8 um², 55.5% placed | rel-4, floorplan check, sign-off goals |
+| Throughput | 64 bytes every 12 cycles (5333 bytes a kilocycle) | 5333 | 5333 | rel-4b, rel-4n, sign-off bench |
+| Read return | at most 4 cycles from the last DFI read beat | 4 | 4 | rel-4b, rel-4n, sign-off bench |
+| Port budgets | DFI 470 ps, requestor 645 ps, errors 590 ps, register 5 ns | constrained from the mean clock arrival; sdc and constrained passed | same | rel-4b, rel-4n, sign-off |
+| Pins, keep-out, macros | sides, 0.82 W line, south-west keep-out empty | floorplan check passed, placed and routed | north and south pins at the base's coordinates, east order kept (`pin_compare.py` passed); floorplan check passed | rel-4, floorplan check, pin comparison |
+| Signal layers | M1 to M7 | routing passed, 0 markers | routing passed, 0 markers, after the ECO's guard band (runs/route_7.rst) | rel-4b, rel-4n, sign-off |
+| Static IR drop | within 3% per rail | 2.46% (17.2 mV) worst rail | 2.43% (17.0 mV) | rel-4b, rel-4n, sign-off |
+| Power | none given | 81.2 mW in the workload at TT | 81.1 mW | rel-4b, rel-4n, sign-off |
+| DRC, LVS | no class of error beyond a stock block's | passed (LVS by connectivity trace, no deck for the kit) | passed | rel-4b, rel-4n, sign-off |
+| Equivalence | netlist equal to the RTL | equiv and rtl passed | equiv and rtl passed; frozen (ports, logic, pin order) passed | rel-4b, rel-4n, sign-off |
+| Coverage, mutants | 90% of lines and branches; mutants caught | 100% lines, 99.7% branches; 30 of 30 and 20 of 20 mutants caught | same | rel-4b, rel-4n, sign-off |
+| Scan | 16 chains, one domain each, none ending on a synchronizer's first stage | 16 chains of 10,006 flops shift correctly on the routed netlist | same | rel-4, own checks |
+| Timing models | match the routed block within 15 ps | within it at every port group, SS and FF; outputs 11 to 14 ps off, cause not found | within it, up to 9.1 ps (clock latency), outputs within 6.1 ps | rel-4, `make liberty-model-check` |
 
 Timing, power and IR drop rest on the SRAMs' typical-only views and are
 estimates. Throughput holds whenever every requestor has a read and a write
@@ -93,12 +97,30 @@ below 85 C. Changes since release 1.0.1:
 - The timing models carry the block's derates, so a top level sets derates of
   1.0 on the block's instance and no other (integration notes, section
   Hand-off views).
-- The ECO routes a net again with a guard where the router left a marker
-  against an obstruction (flow README, section ECO).
+- The ECO routes a net again where the router left a marker against an
+  obstruction, with a guard band along the obstruction's edge for that round
+  (flow README, section ECO).
+- After every core reset `dfiN_init_start` is raised again and falls only once
+  `dfiN_init_complete` has been low since the release and is high again, so a
+  PHY that stays initialized through `rst_n` initializes the device again
+  before any command (Interface Specification, section Start-up). Release
+  1.0.1 and the first layouts of 1.1 sent traffic to a device that
+  `dfiN_reset_n` had reset. `test=reset_core` now runs with such a PHY
+  (runs/function_fn6.rst).
+- The register port crossing's flops and its write strobe take copies of the
+  crossing resets that change only at clock edges, so `reg_rst_n` in the cycle
+  of a register write lets the write be performed whole or not at all. `make
+  reset-reach-check` checks that no net that falls with a reset pin reaches a
+  flop that the reset does not clear.
+- Between `clk` and `reg_clk`, hold is not checked in capture mode, because a
+  capture cycle pulses one clock only, nor in shift mode, where every such path
+  ends at the D input of a scan flop that `scan_en` deselects; the held-data
+  reason stands for the functional mode alone.
 - The pins were placed again by the flow. Every pin keeps its edge and group,
-  but coordinates moved by up to 59.8 um (`dfi1_init_start`), so a top level
-  built on the abstract of release 1.0.1 must take the new one. The narrow
-  revision keeps the base's pins of release 1.1.
+  but coordinates moved against release 1.0.1, and against the first layouts of
+  1.1 by up to 48.2 um (`dfi0_phyupd_req`, 2,740 of 3,083 pins moved), so a top
+  level built on an earlier abstract must take the new one. The narrow revision
+  keeps the base's pins.
 
 Release 1.0.1 is rebuilt from its own commit: a clean checkout of 84ed67a with
 `make signoff SIGNOFF_FLAGS=--release`, as in run rel-2, builds both of its
@@ -106,9 +128,9 @@ layouts and compares them with the views and the record committed there.
 
 ### Open items
 
-- The base's placed utilization is 51.4% against 50% +-1 (`signoff/pending`).
+- The base's placed utilization is 51.1% against 50% +-1 (`signoff/pending`).
   The requirements set the outline at RTL freeze for 50%, and the die area
-  locked at the first freeze does not follow the freeze of release 1.1. The
+  locked at the first freeze does not follow the freezes of release 1.1. The
   release is not declared while this stands.
 - The bank-group values, the WCK timing, the CA truth table and the derated
   timing above 85 C were entered without the standard's text or a data sheet at
@@ -124,19 +146,33 @@ layouts and compares them with the views and the record committed there.
   postponed refresh; a PHY that holds every period needs 27 or less (DR-30).
 - Two `SLOT_TABLE` or `TIMING` writes that land in one commit round are not
   tested; the bench commits each write before the next.
-- The base's timing models differ from the flat block by 10 to 15 ps at every
-  output at both corners, within the 15 ps allowed; the narrow revision's by at
-  most 3.4 ps. The cause was not found (runs/models.rst).
-- The worst setup paths of the routed base end at the clock gates of the
-  front end's queues (routed -28.8 ps, closed by the ECO); the RTL's RVT clock
-  gate with 79 ps of setup is one cause, and a faster gate was not tried
-  (runs/route_6.rst).
+- The base's timing models differ from the flat block by 11 to 14 ps at every
+  output group at both corners (run rel-4), within the 15 ps allowed; the
+  narrow revision's by at most 6.1 ps. The cause was not found
+  (runs/models.rst).
+- The worst setup paths of the routed blocks of route-6 ended at the clock
+  gates of the front end's queues (routed -28.8 ps, closed by the ECO); the
+  RTL's RVT clock gate with 79 ps of setup is one cause, and a faster gate was
+  not tried (runs/route_6.rst). In route-7 the routed base met setup and the
+  narrow revision missed by 50.1 ps before its ECO; its paths were not read.
+- The narrow revision's setup slack after the ECO is thin (+1.1 ps at SS),
+  and the routed base missed hold at 176 endpoints before its ECO, which
+  route-6 had not; neither cause was traced (runs/route_7.rst).
+- The base's layout of rel-4 was not built again after the ECO script and the
+  scan modes' SDC files changed (commit afffbaf). Neither changes it, but its
+  synthesis stamp was removed by a stopped run, so the next `make signoff`
+  builds it again from synthesis, and that it gives the same layout was not
+  shown.
 - The block's own IR drop takes 2.46% of the 3%, which leaves 0.54% to the top
   level's grid; the grid was not widened.
 - Every slack, the clock latencies in the timing models and the power rest on
   the SRAMs' typical-only views with a 10% derate, so they are estimates.
 - The capture-mode reset entry (crossing scheme other) rests on its reason; no
-  test holds the resets through capture.
+  test holds the resets through capture. Capture mode also leaves hold between
+  the clocks unchecked on the condition that a capture cycle pulses one clock;
+  that rests on the test program, and no test checks it.
+- A reset inside a register write is checked structurally by `make
+  reset-reach-check`; no timed simulation of the case was run.
 - The worst hold slack inside the block is +2.7 ps (+2.2 ps narrow) beyond the
   10 ps uncertainty, timed with the clock ports driven by `BUFx4_ASAP7_75t_L`.
   A top level that drives them with a slower edge, or times the block flat, can
@@ -198,7 +234,7 @@ failed on the narrow revision.
 
 The project needs the machine's `signoff` command (version 1.6d), which is its
 sign-off: only SIGNOFF PASS is signed off. It also needs OpenROAD-flow-scripts
-with OpenROAD and Yosys, Verilator, Icarus Verilog, Python 3, KLayout's Python
+with OpenROAD and Yosys (with `read_slang`, also for the reset reach check), Verilator, Icarus Verilog, Python 3, KLayout's Python
 module for the layout picture and, outside CI, rumur for the Murphi models.
 
 ## Hand-off views
@@ -242,16 +278,19 @@ make ci
 ```
 
 This runs the frame schedule check (with the derated check of DR-21), the
-floorplan check's self-test, the four-state simulation and the kept-pin
-comparison's self-test, then the testbench and mutants through `signoff run
+floorplan check's self-test, the four-state simulation, the reset reach check
+(no net that falls with `rst_n` or `reg_rst_n` reaches a flop that the reset does
+not clear, with its self-test on the crossing of the first layouts of release
+1.1) and the kept-pin comparison's self-test, then the testbench and mutants through `signoff run
 --only lock,design,bench,coverage,mutants` beside the flow through placement with
 the floorplan check and `signoff run --early`. Once the base is globally placed,
 the narrow revision is placed beside the rest of the base's flow and gets the
 floorplan check and its own `signoff run --early`. `.ci/run` calls it on a clean
 checkout; on a clean clone of commit b43d084 with nothing else running it passed
 in 1,134 s (18 min 54 s) on 15 cores, in 1,204 s for commit 315aad0, in
-1,381 s for commit 2735fdb and in 1,259 s for commit fe7d8f2, the RTL and
-layout flow of release 1.1 with the hot runs and spare cells. `make model` runs the Murphi models outside CI.
+1,381 s for commit 2735fdb, in 1,259 s for commit fe7d8f2 (the RTL and layout
+flow of release 1.1 with the hot runs and spare cells) and in 1,033 s for commit
+afffbaf, with the reset fixes and the reset reach check. `make model` runs the Murphi models outside CI.
 The layout picture is drawn by `scripts/layout_picture.py` from the dump that
 `make final-checks` writes.
 
@@ -268,9 +307,10 @@ the whole sign-off of each level with `--record`, and fails at the end if any
 part failed. The parts run side by side at pinned thread counts (base flow 8,
 narrow flow 6, each sign-off 7), each with its log in `build/status`. On this
 machine, with nothing else running, the whole command took 2 h 50 min with the
-release bars (run rel-2). On the layouts of release 1.1, kept by their input
-hashes, the views, own checks and both sign-offs took 47 min (run rel-3). With
-the record committed, `make signoff SIGNOFF_FLAGS=--release` is the release run.
+release bars (run rel-2). From an empty build folder at the RTL of release 1.1
+it took 6,941 s (1 h 56 min, run rel-4), with the flows and own checks in
+1 h 48 min. With the record committed, `make signoff SIGNOFF_FLAGS=--release` is
+the release run.
 
 ## Layout of the repository
 
