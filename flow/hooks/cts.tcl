@@ -62,9 +62,10 @@ foreach inst [$block getInsts] {
 # SRAM clock pins
 # =============================================================================
 
-# Each SRAM gets a copy of the nearest ungated leaf buffer, fed from that
-# leaf's input net and placed beside the SRAM clock pins. It then arrives
-# with the flops, and its 25 fF pin loads stay off the leaves of the flops.
+# Each SRAM gets a copy of the nearest ungated leaf buffer, placed beside the
+# SRAM clock pins and fed DMC_SRAM_CLOCK_LEVELS levels above that leaf, so
+# that the SRAM is clocked ahead of the flops for its input hold. Its 25 fF
+# pin loads stay off the leaves of the flops.
 set pins_by_macro {}
 foreach entry $::dmc_sram_clock_pins {
   lassign $entry iterm net_name
