@@ -8,10 +8,10 @@ NARROW_CONFIG := signoff/betanzos_dmc_narrow.toml
 JOBS   ?= 8
 
 PHONY_EXTRA = schedule-record views-commit
-.PHONY: $(PHONY_EXTRA) ci ci-function ci-flow bench mutants schedule floorplan-check-selftest scan-check fourstate-check reset-reach-check sdc-check-selftest pin-compare-selftest own-checks final-checks narrow-checks model synth floorplan place ci-place cts grt route final gds views narrow views-narrow signoff clean ci-flow-base ci-flow-narrow
+.PHONY: $(PHONY_EXTRA) ci ci-function ci-flow bench mutants schedule floorplan-check-selftest scan-check fourstate-check reset-reach-check mode-exception-check sdc-check-selftest pin-compare-selftest own-checks final-checks narrow-checks model synth floorplan place ci-place cts grt route final gds views narrow views-narrow signoff clean ci-flow-base ci-flow-narrow
 
 # CI: own checks, then the bench and mutants beside the flow through placement
-ci: schedule floorplan-check-selftest fourstate-check reset-reach-check pin-compare-selftest
+ci: schedule floorplan-check-selftest fourstate-check reset-reach-check mode-exception-check pin-compare-selftest
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:
@@ -94,6 +94,15 @@ reset-reach-check:
 	$(RESET_BAD) | grep > /dev/null "^RESET_REACH FAIL reg_rst_n reaches u_csr.u_registers.accepted_rdlat (6 bits)"
 	$(RESET_BAD) | grep > /dev/null "^RESET_REACH FAIL rst_n reaches u_csr.u_crossing.idle_seen (1 bits)"
 
+# Each mode's hold exceptions between the clocks carry that mode's reason;
+# the constraints that gave every mode the handshake's reason must fail
+MODE_BAD = python3 scripts/mode_exception_check.py --constraints tests/cases/mode_exception_old
+mode-exception-check:
+	python3 scripts/mode_exception_check.py
+	! $(MODE_BAD) > /dev/null
+	$(MODE_BAD) | grep > /dev/null "^FAIL shift .*common.tcl:121: exception between the clocks without the reason"
+	$(MODE_BAD) | grep > /dev/null "^FAIL capture .*common.tcl:124: exception between the clocks without the reason"
+
 # Hand-off SDC without sourced files, Tcl variables or procedures; the bad SDC must fail
 SDC_BAD = python3 scripts/sdc_standalone_check.py tests/cases/sdc_bad_handoff.sdc
 sdc-check-selftest:
@@ -164,7 +173,7 @@ liberty-model-check-selftest:
 	  $(LIBERTY_BAD)/derated_short.lib --side late > $(LIBERTY_BAD)/derated_short.txt
 	grep "^ERROR rq0_req_valid rise hold from clk: no hold figure" $(LIBERTY_BAD)/derated_short.txt
 
-own-checks: schedule floorplan-check-selftest fourstate-check reset-reach-check sdc-check-selftest pin-compare-selftest scan-check
+own-checks: schedule floorplan-check-selftest fourstate-check reset-reach-check mode-exception-check sdc-check-selftest pin-compare-selftest scan-check
 
 # Own checks of the routed block: floorplan targets on the placed and the
 # routed database, and the scan shift through the routed netlist

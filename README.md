@@ -281,7 +281,9 @@ This runs the frame schedule check (with the derated check of DR-21), the
 floorplan check's self-test, the four-state simulation, the reset reach check
 (no net that falls with `rst_n` or `reg_rst_n` reaches a flop that the reset does
 not clear, with its self-test on the crossing of the first layouts of release
-1.1) and the kept-pin comparison's self-test, then the testbench and mutants through `signoff run
+1.1), the mode exception check (each mode's hold exceptions between the clocks
+carry that mode's reason) and the kept-pin comparison's self-test, then the
+testbench and mutants through `signoff run
 --only lock,design,bench,coverage,mutants` beside the flow through placement with
 the floorplan check and `signoff run --early`. Once the base is globally placed,
 the narrow revision is placed beside the rest of the base's flow and gets the
