@@ -16,13 +16,12 @@ rectangular block. It is clocked by ``clk`` at 850 MHz from the PHY and by
 has the same height, and its east edge lies further west to make room for the
 safety island.
 
-The layouts of release 1.1 are those of runs route-6 and narrow-r2. Sign-off
-gave SIGNOFF PASS for the base (run rel-3). The narrow revision passed every
-check of rel-3 but ``frozen``, which failed on an unused exception and passed
-once it was removed (run rel-3f). The base's placed utilization misses its
-target by 0.4% and is listed as open. Every
-timing, power and drop figure of this document rests on the SRAMs' typical-only
-views with a 10% derate and is therefore an estimate.
+The layouts of release 1.1 are those of runs route-7 and narrow-r3. Sign-off
+gave SIGNOFF PASS for the base (run rel-4b) and for the narrow revision (run
+rel-4n). The base's placed utilization is 51.1%, which misses its target by
+0.1%, and it is listed as open. Every timing, power and drop figure of this
+document rests on the SRAMs' typical-only views with a 10% derate and is
+therefore an estimate.
 
 Outlines and pins
 =================
@@ -36,11 +35,11 @@ keep-out. The register port, ``reg_clk``, ``reg_rst_n`` and the error lines are
 on the east edge at mid-height, and the scan and test ports on the west edge above
 the keep-out. Every north and south pin lies west of 0.82 times the base width
 (186.96 um), so that these pins keep their coordinates in the narrow outline.
-The tables below were generated from the routed block of run route-6. Pins do
+The tables below were generated from the routed block of run route-7. Pins do
 not move after placement, so they also hold for the layout after the ECO. The
-flow placed the pins again for release 1.1, so their coordinates differ from
-those of release 1.0.1 by up to 59.8 um (``dfi1_init_start``), with the same
-edges and groups.
+flow placed the pins again for release 1.1, so 2,708 of the 3,083 pins differ
+from those of release 1.0.1, by up to 60.3 um (``dfi1_init_complete``), with the
+same edges and groups.
 
 .. include:: generated/pins_betanzos_dmc.rst
 
@@ -52,8 +51,8 @@ keep-out of the base outline and is 210.762 um wide, for 55% utilization of the
 core less the keep-out. Every north, south and west pin has the coordinates of the
 base outline. The east pins keep their order and layer and move with the east
 edge, so that only their x coordinate changes. ``scripts/pin_compare.py`` checks
-this against the base's routed block (run rel-3). The tables below were
-generated from the narrow revision's routed block by the same script.
+this for run narrow-r3 against the base's routed block of run route-7. The tables
+below were generated from the narrow revision's routed block by the same script.
 
 .. include:: generated/pins_betanzos_dmc_narrow.rst
 
@@ -132,22 +131,22 @@ supply (3.8 mV) at the block's current of about 116 mA.
      - ``VDD``
      - 2.46% (17.2 mV)
      - 0.54%
-     - rel-3, 81.2 mW
+     - rel-4b, 81.2 mW
    * - ``betanzos_dmc``
      - ``VSS``
      - 2.44% (17.1 mV)
      - 0.56%
-     - rel-3, 81.2 mW
+     - rel-4b, 81.2 mW
    * - ``betanzos_dmc_narrow``
      - ``VDD``
      - 2.43% (17.0 mV)
      - 0.57%
-     - rel-3, 81.4 mW
+     - rel-4n, 81.1 mW
    * - ``betanzos_dmc_narrow``
      - ``VSS``
      - 2.21% (15.5 mV)
      - 0.79%
-     - rel-3, 81.4 mW
+     - rel-4n, 81.1 mW
 
 Keep-out
 ========
@@ -209,7 +208,7 @@ clocked earlier than the registers on purpose (Memory Controller Specification,
 section 10). The figures of the following table were measured with ``make
 stage-report`` on the layout after the ECO of each revision, at SS with maximum
 RC and at FF with minimum RC, over the register clock pins that sign-off's clock
-helper lists (9,948 of ``clk`` and 72 of ``reg_clk``).
+arrival procedure lists (9,951 of ``clk`` and 73 of ``reg_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -225,83 +224,85 @@ helper lists (9,948 of ``clk`` and 72 of ``reg_clk``).
    * - ``betanzos_dmc``
      - ``clk``
      - SS
-     - 373.2
-     - 409.4
-     - 431.6
-     - route-6
+     - 373.3
+     - 409.6
+     - 436.1
+     - route-7
    * - ``betanzos_dmc``
      - ``clk``
      - FF
-     - 217.1
-     - 244.3
-     - 261.4
-     - route-6
+     - 218.0
+     - 244.5
+     - 265.4
+     - route-7
    * - ``betanzos_dmc``
      - ``reg_clk``
      - SS
-     - 69.0
-     - 70.5
-     - 71.5
-     - route-6
+     - 67.9
+     - 69.2
+     - 70.2
+     - route-7
    * - ``betanzos_dmc``
      - ``reg_clk``
      - FF
-     - 40.2
-     - 41.7
-     - 42.7
-     - route-6
+     - 39.6
+     - 40.9
+     - 41.9
+     - route-7
    * - ``betanzos_dmc_narrow``
      - ``clk``
      - SS
-     - 157.7
-     - 377.1
-     - 395.7
-     - narrow-r2
+     - 207.2
+     - 340.6
+     - 360.8
+     - narrow-r3
    * - ``betanzos_dmc_narrow``
      - ``clk``
      - FF
-     - 90.0
-     - 220.1
-     - 231.3
-     - narrow-r2
+     - 123.9
+     - 199.9
+     - 216.9
+     - narrow-r3
    * - ``betanzos_dmc_narrow``
      - ``reg_clk``
      - SS
      - 63.6
+     - 64.4
      - 65.1
-     - 66.2
-     - narrow-r2
+     - narrow-r3
    * - ``betanzos_dmc_narrow``
      - ``reg_clk``
      - FF
      - 37.2
+     - 38.0
      - 38.9
-     - 40.0
-     - narrow-r2
+     - narrow-r3
 
-The narrow revision's earliest ``clk`` register lies 219 ps before its mean at
+The narrow revision's earliest ``clk`` register lies 133 ps before its mean at
 SS. The stage report does not name it, and it was not traced.
 
 The registers behind the ports lie within the following distances of their
-edge's mean arrival at SS: north 15.9 ps, south 19.0 ps, west 19.7 ps and east
-8.7 ps for ``betanzos_dmc`` (run route-6), and north 26.5 ps, south 8.9 ps,
-west 25.1 ps and east 4.0 ps for ``betanzos_dmc_narrow`` (run narrow-r2).
+edge's mean arrival at SS: north 21.8 ps, south 19.8 ps, west 22.4 ps and east
+9.0 ps for ``betanzos_dmc`` (run route-7), and north 20.0 ps, south 15.0 ps,
+west 16.6 ps and east 5.7 ps for ``betanzos_dmc_narrow`` (run narrow-r3).
 
 Sign-off measures the registers alone. Its clock latency (mean arrival at SS),
-register skew and port skew are 409.4 ps, 47.9 ps and 19.7 ps for
-``betanzos_dmc`` and 377.1 ps, 59.5 ps and 26.5 ps for ``betanzos_dmc_narrow``,
-and its clock slew at TT is 21.3 ps and 23.9 ps (run rel-3).
+register skew and port skew are 409.6 ps, 49.7 ps and 22.3 ps for
+``betanzos_dmc`` (run rel-4b) and 340.6 ps, 42.2 ps and 20.0 ps for
+``betanzos_dmc_narrow`` (run rel-4n), and its clock slew at TT is 21.2 ps and
+29.6 ps.
 
 The Liberty models hold the insertion delay in their clock arcs. A top level that
 balances its own registers against the block must use the model of the corner at
 hand, because the delay differs between SS and FF.
 
-The worst hold slack inside the block is +2.7 ps for ``betanzos_dmc`` and
-+2.2 ps for ``betanzos_dmc_narrow``, on top of the 10 ps hold uncertainty (run
-rel-3). It was timed with every input, the clock ports included, driven by
-``BUFx4_ASAP7_75t_L``. A top level that drives the clock ports with a slower edge,
-or times the block flat with its own parasitics, moves the internal clock
-arrivals, and the block keeps no hold margin for that beyond the uncertainty.
+The worst hold slack inside the block is +2.1 ps for ``betanzos_dmc`` (run
+rel-4b) and +1.9 ps for ``betanzos_dmc_narrow`` (run rel-4n), on top of the
+10 ps hold uncertainty. It was timed with every input, the clock ports included,
+driven by ``BUFx4_ASAP7_75t_L``. A top level that drives the clock ports with a
+slower edge, or times the block flat with its own parasitics, moves the internal
+clock arrivals, and the block keeps no hold margin for that beyond the
+uncertainty.
 Flat timing of the block inside a top level has not been run.
 
 Port budgets
@@ -426,7 +427,7 @@ The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]`` and ea
 within one clock domain. The core chains are cut along the clock tree, and the
 narrow revision keeps the base's order, so both revisions have the chains of the
 following table, as the scan shift simulation traced them on the routed netlists
-of runs route-6 and narrow-r2.
+of runs route-7 and narrow-r3.
 
 .. list-table::
    :header-rows: 1
@@ -436,18 +437,18 @@ of runs route-6 and narrow-r2.
      - Clock
      - Flops
      - Inversion
-   * - 0 to 6, 8 to 13
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
      - ``clk``
      - 662 each
      - none
-   * - 7, 14
+   * - 2, 5, 8, 11, 14
      - ``clk``
      - 663 each
      - inverted
    * - 15
      - ``reg_clk``
-     - 70
-     - none
+     - 71
+     - inverted
 
 Each scan flop's output is inverted, so a chain inverts when it holds an odd
 number of flops plus inverters. Shift runs both clocks at 10 ns. Outside test,
@@ -464,7 +465,7 @@ Each cluster has a tie-low cell, four inverters, two NAND2, two NOR2, one AO22
 flop and two buffers, 14 cells in 2.16 um by 0.81 um. The clusters were placed
 after global placement, one in each tile of about 20 um where the rows are free
 of macros, the keep-out and the pin channels. Their count and places are given
-in the following table, from runs route-6 and narrow-r2, with the cells of each
+in the following table, from runs route-7 and narrow-r3, with the cells of each
 routed block counted without fill and tap cells. The layout pictures show them
 in magenta.
 
@@ -478,11 +479,11 @@ in magenta.
      - Tiles
    * - ``betanzos_dmc``
      - 63 clusters, 882 cells
-     - 1.31% of 67,181
+     - 1.33% of 66,280
      - 11 columns by 7 rows of 20.3 um by 21.1 um
    * - ``betanzos_dmc_narrow``
      - 53 clusters, 742 cells
-     - 1.11% of 66,941
+     - 1.13% of 65,694
      - 10 columns by 7 rows of 20.6 um by 21.1 um
 
 Every input of a cluster is tied low by its own tie cell and every output is
@@ -696,17 +697,18 @@ build products, with the sizes given in the following table.
      - ``betanzos_dmc``
      - ``betanzos_dmc_narrow``
    * - GDS
-     - 105.1 MB
-     - 107.0 MB
+     - 104.2 MB
+     - 106.4 MB
    * - routed netlist
      - 8.9 MB
-     - 8.9 MB
+     - 8.8 MB
    * - SPEF, each corner
-     - 128.1 MB
-     - 134.2 MB
+     - 126.9 MB
+     - 133.2 MB
 
-The sizes are those of run rel-3. The committed text views take about 12 MB for
-each revision, most of it the four timing models.
+The sizes are those of the views written from the layouts of runs route-7 and
+narrow-r3. The committed text views take about 12 MB for each revision, most of
+it the four timing models.
 
 Both SPEF files come from the flow's own extraction of the routed layout, one
 session for each corner. ASAP7 has a single set of extraction rules, so the max
@@ -752,11 +754,10 @@ figures of ``rq0_req_valid`` out of the measured derates, which must stop
 ``scripts/derated_model.py`` on that port.
 
 The worst difference of each port group and corner is given in the following
-table. It comes from run models-2, in which ``make -f flow/flow.mk write-views``
-and its narrow twin wrote the views of both revisions from the routed layouts of
-runs route-6 and narrow-r2 (release 1.1), and ``make liberty-model-check`` then
-checked them. Each entry is the model's slack less the flat block's, setup then
-hold, in ps, at the port of the largest difference. For the clocks it is the
+table. The views were written from the routed layouts of runs route-7 and
+narrow-r3 and checked by ``make liberty-model-check`` after run rel-4
+(runs/models.rst, section Layouts of rel-4). Each entry is the model's slack less the flat block's, setup
+then hold, in ps, at the port of the largest difference. For the clocks it is the
 late and the early latency. Every run passed.
 
 .. list-table::
@@ -771,34 +772,34 @@ late and the early latency. Every run passed.
      - narrow FF
    * - requestor
      - 2360
-     - -14.3 / +12.9
-     - -12.6 / +11.6
-     - -5.3 / +7.0
-     - -5.3 / +4.9
+     - -12.9 / +12.1
+     - -11.8 / +10.8
+     - -5.7 / +7.5
+     - -5.2 / +4.9
    * - dfi
      - 602
-     - -14.1 / +12.7
-     - -12.6 / +11.6
-     - -5.3 / +6.8
-     - -5.4 / +5.0
+     - -13.0 / +12.4
+     - -11.8 / +10.9
+     - -5.7 / +7.2
+     - -5.3 / +5.0
    * - error
      - 6
-     - -12.8 / +10.3
-     - -12.1 / +10.9
-     - -2.9 / +1.8
-     - -5.2 / +4.9
+     - -11.9 / +11.3
+     - -11.3 / +10.4
+     - -2.5 / +2.6
+     - -5.1 / +4.8
    * - register
      - 75
-     - -5.1 / +3.6
-     - -2.8 / +2.9
-     - -7.3 / +5.8
-     - -3.5 / +3.6
+     - -5.3 / +4.2
+     - -2.8 / +3.0
+     - -7.3 / +7.0
+     - -3.6 / +3.6
    * - scan
      - 32
-     - -14.8 / +12.7
-     - -12.8 / +11.7
-     - -5.6 / +7.5
-     - -5.6 / +5.2
+     - -14.0 / +12.0
+     - -12.1 / +11.1
+     - -6.1 / +7.9
+     - -5.5 / +5.1
    * - test
      - 2
      - no path / no path
@@ -807,24 +808,24 @@ late and the early latency. Every run passed.
      - no path / no path
    * - resets
      - 2
-     - -1.3 / no path
-     - -0.5 / no path
-     - +2.3 / no path
-     - -1.0 / no path
+     - -0.6 / no path
+     - -2.6 / no path
+     - +4.2 / no path
+     - -0.4 / no path
    * - clocks
      - 2
-     - -6.2 / -5.0
-     - +5.6 / +6.4
-     - -8.8 / -7.5
+     - -6.2 / -4.9
+     - +5.2 / +5.7
+     - -9.1 / -7.5
      - -1.9 / -1.5
 
-The base revision's models are offset from its flat block at both corners: every
-clock-to-output arc is 10 to 15 ps later in the model, early and late alike, and
-the inputs are 3 to 9 ps easier for setup and harder for hold. The narrow
-revision, written by the same recipe, shows no such offset (up to 7.5 ps), nor
-did the base's models of release 1.0.1 checked the same way (run models-1: at
-most 8.8 ps). The cause was not found; the base's models stay within the
-allowance, by 0.2 ps at ``scan_out[2]`` at SS.
+The base revision's models are offset from its flat block at both corners. Every
+clock-to-output arc of ``clk`` is 9 to 14 ps later in the model, early and late
+alike, and the inputs of ``clk`` are 2 to 9 ps easier for setup and harder for
+hold. The narrow revision's models, written by the same recipe, show no such
+offset (up to 7.9 ps at the ports, 9.1 ps in clock latency), nor did the base's models of release 1.0.1
+checked the same way (run models-1: at most 8.8 ps). The cause was not found; the
+base's models stay within the allowance, by 1.0 ps at ``scan_out[2]`` at SS.
 
 The models of release 1.0.1 were written without derates, and its release run
 (rel-2) allowed each input and clock what the derates take from its flat slack.
