@@ -117,8 +117,8 @@ below 85 C. Changes since release 1.0.1:
   ends at the D input of a scan flop that `scan_en` deselects; the held-data
   reason stands for the functional mode alone.
 - The pins were placed again by the flow. Every pin keeps its edge and group,
-  but coordinates moved against release 1.0.1, and against the first layouts of
-  1.1 by up to 48.2 um (`dfi0_phyupd_req`, 2,740 of 3,083 pins moved), so a top
+  but coordinates moved by up to 60.3 um against release 1.0.1
+  (`dfi1_init_complete`), and against the first layouts of 1.1 by up to 48.2 um (`dfi0_phyupd_req`, 2,740 of 3,083 pins moved), so a top
   level built on an earlier abstract must take the new one. The narrow revision
   keeps the base's pins.
 
