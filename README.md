@@ -148,7 +148,8 @@ layouts and compares them with the views and the record committed there.
   tested; the bench commits each write before the next.
 - The base's timing models differ from the flat block by 11 to 14 ps at every
   output group at both corners (run rel-4), within the 15 ps allowed; the
-  narrow revision's by at most 6.1 ps. The cause was not found
+  narrow revision's by at most 7.9 ps at any port (9.1 ps in clock latency).
+  The cause was not found
   (runs/models.rst).
 - The worst setup paths of the routed blocks of route-6 ended at the clock
   gates of the front end's queues (routed -28.8 ps, closed by the ECO); the
@@ -173,7 +174,7 @@ layouts and compares them with the views and the record committed there.
   that rests on the test program, and no test checks it.
 - A reset inside a register write is checked structurally by `make
   reset-reach-check`; no timed simulation of the case was run.
-- The worst hold slack inside the block is +2.7 ps (+2.2 ps narrow) beyond the
+- The worst hold slack inside the block is +2.1 ps (+1.9 ps narrow) beyond the
   10 ps uncertainty, timed with the clock ports driven by `BUFx4_ASAP7_75t_L`.
   A top level that drives them with a slower edge, or times the block flat, can
   take that margin; flat timing inside a top level has not been run.
