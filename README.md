@@ -292,8 +292,9 @@ floorplan check and its own `signoff run --early`. `.ci/run` calls it on a clean
 checkout; on a clean clone of commit b43d084 with nothing else running it passed
 in 1,134 s (18 min 54 s) on 15 cores, in 1,204 s for commit 315aad0, in
 1,381 s for commit 2735fdb, in 1,259 s for commit fe7d8f2 (the RTL and layout
-flow of release 1.1 with the hot runs and spare cells) and in 1,033 s for commit
-afffbaf, with the reset fixes and the reset reach check. `make model` runs the Murphi models outside CI.
+flow of release 1.1 with the hot runs and spare cells), in 1,033 s for commit
+afffbaf, with the reset fixes and the reset reach check, and in 1,011 s for
+commit 4d75eee, with the mode exception check. `make model` runs the Murphi models outside CI.
 The layout picture is drawn by `scripts/layout_picture.py` from the dump that
 `make final-checks` writes.
 
