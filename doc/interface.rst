@@ -540,11 +540,12 @@ resource, is given in the following table.
        and a new one starts after ``csr_req`` has been low.
    * - Register access raised during a reset
      - Resets of both domains that overlap count as one reset, from the first
-       assertion to the last release. An access whose ``csr_req`` is high at
-       every ``reg_clk`` edge from the second edge after the first assertion is
-       lost. One whose ``csr_req`` was low at such an edge and rose before the last release is
-       performed once after it, and its ``csr_req`` must stay high until
-       ``csr_ack``. A master that lowers ``csr_req`` before ``csr_ack`` can be
+       assertion to the last release; so does a reset that begins before the
+       first ``reg_clk`` edge after the register side's crossing reset has
+       ended. An access whose ``csr_req`` is high at every ``reg_clk`` edge since
+       the reset began is lost. One whose ``csr_req`` was low at such an edge and
+       rose before the last release is performed once after it, and its
+       ``csr_req`` must stay high until ``csr_ack``. A master that lowers ``csr_req`` before ``csr_ack`` can be
        given that access's acknowledge and data as the answer to its next
        access.
    * - Reset released, access in the first cycle

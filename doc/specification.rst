@@ -1067,14 +1067,18 @@ which falls with the pin, so no transfer is accepted at the first edge of a rese
 
 The crossing is reset as one unit. Each domain has a crossing reset that is
 asserted asynchronously when either pin falls and released two edges of its own
-clock after both pins are high. The crossing's flip-flops and its write strobe
-take a copy of that reset which changes only at edges of their own clock, so a
-reset in the cycle of a register write lets the write be performed whole or not
-at all. A short ``rst_n`` pulse can release the core side before the ``reg_clk``
-side has seen an edge, so each side also starts disarmed: the core side arms once
-it has seen the request level low, and the ``reg_clk`` side once ``csr_req`` has
-been low at an edge from the second ``reg_clk`` edge of the reset on and the
-acknowledge level is low. The level synchronizers are not reset, so that after a
+clock after both pins are high. The core side's flip-flops and its write strobe
+take a copy of that reset which changes only at ``clk`` edges, so a reset in the
+cycle of a register write lets the write be performed whole or not at all. The
+``reg_clk`` side's handshake is cleared by its crossing reset from the first
+``reg_clk`` edge after a pin falls, and stays cleared until a copy of that reset
+taken at ``reg_clk`` edges has ended. The held address and data are loaded only
+while no access is open, and cleared by the copy, so they never change under an
+access that the core side can still take. A short ``rst_n`` pulse can release the
+core side before the ``reg_clk`` side has seen an edge, so each side also starts
+disarmed: the core side arms once it has seen the request level low, and the
+``reg_clk`` side once ``csr_req`` has been low at an edge since the reset began
+and the acknowledge level is low. The level synchronizers are not reset, so that after a
 reset they carry real samples of the other side. Both clocks must run when the
 resets are released. The effect of a reset of one domain alone is
 given in the following table.

@@ -32,7 +32,9 @@ module dmc_csr_crossing (
   logic        reg_reset;
   logic        core_reset;
 
+  logic        reg_clear;
   logic        reset_last;
+  logic        req_last;
   logic        idle_seen;
   logic        reg_armed;
   logic        reg_arm;
@@ -70,14 +72,19 @@ module dmc_csr_crossing (
 
   assign reg_side_rst = !reg_side_rst_n;
 
-  // The synchronizer outputs fall at once with a pin, so the crossing's
-  // flip-flops take copies that change only at their own clock's edges.
-  // Otherwise a reset in the cycle of a register write would reach the write
-  // strobe inside the setup window and tear the register, and the reg_clk
-  // side could miss the first edge of a reset.
+  // The synchronizer outputs fall at once with a pin. Each side also takes a
+  // copy that changes only at its own clock's edges. The core side's write
+  // strobe and flip-flops use the copy, so a reset in the cycle of a register
+  // write lets the write be performed whole or not at all. On the reg_clk side
+  // the handshake is cleared by the reset itself from the first edge after the
+  // pin falls, and held cleared until the copy is released; the held access,
+  // which the core side may be reading in that edge's cycle, is cleared only by
+  // the copy.
   always_ff @(posedge reg_clk) begin
     reg_reset <= reg_side_rst;
   end
+
+  assign reg_clear = reg_side_rst || reg_reset;
 
   always_ff @(posedge clk) begin
     core_reset <= !core_side_rst_n;
@@ -99,13 +106,16 @@ module dmc_csr_crossing (
   // An access that is open when a reset begins is dropped. The port arms once
   // csr_req has been low at an edge since the reset began, counting the edges
   // inside the reset, so that a request raised just after release is served.
+  // The copy rises at the first edge after the pin falls, so idle_seen starts
+  // again one edge later and counts that first edge's csr_req from req_last.
   always_ff @(posedge reg_clk) begin
     reset_last <= reg_reset;
+    req_last   <= csr_req;
   end
 
   always_ff @(posedge reg_clk) begin
     if (reg_reset && !reset_last)
-      idle_seen <= !csr_req;
+      idle_seen <= !csr_req || !req_last;
     else
       idle_seen <= idle_seen || !csr_req;
   end
@@ -115,7 +125,7 @@ module dmc_csr_crossing (
 
   // Handshake
   always_ff @(posedge reg_clk) begin
-    if (reg_reset) begin
+    if (reg_clear) begin
       reg_armed     <= 1'b0;
       request_level <= 1'b0;
       ack           <= 1'b0;
@@ -134,7 +144,8 @@ module dmc_csr_crossing (
     end
   end
 
-  // Held access and read data
+  // Held access and read data. start needs request_level, ack_seen and ack low,
+  // so a load never changes an access that the core side can still take.
   always_ff @(posedge reg_clk) begin
     if (reg_reset) begin
       access_write <= 1'b0;

@@ -927,6 +927,162 @@ module betanzos_dmc_tb;
   endtask
 
   // ===========================================================================
+  // reset_edges: register accesses around resets that fall and rise between
+  // reg_clk edges. E0 is a reg_clk rising edge, E1 and E2 the next ones.
+  // ===========================================================================
+
+  // Drives one reset pin low from fall_ns to rise_ns after the present moment
+  task automatic reset_pulse(bit core, real fall_ns, real rise_ns);
+    fork
+      begin
+        #(fall_ns);
+        if (core) rst_n = 1'b0;
+        else reg_rst_n = 1'b0;
+        #(rise_ns - fall_ns);
+        if (core) rst_n = 1'b1;
+        else reg_rst_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  function automatic string pin_name(bit core);
+    return core ? "rst_n" : "reg_rst_n";
+  endfunction
+
+  // Drives an access 0.2 ns after the present moment. The bench's other
+  // drivers assign at the edge, which Verilator makes a blocking assignment
+  // in a task of an initial block, so the design may sample it at that edge.
+  task automatic raise_after_edge(bit write, logic [7:0] address, logic [31:0] data);
+    #(0.2);
+    csr_write = write;
+    csr_addr = address;
+    csr_wdata = data;
+    csr_req = 1'b1;
+  endtask
+
+  // Waits for csr_ack for at most edges reg_clk edges and ends the access
+  task automatic finish_raised(int edges, string what, output bit acked, output logic [31:0] value);
+    int waited = 0;
+    value = '0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (!csr_ack && waited < edges);
+    acked = csr_ack;
+    if (!acked) begin
+      fail(-1, -1, $sformatf("csr_ack does not rise within %0d reg_clk edges (%s)", edges, what));
+      csr_req <= 1'b0;
+      repeat (3) @(posedge reg_clk);
+      return;
+    end
+    value = csr_rdata;
+    csr_req <= 1'b0;
+    csr_releasing = 1'b1;
+    csr_release_wait = 0;
+    while (csr_releasing) @(posedge reg_clk);
+    // Performed once: no second acknowledge follows
+    repeat (12) begin
+      @(posedge reg_clk);
+      if (csr_ack) fail(-1, -1, $sformatf("csr_ack rises again with csr_req low (%s)", what));
+    end
+  endtask
+
+  // An access raised 0.2 ns after E0 and held for 30 edges through a short
+  // pulse: csr_ack must not rise, and REFRESH keeps its value
+  task automatic open_access_lost(bit core, real fall_ns, real rise_ns);
+    logic [31:0] refresh_before;
+    refresh_before = model_refresh;
+    @(posedge reg_clk);
+    reset_pulse(core, fall_ns, rise_ns);
+    raise_after_edge(1'b1, REG_REFRESH, 32'd11);
+    note($sformatf("write of REFRESH open when %s is low from %.1f to %.1f ns after a reg_clk edge",
+                   pin_name(core), fall_ns, rise_ns));
+    repeat (30) begin
+      @(posedge reg_clk);
+      if (csr_ack) fail(-1, -1, $sformatf("csr_ack for an access open when a short %s pulse began", pin_name(core)));
+    end
+    csr_req <= 1'b0;
+    repeat (3) @(posedge reg_clk);
+    // rst_n returns REFRESH to its reset value in the model; reg_rst_n keeps it
+    if (!core && model_refresh != refresh_before) fail(-1, -1, "bench: REFRESH model changed by reg_rst_n");
+    csr_check(REG_REFRESH);
+  endtask
+
+  // A short pulse between E0 and E1, then a write raised 0.2 ns after E1
+  task automatic access_after_short_reset(bit core, real fall_ns, real rise_ns, logic [31:0] value);
+    bit          acked;
+    logic [31:0] data;
+    @(posedge reg_clk);
+    reset_pulse(core, fall_ns, rise_ns);
+    note($sformatf("write of REFRESH raised in the first reg_clk cycle after a %s pulse from %.1f to %.1f ns",
+                   pin_name(core), fall_ns, rise_ns));
+    @(posedge reg_clk);
+    model_refresh = value;
+    refresh_write(int'(value[4:0]));
+    raise_after_edge(1'b1, REG_REFRESH, value);
+    finish_raised(9, $sformatf("write raised after a short %s pulse", pin_name(core)), acked, data);
+    if (acked) refresh_acknowledged(cycle);
+    csr_check(REG_REFRESH);
+  endtask
+
+  // csr_req low at E1 inside a reset and raised 0.2 ns after it; the access
+  // must be performed once after the last release and acknowledged
+  task automatic access_raised_in_reset(bit core_first, real fall_ns, real rise_ns, bit overlap,
+                                        real other_fall_ns, real other_rise_ns,
+                                        bit write, logic [7:0] address, logic [31:0] data);
+    bit          acked;
+    logic [31:0] value;
+    @(posedge reg_clk);
+    reset_pulse(core_first, fall_ns, rise_ns);
+    if (overlap) reset_pulse(!core_first, other_fall_ns, other_rise_ns);
+    note($sformatf("%s of register %02h raised after the first reg_clk edge of a %s reset from %.1f to %.1f ns%s",
+                   write ? "write" : "read", address, pin_name(core_first), fall_ns, rise_ns,
+                   overlap ? $sformatf(", %s low from %.1f to %.1f ns", pin_name(!core_first),
+                                       other_fall_ns, other_rise_ns) : ""));
+    @(posedge reg_clk);
+    raise_after_edge(write, address, data);
+    // The register model follows the access once the resets have ended
+    wait (rst_n && reg_rst_n);
+    if (write && address == REG_REFRESH) begin
+      model_refresh = data;
+      refresh_write(int'(data[4:0]));
+    end
+    finish_raised(12, $sformatf("access raised in a reset, %s first", pin_name(core_first)), acked, value);
+    if (!acked) return;
+    if (write && address == REG_REFRESH) refresh_acknowledged(cycle);
+    if (!write && address == REG_TIMING && value !== model_timing)
+      fail(-1, -1, $sformatf("TIMING reads %08h after a reset, expected %08h", value, model_timing));
+    if (write) csr_check(address);
+  endtask
+
+  task automatic run_reset_edges();
+    watchdog_cycles = 9000;
+    start_up(8, 8);
+    csr_check(REG_REFRESH);
+
+    // 1. An access open when a short reset begins is lost
+    open_access_lost(1'b1, 1.1, 4.6);
+    csr_write_register(REG_REFRESH, 30);
+    open_access_lost(1'b0, 2.7, 4.4);
+    csr_write_register(REG_REFRESH, 30);
+
+    // 2. An access raised in the first reg_clk cycle after a short reset ends
+    access_after_short_reset(1'b1, 1.0, 5.6, 32'd24);
+    access_after_short_reset(1'b0, 1.0, 5.6, 32'd23);
+
+    // 3. An access raised at the first reg_clk edge of a reset
+    access_raised_in_reset(1'b1, 1.5, 39.0, 1'b0, 0.0, 0.0, 1'b1, REG_REFRESH, 32'd21);
+    access_raised_in_reset(1'b0, 8.9, 11.0, 1'b0, 0.0, 0.0, 1'b0, REG_TIMING, '0);
+    access_raised_in_reset(1'b0, 8.9, 11.0, 1'b1, 10.5, 25.0, 1'b1, REG_REFRESH, 32'd19);
+    access_raised_in_reset(1'b0, 8.9, 11.0, 1'b1, 10.5, 25.0, 1'b0, REG_TIMING, '0);
+
+    repeat (4) @(posedge reg_clk);
+    csr_check(REG_REFRESH);
+    csr_check(REG_TIMING);
+    csr_check(REG_ID);
+  endtask
+
+  // ===========================================================================
   // reset_reg: reg_rst_n alone in traffic, and a short rst_n pulse
   // ===========================================================================
 
@@ -1515,6 +1671,7 @@ module betanzos_dmc_tb;
       "cache":       run_cache();
       "reset_core":  run_reset_core();
       "reset_reg":   run_reset_reg();
+      "reset_edges": run_reset_edges();
       "reconfig":    run_reconfig();
       "queues":      run_queues();
       "maintenance": run_maintenance();

@@ -107,11 +107,16 @@ below 85 C. Changes since release 1.0.1:
   1.0.1 and the first layouts of 1.1 sent traffic to a device that
   `dfiN_reset_n` had reset. `test=reset_core` now runs with such a PHY
   (runs/function_fn6.rst).
-- The register port crossing's flops and its write strobe take copies of the
-  crossing resets that change only at clock edges, so `reg_rst_n` in the cycle
-  of a register write lets the write be performed whole or not at all. `make
-  reset-reach-check` checks that no net that falls with a reset pin reaches a
-  flop that the reset does not clear.
+- The register port crossing's write strobe and core-side flops take a copy of
+  the crossing reset that changes only at `clk` edges, so `reg_rst_n` in the
+  cycle of a register write lets the write be performed whole or not at all.
+  The `reg_clk` side clears its handshake from the first `reg_clk` edge after a
+  pin falls, and counts `csr_req` from that edge, so an access open when a short
+  reset begins is lost and one raised in the first cycle of a reset or after
+  its release is performed once (Interface Specification, section Where
+  requests meet; `test=reset_edges`). `make reset-reach-check` checks that no
+  net that falls with a reset pin reaches a flop that the reset does not
+  clear.
 - Between `clk` and `reg_clk`, hold is not checked in capture mode, because a
   capture cycle pulses one clock only, nor in shift mode, where every such path
   ends at the D input of a scan flop that `scan_en` deselects; the held-data
