@@ -69,7 +69,6 @@
       "+test=cache",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_edges",
       "+test=reconfig",
       "+test=queues",
       "+test=maintenance",

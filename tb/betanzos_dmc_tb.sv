@@ -927,7 +927,7 @@ module betanzos_dmc_tb;
   endtask
 
   // ===========================================================================
-  // reset_edges: register accesses around resets that fall and rise between
+  // reset_reg, last part: register accesses around resets that fall and rise between
   // reg_clk edges. E0 is a reg_clk rising edge, E1 and E2 the next ones.
   // ===========================================================================
 
@@ -1055,9 +1055,7 @@ module betanzos_dmc_tb;
     if (write) csr_check(address);
   endtask
 
-  task automatic run_reset_edges();
-    watchdog_cycles = 9000;
-    start_up(8, 8);
+  task automatic reset_edge_cases();
     csr_check(REG_REFRESH);
 
     // 1. An access open when a short reset begins is lost
@@ -1100,7 +1098,7 @@ module betanzos_dmc_tb;
   task automatic run_reset_reg();
     logic [31:0] value;
     logic [31:0] again;
-    watchdog_cycles = 9000;
+    watchdog_cycles = 12000;
     start_up(8, 8);
     random_gap_max = 2;
     set_traffic(TRAFFIC_RANDOM);
@@ -1151,6 +1149,9 @@ module betanzos_dmc_tb;
     wait_drained();
     csr_check(REG_REFRESH);
     csr_check(REG_STATUS, 32'h7F);
+
+    // Accesses around resets that fall and rise between reg_clk edges
+    reset_edge_cases();
   endtask
 
   // ===========================================================================
@@ -1671,7 +1672,6 @@ module betanzos_dmc_tb;
       "cache":       run_cache();
       "reset_core":  run_reset_core();
       "reset_reg":   run_reset_reg();
-      "reset_edges": run_reset_edges();
       "reconfig":    run_reconfig();
       "queues":      run_queues();
       "maintenance": run_maintenance();

@@ -114,7 +114,7 @@ below 85 C. Changes since release 1.0.1:
   pin falls, and counts `csr_req` from that edge, so an access open when a short
   reset begins is lost and one raised in the first cycle of a reset or after
   its release is performed once (Interface Specification, section Where
-  requests meet; `test=reset_edges`). `make reset-reach-check` checks that no
+  requests meet; `test=reset_reg`). `make reset-reach-check` checks that no
   net that falls with a reset pin reaches a flop that the reset does not
   clear.
 - Between `clk` and `reg_clk`, hold is not checked in capture mode, because a
