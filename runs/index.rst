@@ -438,6 +438,10 @@ following table.
      - Runs rel-4, rel-4b and rel-4n: make signoff and sign-off of the reset fixes
      - scan-mode exceptions corrected; SIGNOFF PASS of both levels, record
        written
+   * - fn7
+     - Run fn7: register accesses around a short reset (register port crossing)
+     - the reset edge cases of ``test=reset_reg`` fail on the RTL of dd34fec
+       and pass on the fix; coverage and mutants as in fn6
 
 The picture ``betanzos_dmc_placed.png`` shows the placement of run rtl-ci5: cells in blue,
 macros in red, the keep-out hatched and signal pins in green. ``betanzos_dmc_routed.png``
