@@ -234,8 +234,58 @@ global_connect
 # =============================================================================
 
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter 64 -verbose 1
+
+# The router can stop with DRT-1231 on a pin without an access point, on a
+# net that the repair did not touch (base revision, run rel-5, the SE pin of
+# an unchanged flop beside new cells). Its output is kept, and the wires of
+# each named pin's net are removed before the router runs again, at most
+# three times in all. Any other stop ends the round.
+proc pins_without_access {text} {
+  set pins {}
+  foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+set route_round 0
+while {1} {
+  incr route_round
+  utl::teeStringBegin
+  set route_failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+      -droute_end_iter 64 -verbose 1
+  } route_message]
+  set route_output [utl::teeStringEnd]
+  if {!$route_failed} {
+    break
+  }
+  set pins [pins_without_access $route_output]
+  if {[llength $pins] == 0 || $route_round >= 3} {
+    utl::error FLW 967 "Detailed route stopped in round $route_round: $route_message"
+  }
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set term_name [string range $pin [expr {$slash + 1}] end]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 968 "Pin $pin of DRT-1231 is not in the block."
+    }
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 968 "Pin $pin of DRT-1231 has no net."
+    }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    utl::info FLW 969 "Route round $route_round stopped at $pin without an access point; wires of [$net getName] removed."
+  }
+}
 if {![design_is_routed]} {
   utl::error FLW 961 "Nets are left unrouted after the repair."
 }
