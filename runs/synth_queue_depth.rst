@@ -57,6 +57,11 @@ its ``stat`` are given in the following table beside those of release 1.0.1.
      - Without buffers and ties
      - Flip-flops
      - Cell area (um²)
+   * - 0775f3b (release 1.1, register port crossing)
+     - 57,666
+     - 53,148
+     - 10,013
+     - 7,199
    * - bd89d6e (release 1.1, reset fixes)
      - 57,518
      - 53,006
@@ -83,5 +88,10 @@ The RTL of commit bd89d6e adds the initialization handshake of each channel and
 the crossing's reset copies, four flip-flops in all, and was synthesized by the
 same stage of ``make signoff`` (run rel-4). Synthesis gave 756 fewer cells
 than for d58a79e, and the cause was not traced. The design is 6.0% above the
-estimate without buffers and ties. That RTL is frozen, and both layouts of
-release 1.1 are built from it.
+estimate without buffers and ties.
+
+The RTL of commit 0775f3b adds one flip-flop to the register port crossing
+(``req_last``) and clears three handshake flops from the crossing reset. The
+synthesis stage of ``make signoff`` (run rel-5) gave 148 cells more than for
+bd89d6e, and the design is 6.3% above the estimate without buffers and ties.
+That RTL is frozen, and both layouts of release 1.1 are built from it.
