@@ -16,9 +16,9 @@ rectangular block. It is clocked by ``clk`` at 850 MHz from the PHY and by
 has the same height, and its east edge lies further west to make room for the
 safety island.
 
-The layouts of release 1.1 are those of runs route-7 and narrow-r3. Sign-off
-gave SIGNOFF PASS for the base (run rel-4b) and for the narrow revision (run
-rel-4n). The base's placed utilization is 51.1%, which misses its target by
+The layouts of release 1.1 are those of runs route-8 and narrow-r4. Sign-off
+gave SIGNOFF PASS for the base and for the narrow revision (run rel-5b). The
+base's placed utilization is 51.1% (run rel-5b), which misses its target by
 0.1%, and it is listed as open. Every timing, power and drop figure of this
 document rests on the SRAMs' typical-only views with a 10% derate and is
 therefore an estimate.
@@ -35,11 +35,13 @@ keep-out. The register port, ``reg_clk``, ``reg_rst_n`` and the error lines are
 on the east edge at mid-height, and the scan and test ports on the west edge above
 the keep-out. Every north and south pin lies west of 0.82 times the base width
 (186.96 um), so that these pins keep their coordinates in the narrow outline.
-The tables below were generated from the routed block of run route-7. Pins do
+The tables below were generated from the routed block of run route-8. Pins do
 not move after placement, so they also hold for the layout after the ECO. The
-flow placed the pins again for release 1.1, so 2,708 of the 3,083 pins differ
-from those of release 1.0.1, by up to 60.3 um (``dfi1_init_complete``), with the
-same edges and groups.
+flow placed the pins again for release 1.1. Measured between the centres of each
+pin's first rectangle in the LEF abstracts, 2,765 of the 3,081 signal pins differ
+from those of release 1.0.1, by up to 57.4 um (``dfi0_reset_n``), with the same
+edges and groups. Against the previous layouts of release 1.1 (run route-7),
+2,560 pins moved, by up to 54.8 um (``dfi0_phyupd_req``).
 
 .. include:: generated/pins_betanzos_dmc.rst
 
@@ -51,7 +53,7 @@ keep-out of the base outline and is 210.762 um wide, for 55% utilization of the
 core less the keep-out. Every north, south and west pin has the coordinates of the
 base outline. The east pins keep their order and layer and move with the east
 edge, so that only their x coordinate changes. ``scripts/pin_compare.py`` checks
-this for run narrow-r3 against the base's routed block of run route-7. The tables
+this for run narrow-r4 against the base's routed block of run route-8. The tables
 below were generated from the narrow revision's routed block by the same script.
 
 .. include:: generated/pins_betanzos_dmc_narrow.rst
@@ -131,22 +133,22 @@ supply (3.8 mV) at the block's current of about 116 mA.
      - ``VDD``
      - 2.46% (17.2 mV)
      - 0.54%
-     - rel-4b, 81.2 mW
+     - rel-5b, 81.1 mW
    * - ``betanzos_dmc``
      - ``VSS``
      - 2.44% (17.1 mV)
      - 0.56%
-     - rel-4b, 81.2 mW
+     - rel-5b, 81.1 mW
    * - ``betanzos_dmc_narrow``
      - ``VDD``
      - 2.43% (17.0 mV)
      - 0.57%
-     - rel-4n, 81.1 mW
+     - rel-5b, 81.2 mW
    * - ``betanzos_dmc_narrow``
      - ``VSS``
      - 2.21% (15.5 mV)
      - 0.79%
-     - rel-4n, 81.1 mW
+     - rel-5b, 81.2 mW
 
 Keep-out
 ========
@@ -208,7 +210,7 @@ clocked earlier than the registers on purpose (Memory Controller Specification,
 section 10). The figures of the following table were measured with ``make
 stage-report`` on the layout after the ECO of each revision, at SS with maximum
 RC and at FF with minimum RC, over the register clock pins that sign-off's clock
-arrival procedure lists (9,951 of ``clk`` and 73 of ``reg_clk``).
+arrival procedure lists (9,951 of ``clk`` and 74 of ``reg_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -224,82 +226,81 @@ arrival procedure lists (9,951 of ``clk`` and 73 of ``reg_clk``).
    * - ``betanzos_dmc``
      - ``clk``
      - SS
-     - 373.3
-     - 409.6
-     - 436.1
-     - route-7
+     - 332.4
+     - 362.7
+     - 381.3
+     - route-8
    * - ``betanzos_dmc``
      - ``clk``
      - FF
-     - 218.0
-     - 244.5
-     - 265.4
-     - route-7
+     - 195.0
+     - 213.4
+     - 231.4
+     - route-8
    * - ``betanzos_dmc``
      - ``reg_clk``
      - SS
-     - 67.9
-     - 69.2
-     - 70.2
-     - route-7
+     - 71.1
+     - 72.4
+     - 73.1
+     - route-8
    * - ``betanzos_dmc``
      - ``reg_clk``
      - FF
-     - 39.6
-     - 40.9
-     - 41.9
-     - route-7
+     - 40.8
+     - 42.0
+     - 42.7
+     - route-8
    * - ``betanzos_dmc_narrow``
      - ``clk``
      - SS
-     - 207.2
-     - 340.6
-     - 360.8
-     - narrow-r3
+     - 224.8
+     - 365.7
+     - 388.6
+     - narrow-r4
    * - ``betanzos_dmc_narrow``
      - ``clk``
      - FF
-     - 123.9
-     - 199.9
-     - 216.9
-     - narrow-r3
+     - 131.8
+     - 214.4
+     - 233.5
+     - narrow-r4
    * - ``betanzos_dmc_narrow``
      - ``reg_clk``
      - SS
-     - 63.6
-     - 64.4
-     - 65.1
-     - narrow-r3
+     - 64.0
+     - 64.8
+     - 65.5
+     - narrow-r4
    * - ``betanzos_dmc_narrow``
      - ``reg_clk``
      - FF
-     - 37.2
-     - 38.0
-     - 38.9
-     - narrow-r3
+     - 37.4
+     - 38.2
+     - 39.0
+     - narrow-r4
 
-The narrow revision's earliest ``clk`` register lies 133 ps before its mean at
+The narrow revision's earliest ``clk`` register lies 141 ps before its mean at
 SS. The stage report does not name it, and it was not traced.
 
 The registers behind the ports lie within the following distances of their
-edge's mean arrival at SS: north 21.8 ps, south 19.8 ps, west 22.4 ps and east
-9.0 ps for ``betanzos_dmc`` (run route-7), and north 20.0 ps, south 15.0 ps,
-west 16.6 ps and east 5.7 ps for ``betanzos_dmc_narrow`` (run narrow-r3).
+edge's mean arrival at SS: north 17.6 ps, south 17.7 ps, west 15.8 ps and east
+10.7 ps for ``betanzos_dmc`` (run route-8), and north 16.2 ps, south 16.1 ps,
+west 23.5 ps and east 0.8 ps for ``betanzos_dmc_narrow`` (run narrow-r4).
 
 Sign-off measures the registers alone. Its clock latency (mean arrival at SS),
-register skew and port skew are 409.6 ps, 49.7 ps and 22.3 ps for
-``betanzos_dmc`` (run rel-4b) and 340.6 ps, 42.2 ps and 20.0 ps for
-``betanzos_dmc_narrow`` (run rel-4n), and its clock slew at TT is 21.2 ps and
-29.6 ps.
+register skew and port skew are 362.7 ps, 40.3 ps and 17.7 ps for
+``betanzos_dmc`` and 365.7 ps, 71.9 ps and 23.6 ps for ``betanzos_dmc_narrow``
+(run rel-5b), and its clock slew at TT is 20.1 ps and 22.3 ps.
 
 The Liberty models hold the insertion delay in their clock arcs. A top level that
 balances its own registers against the block must use the model of the corner at
 hand, because the delay differs between SS and FF.
 
-The worst hold slack inside the block is +2.1 ps for ``betanzos_dmc`` (run
-rel-4b) and +1.9 ps for ``betanzos_dmc_narrow`` (run rel-4n), on top of the
-10 ps hold uncertainty. It was timed with every input, the clock ports included,
-driven by ``BUFx4_ASAP7_75t_L``. A top level that drives the clock ports with a
+The worst hold slack inside the block is +1.3 ps for ``betanzos_dmc`` and +2.3 ps
+for ``betanzos_dmc_narrow`` (run rel-5b), on top of the 10 ps hold uncertainty.
+It was timed with every input, the clock ports included, driven by
+``BUFx4_ASAP7_75t_L``. A top level that drives the clock ports with a
 slower edge, or times the block flat with its own parasitics, moves the internal
 clock arrivals, and the block keeps no hold margin for that beyond the
 uncertainty.
@@ -426,8 +427,8 @@ timed for hold in shift mode either. In every mode they are bounded for setup.
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]`` and each
 within one clock domain. The core chains are cut along the clock tree, and the
 narrow revision keeps the base's order, so both revisions have the chains of the
-following table, as the scan shift simulation traced them on the routed netlists
-of runs route-7 and narrow-r3.
+following table, as the scan shift simulation of run rel-5b traced them on the
+routed netlists of runs route-8 and narrow-r4.
 
 .. list-table::
    :header-rows: 1
@@ -447,8 +448,8 @@ of runs route-7 and narrow-r3.
      - inverted
    * - 15
      - ``reg_clk``
-     - 71
-     - inverted
+     - 72
+     - none
 
 Each scan flop's output is inverted, so a chain inverts when it holds an odd
 number of flops plus inverters. Shift runs both clocks at 10 ns. Outside test,
@@ -465,9 +466,9 @@ Each cluster has a tie-low cell, four inverters, two NAND2, two NOR2, one AO22
 flop and two buffers, 14 cells in 2.16 um by 0.81 um. The clusters were placed
 after global placement, one in each tile of about 20 um where the rows are free
 of macros, the keep-out and the pin channels. Their count and places are given
-in the following table, from runs route-7 and narrow-r3, with the cells of each
-routed block counted without fill and tap cells. The layout pictures show them
-in magenta.
+in the following table, from runs route-8 and narrow-r4, with the cells of each
+routed block counted without fill and tap cells by the floorplan check of run
+rel-5b. The layout pictures show them in magenta.
 
 .. list-table::
    :header-rows: 1
@@ -479,11 +480,11 @@ in magenta.
      - Tiles
    * - ``betanzos_dmc``
      - 63 clusters, 882 cells
-     - 1.33% of 66,280
+     - 1.34% of 65,687
      - 11 columns by 7 rows of 20.3 um by 21.1 um
    * - ``betanzos_dmc_narrow``
      - 53 clusters, 742 cells
-     - 1.13% of 65,694
+     - 1.12% of 66,009
      - 10 columns by 7 rows of 20.6 um by 21.1 um
 
 Every input of a cluster is tied low by its own tie cell and every output is
@@ -697,18 +698,18 @@ build products, with the sizes given in the following table.
      - ``betanzos_dmc``
      - ``betanzos_dmc_narrow``
    * - GDS
-     - 104.2 MB
-     - 106.4 MB
+     - 103.4 MB
+     - 105.8 MB
    * - routed netlist
-     - 8.9 MB
+     - 8.8 MB
      - 8.8 MB
    * - SPEF, each corner
-     - 126.9 MB
-     - 133.2 MB
+     - 125.3 MB
+     - 132.3 MB
 
-The sizes are those of the views written from the layouts of runs route-7 and
-narrow-r3. The committed text views take about 12 MB for each revision, most of
-it the four timing models.
+The sizes are those of the views that run rel-5b wrote from the layouts of runs
+route-8 and narrow-r4. The committed text views take about 12 MB for each
+revision, most of it the four timing models.
 
 Both SPEF files come from the flow's own extraction of the routed layout, one
 session for each corner. ASAP7 has a single set of extraction rules, so the max
@@ -754,11 +755,12 @@ figures of ``rq0_req_valid`` out of the measured derates, which must stop
 ``scripts/derated_model.py`` on that port.
 
 The worst difference of each port group and corner is given in the following
-table. The views were written from the routed layouts of runs route-7 and
-narrow-r3 and checked by ``make liberty-model-check`` after run rel-4
-(runs/models.rst, section Layouts of rel-4). Each entry is the model's slack less the flat block's, setup
-then hold, in ps, at the port of the largest difference. For the clocks it is the
-late and the early latency. Every run passed.
+table. The views were written from the routed layouts of runs route-8 and
+narrow-r4 and checked by ``make liberty-model-check`` in run rel-5b (Runs
+models-1 and models-2: timing models with derates, section Layouts of rel-5).
+Each entry is the model's slack less the flat block's, setup then hold, in ps, at
+the port of the largest difference. For the clocks it is the late and the early
+latency. Every run passed.
 
 .. list-table::
    :header-rows: 1
@@ -772,34 +774,34 @@ late and the early latency. Every run passed.
      - narrow FF
    * - requestor
      - 2360
-     - -12.9 / +12.1
-     - -11.8 / +10.8
-     - -5.7 / +7.5
-     - -5.2 / +4.9
+     - -4.4 / +6.2
+     - -6.5 / +6.0
+     - -6.2 / +8.3
+     - -4.9 / +4.6
    * - dfi
      - 602
-     - -13.0 / +12.4
-     - -11.8 / +10.9
-     - -5.7 / +7.2
-     - -5.3 / +5.0
+     - -5.2 / +5.7
+     - -6.7 / +6.3
+     - -6.2 / +7.8
+     - -5.2 / +4.9
    * - error
      - 6
-     - -11.9 / +11.3
-     - -11.3 / +10.4
-     - -2.5 / +2.6
-     - -5.1 / +4.8
+     - -3.1 / +1.7
+     - -5.9 / +5.6
+     - -1.7 / +0.8
+     - -4.8 / +4.6
    * - register
      - 75
-     - -5.3 / +4.2
-     - -2.8 / +3.0
-     - -7.3 / +7.0
-     - -3.6 / +3.6
+     - -4.6 / +3.2
+     - -2.7 / +2.8
+     - -7.1 / +5.6
+     - -3.6 / +3.5
    * - scan
      - 32
-     - -14.0 / +12.0
-     - -12.1 / +11.1
-     - -6.1 / +7.9
-     - -5.5 / +5.1
+     - -4.8 / +6.5
+     - -6.5 / +6.2
+     - -6.1 / +7.8
+     - -5.3 / +5.0
    * - test
      - 2
      - no path / no path
@@ -808,24 +810,23 @@ late and the early latency. Every run passed.
      - no path / no path
    * - resets
      - 2
-     - -0.6 / no path
-     - -2.6 / no path
-     - +4.2 / no path
-     - -0.4 / no path
+     - -0.7 / no path
+     - -1.6 / no path
+     - +4.3 / no path
+     - -0.5 / no path
    * - clocks
      - 2
-     - -6.2 / -4.9
-     - +5.2 / +5.7
-     - -9.1 / -7.5
-     - -1.9 / -1.5
+     - -7.4 / -6.7
+     - -2.5 / -2.0
+     - -9.3 / -7.7
+     - -2.0 / -1.5
 
-The base revision's models are offset from its flat block at both corners. Every
-clock-to-output arc of ``clk`` is 9 to 14 ps later in the model, early and late
-alike, and the inputs of ``clk`` are 2 to 9 ps easier for setup and harder for
-hold. The narrow revision's models, written by the same recipe, show no such
-offset (up to 7.9 ps at the ports, 9.1 ps in clock latency), nor did the base's models of release 1.0.1
-checked the same way (run models-1: at most 8.8 ps). The cause was not found; the
-base's models stay within the allowance, by 1.0 ps at ``scan_out[2]`` at SS.
+The largest difference is 8.3 ps at a port (the hold of ``rq7_req_data[33]`` in
+the narrow revision at SS) and 9.3 ps in clock latency (``clk`` in the narrow
+revision at SS). The base revision's models of rel-4 were offset from its flat
+block, with every clock-to-output arc of ``clk`` 9 to 14 ps later in the model.
+In rel-5b no output of the base differs by more than 6.7 ps (the setup of
+``dfi1_wrdata[21]`` at FF). The cause of the change was not traced.
 
 The models of release 1.0.1 were written without derates, and its release run
 (rel-2) allowed each input and clock what the derates take from its flat slack.

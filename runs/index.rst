@@ -442,9 +442,13 @@ following table.
      - Run fn7: register accesses around a short reset (register port crossing)
      - the reset edge cases of ``test=reset_reg`` fail on the RTL of dd34fec
        and pass on the fix; coverage and mutants as in fn6
+   * - rel-5, rel-5b, route-8, narrow-r4
+     - Runs rel-5 and rel-5b: layouts of the register port crossing fix
+     - ECO routes again after DRT-1231; SIGNOFF PASS of both levels, record
+       written; utilization miss of the base listed (51.1%)
 
 The picture ``betanzos_dmc_placed.png`` shows the placement of run rtl-ci5: cells in blue,
 macros in red, the keep-out hatched and signal pins in green. ``betanzos_dmc_routed.png``
-and ``betanzos_dmc_narrow_routed.png`` show the layouts of runs route-7 and
-narrow-r3, with hold buffers in orange, clock buffers in dark blue and spare
+and ``betanzos_dmc_narrow_routed.png`` show the layouts of runs route-8 and
+narrow-r4, with hold buffers in orange, clock buffers in dark blue and spare
 cells in magenta.

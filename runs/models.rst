@@ -114,3 +114,47 @@ setup and hold at the worst port of each group, in ps.
 
 The base's outputs are again 11 to 14 ps off in the model, the narrow
 revision's within 6.1 ps. The cause was not traced.
+
+Layouts of rel-5
+================
+
+``make signoff`` (run rel-5b) ran ``make liberty-model-check
+liberty-model-check-selftest`` on the views of the base of run route-8 and of the
+narrow revision of run narrow-r4. The check passed in all four cases (both
+revisions at SS and at FF), and so did the self-test. The worst differences are
+given in the following table, as setup and hold at the worst port of each group,
+in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Group
+     - base SS
+     - base FF
+     - narrow SS
+     - narrow FF
+   * - requestor
+     - -4.4 / +6.2
+     - -6.5 / +6.0
+     - -6.2 / +8.3
+     - -4.9 / +4.6
+   * - dfi
+     - -5.2 / +5.7
+     - -6.7 / +6.3
+     - -6.2 / +7.8
+     - -5.2 / +4.9
+   * - scan
+     - -4.8 / +6.5
+     - -6.5 / +6.2
+     - -6.1 / +7.8
+     - -5.3 / +5.0
+   * - clocks (late / early latency)
+     - -7.4 / -6.7
+     - -2.5 / -2.0
+     - -9.3 / -7.7
+     - -2.0 / -1.5
+
+The base's outputs, which were 11 to 14 ps off in rel-4, are within 6.7 ps in
+rel-5b, and the narrow revision's within 7.1 ps. The cause of the change was not
+traced.

@@ -16,50 +16,49 @@ review findings with the test of each in [doc/design_review.rst](doc/design_revi
 
 ## Status
 
-Release 1.1 is built but not declared. Both revisions were rebuilt from the RTL
-of commit bd89d6e, frozen again at `QUEUE_DEPTH` 2, which starts a DFI
-initialization after every core reset and keeps register writes whole when
-`reg_rst_n` falls during them. `make signoff` at that commit (run rel-4) built
-both layouts and their views and passed every own check. Its sign-off of both
-levels then failed on the views committed from the earlier build (`rebuilt`), on
-hold between the clocks in shift mode and on the crossing bound in capture mode,
-and, in the narrow revision, on one router marker beside the keep-out. The scan
-modes' constraints and the ECO's route guard were corrected (commit afffbaf), the
-narrow revision's ECO was run again, and with the new views committed `signoff
-run --record` gave SIGNOFF PASS for both levels (runs rel-4b and rel-4n,
-runs/rel_4.rst). The figures are in runs/signoff.csv, written by those runs. One
-own check misses: the base's placed utilization is 51.1% against 50% +-1, because
-the die area locked at the first RTL freeze does not follow the later freezes,
-and it stands in `signoff/pending` (runs/route_7.rst). The release run, `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout, has not been run for 1.1.
-Release 1.0.1, declared below, stays the release of record until then.
+Release 1.1 is built but not declared. Both revisions were rebuilt from an
+empty build folder at the RTL of commit 0775f3b, frozen again at `QUEUE_DEPTH`
+2, whose register port crossing clears its `reg_clk` side from the first
+`reg_clk` edge of a reset, so that register accesses around a short reset are
+lost or performed as the Interface Specification states (runs/function_fn7.rst).
+`make signoff` at that commit (run rel-5) built both layouts (route-8 and
+narrow-r4), but the base's first ECO round stopped on a router error
+(DRT-1231). The ECO now routes again after that error (commit 2f16537), and the
+base's ECO was finished with it. `make signoff` on the tree of 2f16537 (run rel-5b) kept
+every stage by its input hashes, wrote the views, passed every own check and
+gave SIGNOFF_VERDICTS (runs/rel_5.rst). The figures are in runs/signoff.csv,
+written by that run. One own check misses: the base's placed utilization is
+51.1% against 50% +-1, because the die area locked at the first RTL freeze does
+not follow the later freezes, and it stands in `signoff/pending`. The release
+run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, has not been
+run for 1.1. Release 1.0.1, declared below, stays the release of record until then.
 
-The targets against the measured figures of both revisions of rel-4b and
-rel-4n are given in the following table. Timing rests on the SRAMs' typical-only views with a 10%
-derate, so every slack is an estimate.
+The targets against the measured figures of both revisions in run rel-5b are
+given in the following table. Timing rests on the SRAMs' typical-only views with
+a 10% derate, so every slack is an estimate.
 
 | Target | Specification | `betanzos_dmc` | `betanzos_dmc_narrow` | Run |
 |---|---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | met, setup +11.8 ps at SS (+192.8 TT, +241.2 FF) | met, setup +1.1 ps at SS (+214.2 TT, +268.5 FF) | rel-4b, rel-4n, sign-off |
-| Hold | met at SS and FF, 10 ps uncertainty | met, +2.1 ps worst | met, +1.9 ps worst | rel-4b, rel-4n, sign-off |
-| Scan modes | shift and capture at 100 MHz | setup +4,513 ps, hold met; between the clocks hold is not checked in capture, where a capture cycle pulses one clock (integration notes, section Test), nor in shift, where every such path ends at a deselected D input | setup +4,499 ps, hold met, the same exceptions | rel-4b, rel-4n, sign-off |
-| Clock at the ports | port registers within 5% of the period of the mean arrival; clock slew at most 60 ps | port skew 22.3 ps, clock slew 21.2 ps | port skew 20.0 ps, clock slew 29.6 ps | rel-4b, rel-4n, sign-off |
-| Clock latency, skew (registers, SS) | given to the top level | 409.6 ps, 49.7 ps | 340.6 ps, 42.2 ps | rel-4b, rel-4n, sign-off |
-| Cells | about 50,000 | 57,518 synthesized, 53,006 without buffers and ties (6.0% above), 66,268 placed with 882 spare cells | same netlist, 65,682 placed with 742 spare cells | rel-4, rel-4b, rel-4n, sign-off |
-| SLVT share | at most 25% of cells | 6.0% | 6.0% | rel-4, floorplan check |
-| Outline and utilization | 228 um x 152 um at 50%; narrow at 55% | 34,656 um², 51.1% placed: missed, pending | 210.762 um x 152 um, 32,035.8 um², 55.5% placed | rel-4, floorplan check, sign-off goals |
-| Throughput | 64 bytes every 12 cycles (5333 bytes a kilocycle) | 5333 | 5333 | rel-4b, rel-4n, sign-off bench |
-| Read return | at most 4 cycles from the last DFI read beat | 4 | 4 | rel-4b, rel-4n, sign-off bench |
-| Port budgets | DFI 470 ps, requestor 645 ps, errors 590 ps, register 5 ns | constrained from the mean clock arrival; sdc and constrained passed | same | rel-4b, rel-4n, sign-off |
-| Pins, keep-out, macros | sides, 0.82 W line, south-west keep-out empty | floorplan check passed, placed and routed | north and south pins at the base's coordinates, east order kept (`pin_compare.py` passed); floorplan check passed | rel-4, floorplan check, pin comparison |
-| Signal layers | M1 to M7 | routing passed, 0 markers | routing passed, 0 markers, after the ECO's guard band (runs/route_7.rst) | rel-4b, rel-4n, sign-off |
-| Static IR drop | within 3% per rail | 2.46% (17.2 mV) worst rail | 2.43% (17.0 mV) | rel-4b, rel-4n, sign-off |
-| Power | none given | 81.2 mW in the workload at TT | 81.1 mW | rel-4b, rel-4n, sign-off |
-| DRC, LVS | no class of error beyond a stock block's | passed (LVS by connectivity trace, no deck for the kit) | passed | rel-4b, rel-4n, sign-off |
-| Equivalence | netlist equal to the RTL | equiv and rtl passed | equiv and rtl passed; frozen (ports, logic, pin order) passed | rel-4b, rel-4n, sign-off |
-| Coverage, mutants | 90% of lines and branches; mutants caught | 100% lines, 99.7% branches; 30 of 30 and 20 of 20 mutants caught | same | rel-4b, rel-4n, sign-off |
-| Scan | 16 chains, one domain each, none ending on a synchronizer's first stage | 16 chains of 10,006 flops shift correctly on the routed netlist | same | rel-4, own checks |
-| Timing models | match the routed block within 15 ps | within it at every port group, SS and FF; outputs 11 to 14 ps off, cause not found | within it, up to 9.1 ps (clock latency), outputs within 6.1 ps | rel-4, `make liberty-model-check` |
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | met, setup +7.1 ps at SS (+205.9 TT, +265.3 FF) | met, setup +7.3 ps at SS (+212.9 TT, +268.7 FF) | rel-5b, sign-off |
+| Hold | met at SS and FF, 10 ps uncertainty | met, +1.3 ps worst | met, +2.3 ps worst | rel-5b, sign-off |
+| Scan modes | shift and capture at 100 MHz | setup +4,498 ps, hold met; between the clocks hold is not checked in capture, where a capture cycle pulses one clock (integration notes, section Test), nor in shift, where every such path ends at a deselected D input | setup +4,591 ps, hold met, the same exceptions | rel-5b, sign-off |
+| Clock at the ports | port registers within 5% of the period of the mean arrival; clock slew at most 60 ps | port skew 17.7 ps, clock slew 20.1 ps | port skew 23.6 ps, clock slew 22.3 ps | rel-5b, sign-off |
+| Clock latency, skew (registers, SS) | given to the top level | 362.7 ps, 40.3 ps | 365.7 ps, 71.9 ps | rel-5b, sign-off |
+| Cells | about 50,000 | 57,666 synthesized, 53,148 without buffers and ties (6.3% above), 65,687 placed with 882 spare cells | same netlist, 66,009 placed with 742 spare cells | rel-5, rel-5b, sign-off |
+| SLVT share | at most 25% of cells | 7.1% of the routed cells | 7.1% | rel-5b, floorplan check |
+| Outline and utilization | 228 um x 152 um at 50%; narrow at 55% | 34,656 um², 51.1% placed: missed, pending | 210.762 um x 152 um, 32,035.8 um², 55.6% placed | rel-5b, floorplan check, sign-off goals |
+| Throughput | 64 bytes every 12 cycles (5333 bytes a kilocycle) | 5333 | 5333 | rel-5b, sign-off bench |
+| Read return | at most 4 cycles from the last DFI read beat | 4 | 4 | rel-5b, sign-off bench |
+| Port budgets | DFI 470 ps, requestor 645 ps, errors 590 ps, register 5 ns | constrained from the mean clock arrival; sdc and constrained passed | same | rel-5b, sign-off |
+| Pins, keep-out, macros | sides, 0.82 W line, south-west keep-out empty | floorplan check passed, placed and routed | north and south pins at the base's coordinates, east order kept (`pin_compare.py` passed); floorplan check passed | rel-5b, floorplan check, pin comparison |
+| Signal layers | M1 to M7 | routing passed, 0 markers | routing passed, 0 markers | rel-5b, sign-off |
+| Static IR drop | within 3% per rail | 2.46% (17.2 mV) worst rail | 2.43% (17.0 mV) | rel-5b, sign-off |
+| Power | none given | 81.1 mW in the workload at TT | 81.2 mW | rel-5b, sign-off |
+| DRC, LVS | no class of error beyond a stock block's | passed (LVS by connectivity trace, no deck for the kit) | passed | rel-5b, sign-off |
+| Equivalence | netlist equal to the RTL | equiv and rtl passed | equiv and rtl passed; frozen (ports, logic, pin order) passed | rel-5b, sign-off |
+| Coverage, mutants | 90% of lines and branches; mutants caught | 100% lines, 99.7% branches; 30 of 30 and 20 of 20 mutants caught | same | rel-5b, sign-off |
+| Scan | 16 chains, one domain each, none ending on a synchronizer's first stage | 16 chains of 10,007 flops shift correctly on the routed netlist | same | rel-5b, own checks |
+| Timing models | match the routed block within 15 ps | within it at every port group, SS and FF, up to 6.7 ps at a port and 7.4 ps in clock latency | within it, up to 8.3 ps at a port and 9.3 ps in clock latency | rel-5b, `make liberty-model-check` |
 
 Timing, power and IR drop rest on the SRAMs' typical-only views and are
 estimates. Throughput holds whenever every requestor has a read and a write
@@ -98,8 +97,9 @@ below 85 C. Changes since release 1.0.1:
   1.0 on the block's instance and no other (integration notes, section
   Hand-off views).
 - The ECO routes a net again where the router left a marker against an
-  obstruction, with a guard band along the obstruction's edge for that round
-  (flow README, section ECO).
+  obstruction, with a guard band along the obstruction's edge for that round,
+  and runs the router again after a pin without an access point (DRT-1231)
+  with that pin's net unrouted (flow README, section ECO).
 - After every core reset `dfiN_init_start` is raised again and falls only once
   `dfiN_init_complete` has been low since the release and is high again, so a
   PHY that stays initialized through `rst_n` initializes the device again
@@ -122,9 +122,10 @@ below 85 C. Changes since release 1.0.1:
   ends at the D input of a scan flop that `scan_en` deselects; the held-data
   reason stands for the functional mode alone.
 - The pins were placed again by the flow. Every pin keeps its edge and group,
-  but coordinates moved by up to 60.3 um against release 1.0.1
-  (`dfi1_init_complete`), and against the first layouts of 1.1 by up to 48.2 um (`dfi0_phyupd_req`, 2,740 of 3,083 pins moved), so a top
-  level built on an earlier abstract must take the new one. The narrow revision
+  but 2,765 of the 3,081 signal pins moved against release 1.0.1, by up to
+  57.4 um (`dfi0_reset_n`), and 2,560 against the layouts of rel-4, by up to
+  54.8 um (`dfi0_phyupd_req`), so a top level built on an earlier abstract must
+  take the new one. The narrow revision
   keeps the base's pins.
 
 Release 1.0.1 is rebuilt from its own commit: a clean checkout of 84ed67a with
@@ -151,25 +152,28 @@ layouts and compares them with the views and the record committed there.
   postponed refresh; a PHY that holds every period needs 27 or less (DR-30).
 - Two `SLOT_TABLE` or `TIMING` writes that land in one commit round are not
   tested; the bench commits each write before the next.
-- The base's timing models differ from the flat block by 11 to 14 ps at every
-  output group at both corners (run rel-4), within the 15 ps allowed; the
-  narrow revision's by at most 7.9 ps at any port (9.1 ps in clock latency).
-  The cause was not found
-  (runs/models.rst).
+- The timing models differ from the flat blocks by at most 6.7 ps at a port
+  and 7.4 ps in clock latency for the base, and 8.3 ps and 9.3 ps for the
+  narrow revision (run rel-5b, runs/models.rst), within the 15 ps allowed. The
+  base's outputs were 11 to 14 ps off in rel-4; why that offset is gone was not
+  traced.
 - The worst setup paths of the routed blocks of route-6 ended at the clock
   gates of the front end's queues (routed -28.8 ps, closed by the ECO); the
   RTL's RVT clock gate with 79 ps of setup is one cause, and a faster gate was
-  not tried (runs/route_6.rst). In route-7 the routed base met setup and the
-  narrow revision missed by 50.1 ps before its ECO; its paths were not read.
-- The narrow revision's setup slack after the ECO is thin (+1.1 ps at SS),
-  and the routed base missed hold at 176 endpoints before its ECO, which
-  route-6 had not; neither cause was traced (runs/route_7.rst).
-- The base's layout of rel-4 was not built again after the ECO script and the
-  scan modes' SDC files changed (commit afffbaf). Neither changes it, but its
-  synthesis stamp was removed by a stopped run, so the next `make signoff`
-  builds it again from synthesis, and that it gives the same layout was not
-  shown.
-- The block's own IR drop takes 2.46% of the 3%, which leaves 0.54% to the top
+  not tried (runs/route_6.rst). Before their ECO the routed blocks of rel-5
+  missed setup by 24.2 ps (base, 9 endpoints) and 17.4 ps (narrow, 50
+  endpoints) and hold by 10.3 ps (60) and 1.6 ps (17); these paths were not
+  read.
+- The setup margins at SS are thin in both revisions (+7.1 ps base, +7.3 ps
+  narrow), and the narrow revision's register skew is 71.9 ps (42.2 ps in
+  rel-4n); neither was traced (runs/rel_5.rst).
+- The base's first ECO round of rel-5 stopped with DRT-1231 at the `SE` pin of
+  a flop that the repair had not touched. The router's run again in the same
+  session carried the first run's 145 markers through its 64 iterations, and
+  the second round's router, in a session of its own, found no marker; sign-off
+  then passed routing and DRC. Where the markers came from was not traced
+  (flow README, section ECO).
+- The block's own IR drop takes 2.46% of the 3% (run rel-5b), which leaves 0.54% to the top
   level's grid; the grid was not widened.
 - Every slack, the clock latencies in the timing models and the power rest on
   the SRAMs' typical-only views with a 10% derate, so they are estimates.
@@ -178,8 +182,14 @@ layouts and compares them with the views and the record committed there.
   the clocks unchecked on the condition that a capture cycle pulses one clock;
   that rests on the test program, and no test checks it.
 - A reset inside a register write is checked structurally by `make
-  reset-reach-check`; no timed simulation of the case was run.
-- The worst hold slack inside the block is +2.1 ps (+1.9 ps narrow) beyond the
+  reset-reach-check`. The register accesses around short resets are simulated
+  without delays at `QUEUE_DEPTH` 2 only; no timed simulation, in which a pin
+  falls inside a flop's setup window, was run.
+- The bench's register port driver raises `csr_req` at the `reg_clk` edge,
+  which Verilator makes a blocking assignment, so outside the reset edge
+  cases every access is taken as raised just before the edge (verification
+  plan, section Not checked).
+- The worst hold slack inside the block is +1.3 ps (+2.3 ps narrow, run rel-5b) beyond the
   10 ps uncertainty, timed with the clock ports driven by `BUFx4_ASAP7_75t_L`.
   A top level that drives them with a slower edge, or times the block flat, can
   take that margin; flat timing inside a top level has not been run.
@@ -318,7 +328,8 @@ narrow flow 6, each sign-off 7), each with its log in `build/status`. On this
 machine, with nothing else running, the whole command took 2 h 50 min with the
 release bars (run rel-2). From an empty build folder at the RTL of release 1.1
 it took 6,941 s (1 h 56 min, run rel-4), with the flows and own checks in
-1 h 48 min. With the record committed, `make signoff SIGNOFF_FLAGS=--release` is
+1 h 48 min. With every stage kept, the views, own checks and both sign-offs
+took 5,582 s (run rel-5b). With the record committed, `make signoff SIGNOFF_FLAGS=--release` is
 the release run.
 
 ## Layout of the repository
