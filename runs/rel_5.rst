@@ -51,7 +51,7 @@ ECO retry
 
 ``eco.tcl`` now keeps the router's output, removes the wires of the net of each
 pin that DRT-1231 names and runs the router again in the same session, at most
-three times (commit 2f16537). ``make -f flow/flow.mk eco`` then ran both rounds
+three times (commit 5a16b48). ``make -f flow/flow.mk eco`` then ran both rounds
 of the base's ECO again (run route-8): 1,209 s for the first round and 626 s for
 the second. In the first round the router's second run removed the wires of
 ``net12515`` and routed, but it started with the 145 markers of the stopped run
@@ -96,7 +96,7 @@ Run rel-5b
 The views of both layouts were written by ``make -f flow/flow.mk write-views``
 and by the narrow views part of rel-5, copied into ``views/`` (``make
 views-commit``), and ``make signoff`` was started again on the tree of commit
-2f16537. It kept every flow stage by its input hashes and wrote the views again,
+5a16b48. It kept every flow stage by its input hashes and wrote the views again,
 equal to those committed. Its parts and results are given in the following
 table.
 

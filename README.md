@@ -23,8 +23,8 @@ empty build folder at the RTL of commit 0775f3b, frozen again at `QUEUE_DEPTH`
 lost or performed as the Interface Specification states (runs/function_fn7.rst).
 `make signoff` at that commit (run rel-5) built both layouts (route-8 and
 narrow-r4), but the base's first ECO round stopped on a router error
-(DRT-1231). The ECO now routes again after that error (commit 2f16537), and the
-base's ECO was finished with it. `make signoff` on the tree of 2f16537 (run rel-5b) kept
+(DRT-1231). The ECO now routes again after that error (commit 5a16b48), and the
+base's ECO was finished with it. `make signoff` on the tree of 5a16b48 (run rel-5b) kept
 every stage by its input hashes, wrote the views, passed every own check and
 gave SIGNOFF_VERDICTS (runs/rel_5.rst). The figures are in runs/signoff.csv,
 written by that run. One own check misses: the base's placed utilization is
