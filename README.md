@@ -26,7 +26,7 @@ narrow-r4), but the base's first ECO round stopped on a router error
 (DRT-1231). The ECO now routes again after that error (commit 5a16b48), and the
 base's ECO was finished with it. `make signoff` on the tree of 5a16b48 (run rel-5b) kept
 every stage by its input hashes, wrote the views, passed every own check and
-gave SIGNOFF_VERDICTS (runs/rel_5.rst). The figures are in runs/signoff.csv,
+gave SIGNOFF PASS for both levels (runs/rel_5.rst). The figures are in runs/signoff.csv,
 written by that run. One own check misses: the base's placed utilization is
 51.1% against 50% +-1, because the die area locked at the first RTL freeze does
 not follow the later freezes, and it stands in `signoff/pending`. The release
